@@ -5,6 +5,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACRO_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_MASTERS:%=$(SRAM_DIR)/lef/%.lef)
+# The SRAM views hold a few empty BITKIT cells of their own.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACRO_MASTERS:%=$(SRAM_DIR)/gds/%.gds)
 
 CTS_KEY := $(call flow_hash,flow/soissons_dla/clock.tcl flow/lib/clock.tcl flow/lib/route.tcl)-$(PLACE_KEY)
@@ -50,7 +52,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
-	$(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.part.gds \
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
@@ -60,10 +62,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 clock-check: $(FLOW_DIR)/6_final.odb
 	$(CLOCK_CHECK)
 
-# The check must refuse a slew limit that no tree meets; the target passes only if it does.
+# The check must refuse a slew limit that no tree meets, and say so; the target passes only if it does.
 clock-check-bad: $(FLOW_DIR)/6_final.odb
-	@if CLOCK_SLEW_PS=5 $(CLOCK_CHECK); then \
+	@if CLOCK_SLEW_PS=5 $(CLOCK_CHECK) > $(FLOW_DIR)/reports/clock_check_bad.txt 2>&1; then \
 	  echo "clock_report passed a 5 ps slew limit"; exit 1; \
+	elif ! grep -q "pins over 5 ps of slew" $(FLOW_DIR)/reports/clock_check_bad.txt; then \
+	  tail -5 $(FLOW_DIR)/reports/clock_check_bad.txt; echo "clock_report failed for another reason"; exit 1; \
 	else \
 	  echo "clock_report failed on the 5 ps slew limit, as expected"; \
 	fi

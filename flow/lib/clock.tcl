@@ -416,12 +416,13 @@ proc split_clock_spread {ports skip reach master_name} {
   return $split
 }
 
-# Split each clock net whose loads see more slew than limit (ns, at the corner in use): its
+# Split each clock net whose loads see more slew than limit (ns, at the corner in use), or
+# lie farther than far um from its driver, which the estimate tends to read too fast: its
 # loads go in squares of reach um, or in two halves where all lie in one square, each group
 # behind a buffer of its own, at the group's middle or, for a group far from the driver, half
 # way to it, so that no wire is left as long as before. A clock gate's loads all go behind
 # one buffer beside the gate instead.
-proc split_slow_nets {ports skip limit reach master_name} {
+proc split_slow_nets {ports skip limit reach far master_name} {
   global split_count
   if {![info exists split_count]} { set split_count 0 }
   set split 0
@@ -436,11 +437,13 @@ proc split_slow_nets {ports skip limit reach master_name} {
       lassign [iterm_xy $iterm] x y
       lappend placed [list $iterm [to_um $x] [to_um $y]]
     }
-    if {![llength $placed] || $worst <= $limit} continue
+    if {![llength $placed]} continue
     set driver [clock_driver $net]
     lassign [iterm_xy $driver] from_x from_y
     set from_x [to_um $from_x]
     set from_y [to_um $from_y]
+    set distance [tcl::mathfunc::max {*}[lmap item $placed { expr {abs([lindex $item 1] - $from_x) + abs([lindex $item 2] - $from_y)} }]]
+    if {$worst <= $limit && $distance <= $far} continue
 
     # a clock gate, the weakest driver in the tree, gets one buffer beside it for all its loads
     if {[master_kind [[$driver getInst] getMaster]] eq "gate"} {
@@ -461,7 +464,7 @@ proc split_slow_nets {ports skip limit reach master_name} {
     dict for {square group} $squares {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
-      if {abs($x - $from_x) + abs($y - $from_y) > 2 * $reach} {
+      if {abs($x - $from_x) + abs($y - $from_y) > 4 * $reach} {
         set x [expr {($x + $from_x) / 2}]
         set y [expr {($y + $from_y) / 2}]
       }
@@ -496,4 +499,23 @@ proc buffer_beside_gates {reach master_name} {
     incr added
   }
   return $added
+}
+
+# Take out every pad of a clock tree: its loads go back to the net that feeds it.
+proc remove_clock_pads {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_pad_* [$inst getName]]} continue
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    foreach iterm [net_loads $out] {
+      $iterm disconnect
+      $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+  return $removed
 }

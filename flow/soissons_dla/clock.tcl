@@ -14,14 +14,14 @@ set_wire_parasitics
 set_dont_use [get_lib_cells $dont_use_cells]
 repair_clock_inverters
 
-# The platform's clock wire is an average of the lower layers, about four times Metal5's
-# resistance, which would make the long trunk and branch wires look slow and pad the short
-# branches for delay that the routed tree does not have. Clock nets above the leaves are
-# routed on Metal5 and TopMetal1, so they are estimated as Metal5.
-set_wire_rc -clock -layer Metal5
+# Clock nets above the leaves are routed on Metal5 and TopMetal1. The platform's clock wire is
+# an average of the lower layers, about four times Metal5's resistance, and its Metal5 and
+# TopMetal1 values give 1.1 to 1.8 times less capacitance than the extracted clock nets carry
+# among dense signal wiring. Either way the long branches looked early and got padded past the
+# others, so the clock wire here is Metal5's resistance at 1.3 times its capacitance.
+set_wire_rc -clock -resistance 6.84e-4 -capacitance 1.11e-4
 
 set block [ord::get_db_block]
-set gate_reach 100
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { to_um $value }]
 lassign $core_box core_left core_bottom core_right core_top
@@ -75,6 +75,7 @@ proc region_of {x y} {
   return ${side}_channel_$best
 }
 
+set gate_reach 100
 puts "register-level gates moved to their sinks: [gates_to_sinks u_clkrst.* $gate_reach]"
 
 # Sinks of the core clock port: flops, register-level gates and the root gates. A root gate
@@ -122,7 +123,6 @@ set trunk_step 1200.0
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set start [list $pin_x [expr {$core_bottom + 5}]]
-set corner [list $pin_x $middle_y]
 set drive [list $middle_x $middle_y]
 set points [list $start]
 set leg_one [expr {$middle_y - [lindex $start 1]}]
@@ -212,6 +212,7 @@ foreach clock {ring_clk tap_tck} {
 }
 set leaf_nets [lsort -unique [gated_nets $leaf_roots $gate_flops $gate_reach]]
 puts "clock tree: [llength $points] trunk buffers, [dict size $taps] taps, [llength $root_gates] root gates, [llength $leaf_nets] nets to build"
+
 # The tree builder moves the driver of each net that it builds to the root of its tree, which
 # takes the root gate buffers away from their gates. Everything placed above is put back after.
 set held {}
@@ -230,6 +231,7 @@ foreach item $held {
   $inst setLocation {*}$location
   $inst setOrient $orient
 }
+
 # The tree builder leaves some leaf nets spread over several macro bands (one enable gates the
 # BIST registers of all twelve wrappers), with 400 to 600 ps of slew at typical. Their sinks are
 # regrouped behind buffers of their own, then no driver keeps more than eight loads.
@@ -245,12 +247,12 @@ foreach net [clock_tree_nets {core_clk ring_clk tap_tck}] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Slew: every clock gate drives a buffer beside it, and nets whose loads see over 120 ps at
-# the slow corner are split, for 150 ps at every corner once routed (the routed slews came out
-# up to 100 ps above this estimate).
-puts "clock gates given a buffer beside them: [buffer_beside_gates 20 sg13g2_buf_8]"
+# Slew: every clock gate drives a buffer beside it, and nets whose loads see over 150 ps at
+# the slow corner are split. Each split is a level more on its paths, so the limit is not
+# tightened below the target.
+puts "clock gates given a buffer beside them: [buffer_beside_gates 40 sg13g2_buf_8]"
 estimate_parasitics -placement
-puts "clock nets split for slew: [split_slow_nets {core_clk ring_clk tap_tck} $upper_nets 0.12 60 sg13g2_buf_8]"
+puts "clock nets split for slew: [split_slow_nets {core_clk ring_clk tap_tck} $upper_nets 0.15 60 600 sg13g2_buf_8]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -263,7 +265,7 @@ foreach round {1 2} {
   set sinks [clock_sinks $port_net]
   lassign [arrival_spread $sinks] earliest latest count
   puts [format "core_clk before padding round %d: %d sinks, %.3f to %.3f ns" $round $count $earliest $latest]
-  pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_8 0.0
+  pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 0.0
   detailed_placement
   estimate_parasitics -placement
 }
@@ -284,18 +286,24 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement
 
 # Clock slew and balance once more at global-route parasitics, which read up to 100 ps more
-# slew and 0.3 ns more spread than the placement estimate. Repair after these edits in the
+# slew and 0.3 ns more spread than the placement estimate, with Metal5 and TopMetal1 at the
+# capacitance above. The pads from the estimate are taken out first: splits on late branches
+# had left some of them on what became the latest paths. Repair after these edits in the
 # same session stopped with EST-0104, so the routing stage repairs in a session of its own.
 set_route_layers
+set_layer_rc -layer Metal5 -resistance 6.84e-4 -capacitance 1.11e-4
+set_layer_rc -layer TopMetal1 -resistance 1.28e-5 -capacitance 1.43e-4
+puts "clock pads taken out for the route-based round: [remove_clock_pads]"
+detailed_placement
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
-puts "clock nets split for slew at global route: [split_slow_nets {core_clk ring_clk tap_tck} $upper_nets 0.14 60 sg13g2_buf_8]"
+puts "clock nets split for slew at global route: [split_slow_nets {core_clk ring_clk tap_tck} $upper_nets 0.15 60 600 sg13g2_buf_8]"
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 array unset clock_arrivals
 lassign [arrival_spread [clock_sinks $port_net]] earliest latest count
-pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_8 0.0
+pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 0.0
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
@@ -307,6 +315,7 @@ puts [format "core_clk at global route: %.3f to %.3f ns after %d pads" $earliest
 # as hundreds of tracks (75,000 overflows against 6,700 without it) and then drops the rule,
 # so TopMetal1 keeps its own width there, 1.64 um, eight times Metal5's.
 create_ndr -name clock_trunk -width {Metal5 0.4} -spacing {Metal5 0.42}
+
 # The rule goes on the trunk and upper tree, and on the pads in front of them, whose last one
 # drives the long wire.
 set ruled $upper_nets
