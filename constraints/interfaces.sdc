@@ -40,12 +40,25 @@ set_input_delay {*}$tap_outside -min 0.0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tap_outside -max 45.0 [get_ports {tap_tdo tap_tdo_en}]
 set_output_delay {*}$tap_outside -min 0.0 [get_ports {tap_tdo tap_tdo_en}]
 
-# scan data, timed against the core clock of the mode
+# scan data of chains 0 to 14, timed against the core clock of the mode
+set core_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_inputs [get_ports [lmap chain $core_chains { string cat scan_in\[$chain\] }]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { string cat scan_out\[$chain\] }]]
 set scan_delay [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_delay [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$core_outside -max $scan_delay $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_delay $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+
+# Chain 15 shifts on the ring clock, so its ports are timed against that clock, like the ring pins
+# beside them on the south edge.
+set_input_delay {*}$ring_outside -max 18.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 18.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # Reset pins are asserted asynchronously and released through a synchronizer in their own domain
 # (or taken straight from the pin in test mode), so each needs only a bounded delay and no hold check.
