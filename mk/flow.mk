@@ -14,8 +14,8 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 # scripts, its settings and the key of the stage before, and is kept beside its database.
 flow_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call flow_hash,$(RTL_FILES) flow/soissons_dla/synth.tcl flow/soissons_dla/setup.tcl)-$(REPLAY_FRAMES)
-FLOORPLAN_KEY := $(call flow_hash,flow/soissons_dla/floorplan.tcl flow/soissons_dla/pdn.tcl flow/soissons_dla/scan.tcl $(wildcard flow/lib/*.tcl constraints/*.sdc))-$(SYNTH_KEY)
-PLACE_KEY := $(call flow_hash,flow/soissons_dla/place.tcl)-$(FLOORPLAN_KEY)
+FLOORPLAN_KEY := $(call flow_hash,flow/soissons_dla/floorplan.tcl flow/soissons_dla/pdn.tcl flow/soissons_dla/scan.tcl $(addprefix flow/lib/,session.tcl checks.tcl floorplan.tcl scan.tcl) $(wildcard constraints/*.sdc))-$(SYNTH_KEY)
+PLACE_KEY := $(call flow_hash,flow/soissons_dla/place.tcl flow/lib/report.tcl flow/lib/place.tcl)-$(FLOORPLAN_KEY)
 flow_stale = $(if $(and $(wildcard $(FLOW_DIR)/$(1)),$(filter $(2),$(file <$(FLOW_DIR)/$(1).key))),,flow-force)
 
 FLOW_ENV = RTL_FILES="$(RTL_FILES)" REPLAY_FRAMES=$(REPLAY_FRAMES)

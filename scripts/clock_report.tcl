@@ -29,26 +29,39 @@ foreach file [list $database $parasitics] {
 # Driver: one child session a corner, then the verdict over all three.
 if {![info exists ::env(CLOCK_CORNER)]} {
   set failed {}
-  foreach corner {slow typ fast} {
-    set ::env(CLOCK_CORNER) $corner
-    set status [catch {exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr}]
-    if {$status} { lappend failed $corner }
+  foreach mode {func shift bist} {
+    foreach corner {slow typ fast} {
+      set ::env(CLOCK_MODE) $mode
+      set ::env(CLOCK_CORNER) $corner
+      set status [catch {exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr}]
+      if {$status} { lappend failed "$mode $corner" }
+    }
   }
   if {[llength $failed]} {
     puts "clock check: FAIL at [join $failed {, }]"
     exit 1
   }
-  puts [format "clock check: PASS at slow, typ and fast (latency %.2f ns, skew %.2f ns, slew %.0f ps)" \
+  puts [format "clock check: PASS in func, shift and bist at slow, typ and fast (latency %.2f ns, skew %.2f ns, slew %.0f ps)" \
     $latency_limit $skew_limit $slew_limit]
   exit 0
 }
 
+# The slow and fast corners read the extraction scaled to their capacitance, which the final
+# stage writes beside the nominal one.
+set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
+if {$corner ne "typ"} {
+  set parasitics [file rootname $parasitics]_$corner.spef
+  if {![file isfile $parasitics]} {
+    stop "$mode $corner: $parasitics is missing"
+  }
+}
 read_views $corner
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 read_spef $parasitics
+set corner "$mode $corner"
 set_propagated_clock [all_clocks]
 
 sta::redirect_string_begin

@@ -1,31 +1,77 @@
-# ECO rounds on the routed soissons_dla: edits come from the script named by ECO_EDITS
+# Repair round on the routed soissons_dla at extracted parasitics
 
 source flow/soissons_dla/setup.tcl
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+source flow/lib/eco.tcl
 
-read_views slow
-read_db $::env(ECO_INPUT)
+read_corner_views {slow fast}
+read_db $flow_dir/5_route.odb
+set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 set_wire_parasitics
+set_dont_use [get_lib_cells $dont_use_cells]
+unset_dont_use [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}]
+set_route_layers
 
-# Unchanged cells stay where they are; only new and resized cells move.
-set movable {}
+# The global-route estimate reads some long nets and the clock-gate enables up to 1.4 ns
+# better than extraction, so the last misses are repaired here, on the extracted wiring.
+# The nets that the resizer adds or changes get no estimate (EST-0027, wire load): with a
+# placement estimate under the extraction the resizer stops with EST-0104.
+read_extracted $flow_dir/5_2_eco_before
+report_stage 5_2_eco_before
+
+remove_fillers
+set before [net_signatures]
+set placed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend movable $inst
+    dict set placed [$inst getName] [[$inst getMaster] getName]
   }
 }
-source $::env(ECO_EDITS)
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells move.
+set held {}
+dict for {name master} $placed {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
-foreach inst $movable {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-global_connect
+puts "nets to route again: [unroute_changed_nets $before]"
+global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+unroute_skewed_nets
+write_db $flow_dir/5_2_eco_placed.odb
+detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+
+# Antennas on the rerouted nets, as after the first detailed route
+set round 0
+while {[check_antennas -report_file $report_dir/5_2_eco_antennas_$round.txt] && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+  incr round
+}
+global_connect
 check_placement -verbose
 check_supplies
-report_stage eco
-write_db $::env(ECO_OUTPUT)
+report_route_drc $report_dir/5_2_eco_drc.rpt
+write_db $flow_dir/5_2_eco.odb

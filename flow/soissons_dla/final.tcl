@@ -6,9 +6,10 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/eco.tcl
 
 read_corner_views {slow fast}
-read_db $flow_dir/5_route.odb
+read_db $flow_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 
@@ -17,17 +18,13 @@ check_supplies
 if {[check_antennas -report_file $report_dir/6_final_antennas.txt]} {
   fail "antenna violations left (see $report_dir/6_final_antennas.txt)"
 }
-report_route_drc $report_dir/5_route_drc.rpt
+report_route_drc $report_dir/5_2_eco_drc.rpt
 
 # Database and DEF go out before extraction, which drops the router's patches.
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_final.spef
-}
+read_extracted $flow_dir/6_final
 report_stage 6_final
 
 # gating checks of the root-level clock gates, whose enables come partly from ports
