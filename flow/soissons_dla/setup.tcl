@@ -36,12 +36,12 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_min_flops 4
 
 # floorplan: core outline, bands and macro stacking, all in um
-set core_width 2850
-set core_height 1900
+set core_width 3000
+set core_height 2000
 set core_margin 15
 set site_width 0.48
 set row_height 3.78
-set strip_width 430
+set strip_width 480
 set column_width 785
 set channel_height 160
 set edge_clearance 40
