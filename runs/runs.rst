@@ -112,6 +112,40 @@ add 1.805 mm2).
      - 1.127
      - 54.1%
 
+   * - route-01
+     - bcd64b5
+     - GDS, full sign-off (timing stopped on shift.sdc), then timing alone with the fix
+     - -2.166
+     - -42.51
+     - -0.114
+     - 0
+     - 0
+     - 
+     - 1.357
+     - 58.4%
+   * - place-04
+     - 051245e
+     - placement on the 3,000 x 2,000 um core
+     - -0.27
+     - -0.35
+     - -0.71
+     - 
+     - 
+     - 
+     - 
+     - 48.8%
+   * - route-02
+     - 051245e
+     - global and detailed route on the new core (repair stage not finished)
+     - -0.031
+     - -0.055
+     - +0.03
+     - 0
+     - 0
+     - 
+     - 
+     - 52.5%
+
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
 
@@ -123,3 +157,4 @@ Records
 - ``place-03.rst``: the framer path that failed at REPLAY_FRAMES 8, and its fix.
 - ``mutants-01.rst``: the mutant survivors and the checks added for them.
 - ``cts-01.rst``: the clock tree, from the stock tree's 4.6 to 6.2 ns to the planned structure.
+- ``route-01.rst``: the first routed design, its sign-off run and the repair stage that followed.
