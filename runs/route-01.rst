@@ -34,8 +34,21 @@ through the macro channels carry two to three times the estimated capacitance on
 behind the receivers' ``frame_ok`` are the worst, because their clock pins are about 1 ns
 earlier than the flops behind them. A repair stage on the extracted wiring (``make eco``) now
 follows detailed routing: on this database its repair took setup from -2.17 ns to -0.025 ns and
-added 144 hold buffers before the changed nets were rerouted. The reroute itself has not yet
-finished on this database, so no sign-off figure after the repair exists yet.
+added 144 hold buffers before the changed nets were rerouted. On the new core (route-02) it
+took setup from -1.61 ns to -0.089 ns and added 245 hold buffers. In both runs the incremental
+detailed route then stopped before routing anything:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2434.56, 435.02) end=(2435.04, 414.96), layer Metal2 on net net21439
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2456.76, 936.69) end=(2456.695, 937.44), layer Metal2 on net tiehi_276_net20475
+
+About 50 nets are named, most at macro pin rows, some at ports and on clock leaves. A scan of
+every stored wire for a segment that is neither horizontal nor vertical found none, so the
+router builds these segments itself from the unchanged wiring; the nets that the repair
+changed had their wiring removed. The repair stage is therefore kept out of the chain to GDS
+(``make eco`` runs it alone) until the reroute works, for example by routing every signal net
+again on the kept guides. No sign-off figure after the repair exists yet.
 
 The clock check (``scripts/clock_report.tcl``) on this database:
 

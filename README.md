@@ -20,7 +20,7 @@ gate-level simulation of every bench run on the final netlist (the mbist run inc
 equivalence and coverage. Setup, hold, electrical rules, clock-pin slew and the clock targets
 are missed, and each miss is listed with its figure in `signoff/pending`. Since then the chain
 15 scan constraints were fixed, the crossings listed, a repair stage on the extracted wiring
-added after detailed routing, and the core enlarged to 3,000 x 2,000 um for 53% utilization
+written (its incremental reroute still stops with DRT-1010, so it is not yet in the chain to GDS), and the core enlarged to 3,000 x 2,000 um for 53% utilization
 (commit 051245e). That outline has been placed and routed (run route-02) but not yet repaired
 or signed off. Bench figures come from the sign-off run of bcd64b5.
 
@@ -53,7 +53,7 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 | `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case (about 15 minutes) |
 | `make scan-sim`, `make reset-x` | the scan shift simulation through all 16 chains, and the four-state reset check |
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
-| `make eco` | the repair round on the extracted wiring after detailed routing |
+| `make eco` | the repair round on the extracted wiring after detailed routing (not yet in the chain to GDS) |
 | `make signoff` | everything to GDS, then `signoff run` and the project's own checks |
 | `make picture` | the layout picture above |
 | `make synth floorplan place` | the flow stages, one database each under `build/flow` |
