@@ -145,6 +145,17 @@ add 1.805 mm2).
      - 
      - 
      - 52.5%
+   * - ci-03
+     - 051245e
+     - clean clone, empty HOME, ``.ci/run`` in 12 min 19 s, on the 3,000 x 2,000 um core
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48.8%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
