@@ -49,27 +49,27 @@ Plan review
      - Only the core reset synchronizer was bypassed in test mode. A 0 shifting through the ring reset synchronizer on chain 15 resets all ring-clock flops during shift.
      - moderate
      - Every reset synchronizer follows its pin in test mode.
-     - scan shift simulation in ``make signoff``, 0011 patterns through all 16 chains
+     - ``make scan-sim`` (``scripts/scan_shift_sim.sh``) in ``make signoff``, 0011 and then random patterns through all 16 chains of the placed netlist in test mode, failing case ``make scan-sim-bad``; bench ``resets`` (each reset alone in test mode)
    * - R7
      - Chain 15 holds about 100 ring-clock flops against several hundred per core chain, so it cannot be balanced within 5%.
      - moderate
      - Chains 0 to 14 are balanced within 5%, and chain 15 may be shorter.
-     - CI floorplan and scan check of chain lengths
+     - ``make check-floorplan`` (``scripts/check_floorplan.tcl``, item ``chains``) in ``make ci``, failing case ``make check-chains-bad``
    * - R8
      - ``sg13g2_slgcp_1`` is the only gate size. A root gate into eight register gates into eight flops takes 0.86 ns at the slow corner against the 0.8 ns first budgeted, and eight flops on a register gate give 161 ps of clock-pin slew at typical against 150 ps.
      - moderate
      - Slow-corner budget of 0.75 ns trunk, 0.75 ns upper tree and 1.3 ns gates and leaves, a buffer after each root gate and at most six flops per register gate.
-     - insertion and skew script over all sinks at all corners, after CTS and after routing
+     - ``make clock-check`` (``scripts/clock_report.tcl``) in ``make signoff``, insertion delay, skew and slew over all sinks at the slow, typical and fast corners of the routed database, failing case ``make clock-check-bad``; the tree after CTS alone is not checked
    * - R9
      - The grid was sized for 70 mW, but the typical Liberty energies put the macros at about 54 mW and the block at 80 to 90 mW at full load.
      - moderate
      - The grid is sized for 100 mW (83 mA per rail, 14 mA per tap).
-     - sign-off IR check with the ``full_load`` activity and the six taps per rail as sources, and the IR map
+     - sign-off ``ir`` check with the ``full_load`` activity and the six taps per rail as sources (``[power]`` in the sign-off configuration), and the IR map from ``make ir-map``
    * - R10
      - Soft blockages over the whole channel pushed the capture registers out of it. Up to 680 um of wire from the farthest ``DOUT`` bit exceeds the pin's 0.064 pF limit, and the buffer that repair adds leaves 0.55 to 0.8 ns for skew against 0.6 ns.
      - moderate
      - Capture, write stage and BIST registers are placed along each pin row by script before global placement, and only the rest of the channel is blocked.
-     - placed timing of all macro read paths at the slow corner by path group, CI floorplan check of their distance to the pins
+     - the floorplan stage (``flow/soissons_dla/floorplan.tcl``) places these registers in each macro's pin-row band and stops if one does not fit; placed timing at the slow corner in ``make signoff-early``. Open: ``scripts/check_floorplan.tcl`` has no item for the distance to the pins, and no report groups the macro read paths
 
 Second review
 =============
@@ -134,7 +134,7 @@ counterexample below changed the specification. The full cases and the runs are 
        slots that the transmitter has not read yet, before its EOF shows that it is bad.
      - high
      - Words are written only while the frame still fits in the free slots.
-     - receiver unit check; bench ``credits`` (overflow and one-credit frames)
+     - receiver unit check; bench ``credits`` (a duplicate and a corrupted copy of a 9-credit frame into a buffer with fewer than 9 free slots, on each side, checked by the scoreboard; overflow on both sides and one-credit frames)
    * - M2
      - A lost start-up AFC, or a lost AFC that only returned credits, is never sent again:
        the peer has nothing outstanding, so no replay brings it back.
@@ -145,7 +145,7 @@ counterexample below changed the specification. The full cases and the runs are 
      - The AFC is lost and then the peer's NAC is lost too; the link stops.
      - high
      - As M2, the block's own receive error makes the AFC pending again.
-     - receiver unit check
+     - receiver unit check; bench ``errors`` (a credit-only AFC lost and the NAC for it received with a bad CRC, with no frame left to replay: the credit must come back)
    * - M4
      - After a NAC, a second corrupted AFC meets a suppressed peer and the link stops. Ending
        the suppression on any good CRC instead sends one NAC per frame in flight.

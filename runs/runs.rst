@@ -168,4 +168,5 @@ Records
 - ``place-03.rst``: the framer path that failed at REPLAY_FRAMES 8, and its fix.
 - ``mutants-01.rst``: the mutant survivors and the checks added for them.
 - ``cts-01.rst``: the clock tree, from the stock tree's 4.6 to 6.2 ns to the planned structure.
+- ``mutants-02.rst``: three more survivors answered, and why the other seven change no port.
 - ``route-01.rst``: the first routed design, its sign-off run and the repair stage that followed.

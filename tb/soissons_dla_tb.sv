@@ -1009,9 +1009,55 @@ module soissons_dla_tb;
     if (emu_peer.far_replayed_frames != replayed) fail("late AFC: frames replayed");
     emu_peer.withhold_afc = 0;
     drain(3000, "late AFC");
+
+    note("credit AFC lost, then the NAC that asks for it");
+    check_lost_credit_afc();
     check_counters(0);
     check_counters(1);
     report_traffic("errors");
+  endtask
+
+  // A frame waits unread while a power-mode request holds the emulator transmitter, and is acknowledged.
+  // Its credit then comes back in an AFC of its own. The host peer loses that AFC and its NAC for it
+  // reaches the block with a bad CRC. Nothing is left to replay, so only the block's own CRC error can
+  // bring the credit back.
+  task automatic check_lost_credit_afc();
+    int count;
+    int delivered;
+    int waited;
+    drain(3000, "before a lost credit AFC");
+    pm_done_delay = 300;
+    count = pm_request_mode[1].size();
+    pm_indicate(0, 8'h07);
+    wait_pm_request(1, count + 1, 1000, "request holding the emulator transmitter");
+    delivered = scoreboard(0).delivered[0];
+    queue_frames(0, 1, 0, CREDIT_BYTES, CREDIT_BYTES);
+    waited = 0;
+    while ((host_peer.queued(0) != 0 || host_peer.unacknowledged() != 0) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (host_peer.unacknowledged() != 0) fail("lost credit AFC: frame not acknowledged");
+    if (scoreboard(0).delivered[0] != delivered || host_peer.credit_left(0) == BUFFER_CREDITS)
+      fail("lost credit AFC: frame left the buffer during the request");
+    host_peer.replay_timeout = 100000;
+    host_peer.afc_lose_count = 1;
+    host_peer.nac_corrupt_count = 1;
+    waited = 0;
+    while (host_peer.credit_left(0) != BUFFER_CREDITS && waited < 800) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (host_peer.afc_lose_count != 0 || host_peer.nac_corrupt_count != 0)
+      fail("lost credit AFC: the AFC or the NAC was not lost");
+    if (host_peer.credit_left(0) != BUFFER_CREDITS)
+      fail($sformatf("lost credit AFC: host peer has %0d TC0 credits, expected %0d", host_peer.credit_left(0),
+                     BUFFER_CREDITS));
+    host_peer.afc_lose_count = 0;
+    host_peer.nac_corrupt_count = 0;
+    host_peer.replay_timeout = 600;
+    pm_done_delay = 20;
+    drain(3000, "lost credit AFC");
   endtask
 
   // credit exhaustion, a full buffer of one-credit frames, overflow, and replay of every frame ending
@@ -1121,7 +1167,122 @@ module soissons_dla_tb;
       fail($sformatf("replayed EOF lanes seen (bit 0 even, bit 1 odd): %0d %0d %0d %0d", emu_peer.far_replay_eof_seen[0][0],
                      emu_peer.far_replay_eof_seen[0][1], emu_peer.far_replay_eof_seen[0][2],
                      emu_peer.far_replay_eof_seen[0][3]));
+
+    note("long copy into a nearly full buffer");
+    for (int side = 0; side < 2; side++) begin
+      check_copy_into_full_buffer(side, 0);
+      check_copy_into_full_buffer(side, 1);
+    end
+
+    note("overflow on the emulator side");
+    check_emu_overflow();
+    check_counters(0);
+    check_counters(1);
     report_traffic("credits");
+  endtask
+
+  function automatic int peer_credit_left(int side, int tc);
+    return side ? emu_peer.credit_left(tc) : host_peer.credit_left(tc);
+  endfunction
+
+  function automatic int peer_unacknowledged(int side);
+    return side ? emu_peer.unacknowledged() : host_peer.unacknowledged();
+  endfunction
+
+  function automatic void corrupt_next_frame(int side);
+    if (side == 0) host_peer.tx_corrupt_count = 1;
+    else emu_peer.tx_corrupt_count = 1;
+  endfunction
+
+  // With the far transmitter stalled, 14 maximum frames leave fewer than 9 free slots. The last one is
+  // sent again at once, as a duplicate or with a bad CRC, and its 9 slots of words must not reach the
+  // slots that the transmitter has still to read. The scoreboard checks every frame once they drain.
+  task automatic check_copy_into_full_buffer(int side, bit corrupt);
+    dla_frame frame;
+    int previous;
+    int frame_end;
+    int copy_end;
+    int waited;
+    string label;
+    label = $sformatf("%s %s copy of a long frame into a nearly full buffer", side_name(side),
+                      corrupt ? "corrupted" : "duplicate");
+    drain(3000, "before a long copy");
+    set_ready_hold(1 - side, 1);
+    queue_frames(side, 13, 0, MAX_PAYLOAD_BYTES, MAX_PAYLOAD_BYTES);
+    waited = 0;
+    while ((queued_on(side) != 0 || peer_unacknowledged(side) != 0) && waited < 1500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    frame = new_frame(0, MAX_PAYLOAD_BYTES);
+    previous = peer_end_edge(side);
+    queue_on(side, frame);
+    wait_frame_end(side, previous, 400, frame_end);
+    if (corrupt) corrupt_next_frame(side);
+    peer_replay(side);
+    wait_frame_end(side, frame_end, 60, copy_end);
+    if (frame_end < 0 || copy_end < 0) fail($sformatf("%s: frame or copy not sent", label));
+    wait_cycles(100);
+    if (peer_credit_left(side, 0) >= 9)
+      fail($sformatf("%s: %0d credits left, the buffer was not nearly full", label, peer_credit_left(side, 0)));
+    set_ready_hold(1 - side, 0);
+    drain(5000, label);
+  endtask
+
+  // The emulator side fills its TC0 buffer with one-credit frames behind a host peer that holds its credit,
+  // then sends a frame beyond the credit and replays it. Fillers move the frame's start across the lanes,
+  // so that in some rounds its last full word is written a word ahead of its CRC.
+  task automatic check_emu_overflow();
+    int previous;
+    int waited;
+    int rounds;
+    logic [15:0] value;
+    host_peer.hold_credits[0] = 1;
+    queue_frames(1, 2 * BUFFER_CREDITS, 0, 1, CREDIT_BYTES);
+    waited = 0;
+    while ((emu_peer.queued(0) != 0 || emu_peer.unacknowledged() != 0) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(200);
+    if (emu_peer.credit_left(0) != 0) fail($sformatf("emulator peer still has %0d TC0 credits", emu_peer.credit_left(0)));
+
+    previous = emu_peer.nac_received;
+    emu_peer.ignore_credits = 1;
+    emu_peer.expect_overflow = 1;
+    emu_peer.replay_timeout = 100000;
+    emu_peer.filler_percent = 60;
+    queue_frames(1, 1, 0, 16, 16);
+    wait_cycles(150);
+    rounds = 1;
+    for (int round = 0; round < 15; round++) begin
+      int replays;
+      replays = emu_peer.sent_replays;
+      emu_peer.request_replay();
+      waited = 0;
+      while (emu_peer.sent_replays == replays && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(20);
+      rounds++;
+    end
+    wait_cycles(40);
+    emu_peer.filler_percent = 0;
+    emu_peer.ignore_credits = 0;
+    emu_peer.expect_overflow = 0;
+    read_register(REG_EMU_RX_OVERFLOWS, value);
+    if (value != 16'(rounds))
+      fail($sformatf("EMU_RX_OVERFLOWS reads %0d after %0d frames beyond the credit", value, rounds));
+    if (emu_peer.nac_received != previous) fail("NAC sent for a frame beyond the credit on the emulator side");
+    if (emu_peer.unacknowledged() != 1) fail("frame beyond the credit was acknowledged on the emulator side");
+
+    host_peer.release_credits(0);
+    host_peer.hold_credits[0] = 0;
+    wait_cycles(1500);
+    emu_peer.request_replay();
+    emu_peer.replay_timeout = 3000;
+    drain(5000, "emulator overflow");
   endtask
 
   task automatic wait_pm_request(int side, int count, int limit, string label);
@@ -1154,6 +1315,26 @@ module soissons_dla_tb;
                          side_name(other)));
     end
     wait_cycles(pm_done_delay + 10);
+  endtask
+
+  // Three quick indications on one side give two requests on the other, the first and the last mode.
+  // The mode must not change while the first request is raised.
+  task automatic check_held_indications(int side, logic [7:0] first_mode);
+    int count;
+    int other;
+    other = 1 - side;
+    count = pm_request_mode[other].size();
+    pm_indicate(side, first_mode);
+    pm_indicate(side, first_mode + 8'h01);
+    pm_indicate(side, first_mode + 8'h02);
+    wait_pm_request(other, count + 2, 4000, "held indication");
+    wait_cycles(400);
+    if (pm_request_mode[other].size() != count + 2)
+      fail($sformatf("%0d requests on the %s side for three quick indications, expected 2",
+                     pm_request_mode[other].size() - count, side_name(other)));
+    else if (pm_request_mode[other][count] != first_mode || pm_request_mode[other][count + 1] != first_mode + 8'h02)
+      fail($sformatf("requests %h %h on the %s side, expected %h %h", pm_request_mode[other][count],
+                     pm_request_mode[other][count + 1], side_name(other), first_mode, first_mode + 8'h02));
   endtask
 
   // power mode relay during traffic
@@ -1206,23 +1387,15 @@ module soissons_dla_tb;
     end
 
     note("indications while a relay is pending");
-    count = pm_request_mode[0].size();
-    pm_indicate(1, 8'h11);
-    pm_indicate(1, 8'h12);
-    pm_indicate(1, 8'h13);
-    wait_pm_request(0, count + 2, 4000, "held indication");
-    wait_cycles(400);
-    if (pm_request_mode[0].size() != count + 2)
-      fail($sformatf("%0d requests for three quick indications, expected 2", pm_request_mode[0].size() - count));
-    else if (pm_request_mode[0][count] != 8'h11 || pm_request_mode[0][count + 1] != 8'h13)
-      fail($sformatf("requests %h %h, expected 11 13", pm_request_mode[0][count], pm_request_mode[0][count + 1]));
+    check_held_indications(1, 8'h11);
+    check_held_indications(0, 8'h21);
 
     note("reserved kind");
     count = pm_request_mode[1].size();
     pm_indicate(0, 8'hC7);
     wait_cycles(400);
     if (pm_request_mode[1].size() != count) fail("reserved power mode relayed");
-    ring.expect_value(REG_HOST_PM_MODE, 16'h0005, "HOST_PM_MODE after a reserved kind");
+    ring.expect_value(REG_HOST_PM_MODE, 16'h0023, "HOST_PM_MODE after a reserved kind");
 
     note("hibernate on the host side");
     host_peer.tx_pause = 1;
@@ -1609,6 +1782,24 @@ module soissons_dla_tb;
     pulse_tap_reset(TAP_RESET_NS);
     traffic_burst("after a TAP reset");
     ring.expect_value(REG_SCRATCH, 16'h7777, "SCRATCH after a TAP reset");
+
+    // the synchronizers are bypassed, so each block must leave reset with its pin
+    note("each reset alone in test mode");
+    test_mode = 1;
+    wait_cycles(4);
+    pulse_tap_reset(TAP_RESET_NS);
+    check_idcode("after a TAP reset in test mode");
+    pulse_core_reset(CORE_RESET_NS);
+    wait_link_up("core reset in test mode");
+    ring.expect_value(REG_SCRATCH, 16'h0000, "SCRATCH after a core reset in test mode");
+    ring.write(REG_SCRATCH, 16'h5AA5);
+    pulse_ring_reset(RING_RESET_NS);
+    repeat (4) @(posedge ring_clk);
+    ring.expect_value(REG_SCRATCH, 16'h5AA5, "SCRATCH after a ring reset in test mode");
+    traffic_burst("test mode");
+    test_mode = 0;
+    wait_cycles(4);
+    check_idcode("after test mode");
     report_traffic("resets");
   endtask
 

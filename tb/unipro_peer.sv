@@ -63,6 +63,8 @@ module unipro_peer #(
   int drop_next[2]       = '{0, 0};
   int framing_inject[$];
   bit force_nac          = 0;
+  int afc_lose_count     = 0;
+  int nac_corrupt_count  = 0;
   bit trace              = 0;
   bit forbid_new         = 0;
 
@@ -243,6 +245,8 @@ module unipro_peer #(
     nac_armed = 1;
     nac_request = 0;
     force_nac = 0;
+    afc_lose_count = 0;
+    nac_corrupt_count = 0;
     replay_watch = 0;
     replay_watch_blocked = 0;
     afc_owed[0] = 0;
@@ -636,7 +640,14 @@ module unipro_peer #(
           rx_state = RX_CONTROL_CRC;
         end
         RX_CONTROL_CRC: begin
-          if (value != ~rx_control_crc) begin
+          if (rx_control_kind == TYPE_AFC && value == ~rx_control_crc && afc_lose_count > 0) begin
+            // taken as a bad CRC, as if the line had hit the AFC
+            afc_lose_count--;
+            if (trace) $display("%0t %s: AFC lost", $time, NAME);
+            rx_injected_discards++;
+            nac_trigger(0);
+            rx_state = RX_DISCARD;
+          end else if (value != ~rx_control_crc) begin
             // counted as a CRC error, discarded like a framing error
             violation(rx_control_kind == TYPE_AFC ? "AFC with a bad CRC" : "NAC with a bad CRC");
             rx_crc_errors++;
@@ -709,12 +720,24 @@ module unipro_peer #(
   function automatic void start_nac();
     dla_symbol_queue_t symbols;
     symbols = nac_frame();
-    foreach (symbols[index]) control_queue.push_back(symbols[index]);
     nac_request = 0;
     nac_armed = 0;
     force_nac = 0;
     nac_sent++;
     owe_afc();
+
+    // a NAC lost on the line reaches the far receiver as a CRC error and starts no replay
+    if (nac_corrupt_count > 0) begin
+      nac_corrupt_count--;
+      symbols[1] ^= 17'h0_0001;
+      foreach (symbols[index]) control_queue.push_back(symbols[index]);
+      far_crc_errors_min++;
+      far_crc_errors_max++;
+      shadow_sequence_armed = 0;
+      if (trace) $display("%0t %s: NAC sent with a bad CRC", $time, NAME);
+      return;
+    end
+    foreach (symbols[index]) control_queue.push_back(symbols[index]);
     far_nac_received++;
     if (trace) $display("%0t %s: NAC", $time, NAME);
     if (check_replay_order && ready_percent >= 100 && !replay_watch_blocked) begin

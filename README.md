@@ -32,7 +32,7 @@ or signed off. Bench figures come from the sign-off run of bcd64b5.
 | standard cells | about 31,000 (plan) | 38,876 in the final netlist, buffers and ties aside (sign-off `size`) | route-01 |
 | utilization | 53% | 58.4% routed on the old core; 52.5% at global route on the new one | route-01, route-02 |
 | scan | 16 chains, 0 to 14 within 5% | 15 x 751 or 752 flops, chain 15 168 ring_clk flops; shift simulation passes | `make scan-sim` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes; 22 of 30 mutants caught (open) | sign-off |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes; 23 of 30 mutants caught (open) | sign-off |
 | clock insertion, skew | 3.0 ns, 0.6 ns | 3.245 ns and 0.663 ns at slow (misses); typical 2.204 and 0.510 ns | route-01, `make clock-check` |
 | idle and partial-load power | 15% and 60% of full load | 26.1% and 69.4% (misses; clock tree power of about 24 mW at idle) | `runs/power-01.rst` |
 | gated flops | 90% | 93.7% (10,802 of 11,527) | `make design-report` |
