@@ -69,7 +69,7 @@ Plan review
      - Soft blockages over the whole channel pushed the capture registers out of it. Up to 680 um of wire from the farthest ``DOUT`` bit exceeds the pin's 0.064 pF limit, and the buffer that repair adds leaves 0.55 to 0.8 ns for skew against 0.6 ns.
      - moderate
      - Capture, write stage and BIST registers are placed along each pin row by script before global placement, and only the rest of the channel is blocked.
-     - the floorplan stage (``flow/soissons_dla/floorplan.tcl``) places these registers in each macro's pin-row band and stops if one does not fit; placed timing at the slow corner in ``make signoff-early``. Open: ``scripts/check_floorplan.tcl`` has no item for the distance to the pins, and no report groups the macro read paths
+     - the floorplan stage (``flow/soissons_dla/floorplan.tcl``) places these registers in each macro's pin-row band and stops if one does not fit; placed timing at the slow corner in ``make signoff-early``. ``make check-floorplan`` (item ``capture-registers``) in ``make ci`` requires every register that takes a ``DOUT`` bit, directly or through buffers, to lie within 300 um of its pin, measured along x and y on the placed database, failing case ``make check-floorplan-bad``. The pin's 0.064 pF less the register's 2.6 fF leave 317 um of wire at the kit's 0.173 fF/um raised 12% for the slow corner, and 300 um keeps about 5% of that for detours. ``make macro-paths`` (``scripts/macro_paths.tcl``) in ``make signoff`` puts each macro's read paths in a group of their own and fails on a group without paths or with negative setup slack at the slow corner or hold slack at the fast corner of the routed design, failing case ``make macro-paths-bad``
 
 Second review
 =============

@@ -51,13 +51,20 @@ ci-flow: place check-floorplan
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	FLOORPLAN_DB=$(FLOW_DIR)/3_place.odb FLOORPLAN_STAGE=$(FLOW_CHECK_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on this deliberately broken floorplan; the target passes only if it does.
+FLOORPLAN_ITEMS := utilization keep-outs orientation pins routing-layers chains capture-registers
+
+# The check must fail on this deliberately broken floorplan, every item for its own reason;
+# the target passes only if it does.
 check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)
 	@if FLOORPLAN_DEF=tests/cases/check_floorplan_bad/bad.def FLOORPLAN_SETTINGS=tests/cases/check_floorplan_bad/settings.tcl \
-	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a broken floorplan"; exit 1; \
-	else \
-	  echo "check_floorplan failed on the broken floorplan, as expected"; \
 	fi
+	@for item in $(FLOORPLAN_ITEMS); do \
+	  grep -q "^FAIL $$item " $(FLOW_DIR)/check_floorplan_bad.log || { grep '^PASS\|^FAIL' $(FLOW_DIR)/check_floorplan_bad.log; echo "check_floorplan did not fail on $$item"; exit 1; }; \
+	done
+	@grep -q "^FAIL capture-registers .*captured over 300 um from the pin" $(FLOW_DIR)/check_floorplan_bad.log || { echo "check_floorplan did not find the distant capture register"; exit 1; }
+	@echo "check_floorplan failed on every item of the broken floorplan, as expected"
 
 flow-force:

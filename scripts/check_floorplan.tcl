@@ -200,7 +200,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found $iterm
-      } elseif {$pin eq "A" && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} { lappend nets $out }
       }
@@ -249,7 +249,7 @@ proc stray_enables {} {
     dict set enable_nets $net 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }
@@ -331,6 +331,117 @@ proc check_chains {stage} {
   result chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "$scan_chains chains of [join $lengths { }] flops"}]
 }
 
+# Capture registers of the macro read data. The pin's 0.064 pF take the D pin's 2.6 fF and
+# 317 um of wire at the slow corner (0.173 fF/um, scaled by 1.12), so a register may lie at
+# most 300 um from its pin, measured along x and y, and the route keeps about 5% for detours.
+set capture_limit 300
+
+# Registers that a read data pin reaches through buffers, inverters and delay cells, and any
+# other cell on the way.
+proc capture_loads {net} {
+  set registers {}
+  set logic {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_antenna* $master]} continue
+      if {[string match sg13g2_*df* $master] || [string match {sg13g2_dl[hl]*} $master]} {
+        lappend registers $iterm
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      } else {
+        lappend logic $iterm
+      }
+    }
+  }
+  return [list $registers $logic]
+}
+
+proc pin_distance {from to} {
+  lassign [$from getAvgXY] found x1 y1
+  if {!$found} { lassign [[$from getInst] getLocation] x1 y1 }
+  lassign [$to getAvgXY] found x2 y2
+  if {!$found} { lassign [[$to getInst] getLocation] x2 y2 }
+  return [to_um [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+
+proc check_capture {macros} {
+  global macro_masters capture_limit
+  set problems {}
+  set far {}
+  set masters [lmap inst $macros { [$inst getMaster] getName }]
+  foreach master $macro_masters {
+    if {$master ni $masters} { lappend problems "no instance of $master" }
+  }
+  set bits 0
+  set worst 0.0
+  set worst_text ""
+  foreach inst $macros {
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[string match {*DOUT\[*} [[$iterm getMTerm] getName]]} { lappend pins $iterm }
+    }
+    if {![llength $pins]} {
+      lappend problems "$name has no DOUT pins"
+      continue
+    }
+    set missing 0
+    set macro_worst 0.0
+    set macro_text ""
+    set macro_bits 0
+    foreach pin $pins {
+      set pin_name [[$pin getMTerm] getName]
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        incr missing
+        continue
+      }
+      lassign [capture_loads $net] registers logic
+      foreach iterm $logic {
+        lappend problems "$name/$pin_name drives [[$iterm getInst] getName] before its register"
+      }
+      if {![llength $registers]} {
+        incr missing
+        continue
+      }
+      foreach register $registers {
+        set distance [pin_distance $pin $register]
+        set text [format "%.1f um from %s/%s to %s" $distance $name $pin_name [[$register getInst] getName]]
+        if {$distance > $capture_limit} { lappend far $text }
+        if {$distance > $macro_worst} {
+          set macro_worst $distance
+          set macro_text $text
+        }
+      }
+      incr macro_bits
+    }
+    incr bits $macro_bits
+    if {$missing} {
+      lappend problems "$name: $missing of [llength $pins] DOUT bits reach no register"
+    }
+    if {$macro_bits} {
+      puts [format "     %-20s %3d bits, worst %s" $name $macro_bits $macro_text]
+    }
+    if {$macro_worst > $worst} {
+      set worst $macro_worst
+      set worst_text $macro_text
+    }
+  }
+  if {![llength $macros]} { lappend problems "no macros found" }
+  if {[llength $far]} {
+    set far [lsort -real -decreasing -index 0 $far]
+    set problems [linsert $problems 0 "[llength $far] of $bits bits captured over $capture_limit um from the pin, worst [join [lrange $far 0 2] {; }]"]
+  }
+  result capture-registers [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] {; }] : "$bits DOUT bits of [llength $macros] macros, worst $worst_text (at most $capture_limit um)"}]
+}
+
 # load
 set failed [catch {
   source [env_or FLOORPLAN_SETTINGS flow/soissons_dla/setup.tcl]
@@ -355,6 +466,7 @@ set failed [catch {
   check_pins
   check_layers
   check_chains [env_or FLOORPLAN_STAGE ""]
+  check_capture $macros
 } message]
 if {$failed} {
   result check 0 "could not run: $message"

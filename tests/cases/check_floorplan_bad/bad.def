@@ -207,10 +207,12 @@ ROW ROW_199 CoreSite 15360 767340 FS DO 2020 BY 1 STEP 480 0 ;
 ROW ROW_200 CoreSite 15360 771120 N DO 2020 BY 1 STEP 480 0 ;
 ROW ROW_201 CoreSite 15360 774900 FS DO 2020 BY 1 STEP 480 0 ;
 ROW ROW_202 CoreSite 15360 778680 N DO 2020 BY 1 STEP 480 0 ;
-COMPONENTS 3 ;
+COMPONENTS 5 ;
 - u_fb_h2e_tc0.u_lo RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 100320 100800 ) N ;
 - u_fb_h2e_tc0.u_hi RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 100320 400680 ) N ;
 - u_host_rx.valid_reg sg13g2_dfrbpq_1 + PLACED ( 300000 393120 ) N ;
+- u_fb_h2e_tc0.dout_buf sg13g2_buf_1 + PLACED ( 900000 771120 ) N ;
+- u_fb_h2e_tc0.capture_reg sg13g2_dfrbpq_1 + PLACED ( 950400 771120 ) N ;
 END COMPONENTS
 PINS 3 ;
 - host_rx_valid + NET host_rx_valid + DIRECTION INPUT + USE SIGNAL
@@ -220,9 +222,11 @@ PINS 3 ;
 - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
   + LAYER Metal4 ( -100 0 ) ( 100 500 ) + PLACED ( 500160 0 ) N ;
 END PINS
-NETS 3 ;
+NETS 5 ;
 - host_rx_valid ( PIN host_rx_valid ) ( u_host_rx.valid_reg D ) ;
 - emu_rx_valid ( PIN emu_rx_valid ) ;
-- core_clk ( PIN core_clk ) ( u_host_rx.valid_reg CLK ) ;
+- core_clk ( PIN core_clk ) ( u_host_rx.valid_reg CLK ) ( u_fb_h2e_tc0.capture_reg CLK ) ;
+- u_fb_h2e_tc0.dout ( u_fb_h2e_tc0.u_hi B_DOUT[0] ) ( u_fb_h2e_tc0.dout_buf A ) ;
+- u_fb_h2e_tc0.dout_late ( u_fb_h2e_tc0.dout_buf X ) ( u_fb_h2e_tc0.capture_reg D ) ;
 END NETS
 END DESIGN
