@@ -170,3 +170,4 @@ Records
 - ``cts-01.rst``: the clock tree, from the stock tree's 4.6 to 6.2 ns to the planned structure.
 - ``mutants-02.rst``: three more survivors answered, and why the other seven change no port.
 - ``route-01.rst``: the first routed design, its sign-off run and the repair stage that followed.
+- ``mutants-03.rst``: the seven survivors checked against the bench rules; none can be caught at the ports.
