@@ -61,36 +61,142 @@ proc unroute_changed_nets {before} {
   return $changed
 }
 
-# True when a wire has a segment that is neither horizontal nor vertical, as a wire does whose
-# end no longer meets a pin that moved. The detailed router refuses such wires (DRT-1010).
-proc skewed_wire {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set last {}
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-        return 1
-      }
-      set last $point
-    }
+# Every signal wire off, guides kept. The router reads some wires of a stored database wrongly
+# (a turn into a wire extension comes back as a skewed segment, DRT-1010) and then finds
+# hundreds of thousands of false shorts and min-area errors on unchanged nets, so an ECO
+# routes every signal net again on its guides.
+proc unroute_signal_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr count
   }
-  return 0
+  return $count
 }
 
-proc unroute_skewed_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || ![skewed_wire $wire]} continue
-    lappend names [$net getName]
-    odb::dbWire_destroy $wire
+# Clock pads that the extracted tree no longer needs. The estimate at global route read some
+# branches early and padded them, and after extraction those same branches are the latest.
+# Taking a pad out lowers every sink below it by the pad's own delay, and a pad goes only when
+# all its sinks then stay at or above floor (ns). Chains are read from the top down, so the
+# pad that serves the most sinks goes first.
+proc pad_delay {inst} {
+  global pad_delays
+  if {![info exists pad_delays($inst)]} {
+    set in [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set out [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    set pad_delays($inst) [expr {$out - $in}]
   }
-  puts "nets with skewed wiring routed again: [llength $names] [lrange $names 0 9]"
-  return [llength $names]
+  return $pad_delays($inst)
+}
+
+# Loads of a tree net as {iterm output-net earliest latest}: a buffer, inverter or gate with the
+# sinks below it, a sink with its own arrival. Kept for the whole session.
+proc tree_loads {net} {
+  global tree_load_cache
+  if {![info exists tree_load_cache($net)]} {
+    set loads {}
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+      if {[master_kind [$inst getMaster]] in {gate buffer inverter}} {
+        set output [clock_output $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set out [$output getNet]
+        set earliest 1e9
+        set latest -1e9
+        foreach load [tree_loads $out] {
+          set earliest [expr {min($earliest, [lindex $load 2])}]
+          set latest [expr {max($latest, [lindex $load 3])}]
+        }
+        lappend loads [list $iterm $out $earliest $latest]
+      } else {
+        set arrival [clock_arrival $iterm]
+        lappend loads [list $iterm NULL $arrival $arrival]
+      }
+    }
+    set tree_load_cache($net) $loads
+  }
+  return $tree_load_cache($net)
+}
+
+proc pads_to_trim {net floor offset} {
+  set trimmed {}
+  set earliest 1e9
+  set latest -1e9
+  foreach load [tree_loads $net] {
+    lassign $load iterm out early late
+    if {$out ne "NULL"} {
+      set inst [$iterm getInst]
+      set shift $offset
+      if {[string match clock_pad_* [$inst getName]]} {
+        set delay [pad_delay $inst]
+        if {$early - $offset - $delay >= $floor} {
+          lappend trimmed $inst
+          set shift [expr {$offset + $delay}]
+        }
+      }
+      lassign [pads_to_trim $out $floor $shift] below early late
+      lappend trimmed {*}$below
+    } else {
+      set early [expr {$early - $offset}]
+      set late [expr {$late - $offset}]
+    }
+    set earliest [expr {min($earliest, $early)}]
+    set latest [expr {max($latest, $late)}]
+  }
+  return [list $trimmed $earliest $latest]
+}
+
+# The floor, in steps of 10 ps, that gives the earliest latest arrival with a spread of at
+# most window; the pads that it takes out go.
+proc trim_clock_pads {net window} {
+  lassign [pads_to_trim $net 1e9 0.0] unused earliest latest
+  set best [list {} $earliest $latest]
+  for {set floor $latest} {$floor > $earliest - 1.5} {set floor [expr {$floor - 0.01}]} {
+    set plan [pads_to_trim $net $floor 0.0]
+    lassign $plan trimmed low high
+    if {$high - $low <= $window && $high < [lindex $best 2]} {
+      set best $plan
+    }
+  }
+  lassign $best trimmed low high
+  puts [format "clock pads: %d of them taken out, sinks %.3f to %.3f ns before, %.3f to %.3f ns expected" \
+    [llength $trimmed] $earliest $latest $low $high]
+  foreach inst $trimmed {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    foreach iterm [$out getITerms] {
+      if {$iterm eq [$inst findITerm X]} continue
+      $iterm disconnect
+      $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+  return [llength $trimmed]
+}
+
+# Clock buffers under sg13g2_buf_16 whose loads see more slew than limit (ns) take the
+# largest size. Returns the nets they drive, which are then left alone by the splitting.
+proc upsize_slow_clock_drivers {ports limit master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set nets {}
+  foreach net [clock_tree_nets $ports] {
+    set driver [clock_driver $net]
+    set inst [$driver getInst]
+    if {[master_kind [$inst getMaster]] ne "buffer" || [[$inst getMaster] getName] eq $master_name} continue
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      if {[string match sg13g2_antenna* [[$load getMaster] getName]]} continue
+      set worst [expr {max($worst, [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+    if {$worst <= $limit} continue
+    $inst swapMaster $master
+    lappend nets $net
+  }
+  return $nets
 }

@@ -33,6 +33,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
+
+# Clock tree on the extracted wiring: pads that no longer balance anything, then slew. Every
+# split is one level more on its branch, so only the worst nets are split (0.18 ns at slow is
+# about 0.14 ns at typical) and the rest are left to larger drivers.
+set port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+trim_clock_pads $port_net 0.59
+set upsized [upsize_slow_clock_drivers {core_clk ring_clk tap_tck} 0.14 sg13g2_buf_16]
+puts "clock buffers upsized for slew: [llength $upsized]"
+set upper_nets [lsearch -all -inline -glob [lmap net [clock_tree_nets core_clk] { $net getName }] clock_trunk_*]
+set skip [concat $upsized [lmap name $upper_nets { [ord::get_db_block] findNet $name }] $port_net]
+# new split buffers are numbered on from the tree stage's
+set split_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_slew_([0-9]+)$} [$inst getName] -> index]} {
+    set split_count [expr {max($split_count, $index + 1)}]
+  }
+}
+puts "clock nets split for slew: [split_slow_nets {core_clk ring_clk tap_tck} $skip 0.18 60 1e9 sg13g2_buf_16]"
+
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
@@ -56,7 +75,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_conges
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-unroute_skewed_nets
+puts "signal nets routed again: [unroute_signal_nets]"
 write_db $flow_dir/5_2_eco_placed.odb
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
 
