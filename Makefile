@@ -35,7 +35,7 @@ ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-bad c
 # each check runs even when an earlier one fails, and the target fails if any did
 OWN_CHECKS := scan-sim scan-sim-bad reset-x reset-x-bad clock-check clock-check-bad check-floorplan \
               power power-bad design-report design-report-bad ir-map \
-              macro-paths macro-paths-bad
+              macro-paths macro-paths-bad bist-sim bist-sim-bad
 
 signoff: $(BUILD)/flow/6_final.gds
 	@failed=""; \

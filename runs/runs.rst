@@ -171,3 +171,4 @@ Records
 - ``mutants-02.rst``: three more survivors answered, and why the other seven change no port.
 - ``route-01.rst``: the first routed design, its sign-off run and the repair stage that followed.
 - ``mutants-03.rst``: the seven survivors checked against the bench rules; none can be caught at the ports.
+- ``bist-01.rst``: the memory BIST through the TAP in a timing-annotated simulation of the routed netlist, three corners and a stuck bit.
