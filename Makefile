@@ -33,13 +33,14 @@ ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-bad c
 
 # everything from a clean checkout to GDS, then the sign-off run and the project's own checks;
 # each check runs even when an earlier one fails, and the target fails if any did
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 OWN_CHECKS := scan-sim scan-sim-bad reset-x reset-x-bad clock-check clock-check-bad check-floorplan \
               power power-bad design-report design-report-bad ir-map \
               macro-paths macro-paths-bad bist-sim bist-sim-bad
 
 signoff: $(BUILD)/flow/6_final.gds
 	@failed=""; \
-	signoff run $(CONFIG) -j 12 || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j 12 $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"

@@ -9,7 +9,12 @@ source flow/lib/route.tcl
 source flow/lib/eco.tcl
 
 read_corner_views {slow fast}
-read_db $flow_dir/5_route.odb
+# ECO_ROUND 1 repairs the detailed route, round 2 repairs round 1 once more, where the nets
+# that round 1 changed have their own extraction.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [dict get {1 5_route 2 5_2_eco} $eco_round]
+set stage [dict get {1 5_2_eco 2 5_3_eco} $eco_round]
+read_db $flow_dir/$source.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 set_wire_parasitics
@@ -21,8 +26,8 @@ set_route_layers
 # better than extraction, so the last misses are repaired here, on the extracted wiring.
 # The nets that the resizer adds or changes get no estimate (EST-0027, wire load): with a
 # placement estimate under the extraction the resizer stops with EST-0104.
-read_extracted $flow_dir/5_2_eco_before
-report_stage 5_2_eco_before
+read_extracted $flow_dir/${stage}_before
+report_stage ${stage}_before
 
 remove_fillers
 set before [net_signatures]
@@ -38,7 +43,9 @@ global_route -start_incremental
 # split is one level more on its branch, so only the worst nets are split (0.18 ns at slow is
 # about 0.14 ns at typical) and the rest are left to larger drivers.
 set port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
-trim_clock_pads $port_net 0.59
+if {$eco_round == 1} {
+  trim_clock_pads $port_net 0.59
+}
 set upsized [upsize_slow_clock_drivers {core_clk ring_clk tap_tck} 0.14 sg13g2_buf_16]
 puts "clock buffers upsized for slew: [llength $upsized]"
 set upper_nets [lsearch -all -inline -glob [lmap net [clock_tree_nets core_clk] { $net getName }] clock_trunk_*]
@@ -52,8 +59,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock nets split for slew: [split_slow_nets {core_clk ring_clk tap_tck} $skip 0.18 60 1e9 sg13g2_buf_16]"
 
-repair_design
-repair_timing -setup -repair_tns 100
+# The second round aims 0.1 ns high, since the nets it changes are timed by wire load until
+# they are routed, which read 0.5 to 0.8 ns better than extraction on the root gate enables.
+if {$eco_round == 2} {
+  # a buffer at every switching port, which sign-off wants between the block's edge and logic
+  buffer_ports -inputs -outputs
+  repair_design -slew_margin 15 -cap_margin 15
+} else {
+  repair_design
+}
+repair_timing -setup -repair_tns 100 -setup_margin [expr {$eco_round == 1 ? 0.0 : 0.1}]
 repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move.
@@ -70,27 +85,27 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 puts "nets to route again: [unroute_changed_nets $before]"
-global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 puts "signal nets routed again: [unroute_signal_nets]"
-write_db $flow_dir/5_2_eco_placed.odb
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+write_db $flow_dir/${stage}_placed.odb
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
 # Antennas on the rerouted nets, as after the first detailed route
 set round 0
-while {[check_antennas -report_file $report_dir/5_2_eco_antennas_$round.txt] && $round < 3} {
+while {[check_antennas -report_file $report_dir/${stage}_antennas_$round.txt] && $round < 3} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
   incr round
 }
 global_connect
 check_placement -verbose
 check_supplies
-report_route_drc $report_dir/5_2_eco_drc.rpt
-write_db $flow_dir/5_2_eco.odb
+report_route_drc $report_dir/${stage}_drc.rpt
+write_db $flow_dir/$stage.odb
