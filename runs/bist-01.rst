@@ -188,5 +188,35 @@ Not checked
 * The slow and fast parasitics are scaled copies of the typical extraction, not extractions
   of their own.
 * The stuck bit was run at the typical corner only.
-* The run used ``5_route.odb`` and its extraction from before the ECO step, not the final
-  database. The same check on ``6_final`` is still to be run.
+* The stuck-bit case ran on the final database alone, not on the copy above.
+
+Final database
+==============
+
+``make bist-sim`` and ``make bist-sim-bad`` then ran on the final database of commit 6514828
+(after both repair rounds), at the same time, with four vvp processes. Every corner passes
+with status 0003 after 70 us, and the stuck bit fails macro 11 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - result
+     - annotation
+     - run time
+   * - typ
+     - PASS
+     - 2,228 s
+     - 2,330 s
+   * - slow
+     - PASS
+     - 2,283 s
+     - 2,385 s
+   * - fast
+     - PASS
+     - 2,228 s
+     - 2,319 s
+   * - typ, stuck bit in macro 11
+     - FAIL on macro 11 alone, as expected
+     -
+     -
