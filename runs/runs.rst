@@ -156,6 +156,28 @@ add 1.805 mm2).
      - 
      - 
      - 48.8%
+   * - route-03
+     - 6514828
+     - two repair rounds on the extracted wiring, every signal net routed again, GDS
+     - -0.166
+     - -1.57
+     - met
+     - 0
+     - 0
+     - 56,034
+     - 1.355
+     - 52.6%
+   * - full-02
+     - 6514828
+     - full sign-off run with ``--record`` on route-03
+     - -0.166
+     - -1.57
+     - met
+     - 
+     - 0
+     - 
+     - 1.355
+     - 52.6%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -172,3 +194,4 @@ Records
 - ``route-01.rst``: the first routed design, its sign-off run and the repair stage that followed.
 - ``mutants-03.rst``: the seven survivors checked against the bench rules; none can be caught at the ports.
 - ``bist-01.rst``: the memory BIST through the TAP in a timing-annotated simulation of the routed netlist, three corners and a stuck bit.
+- ``route-03.rst``: two repair rounds on the extracted wiring, the rerouting that they need, and the full sign-off run full-02.

@@ -148,7 +148,7 @@ if {[catch {read_sdc constraints/func.sdc} message]} { stop "$run: constraints/f
 if {[catch {read_spef $parasitics} message]} { stop "$run: read_spef $parasitics: $message" }
 set_propagated_clock [all_clocks]
 
-# Every driver of a net needs its parasitics; the tree's dummy loads drive none.
+# Every driver of a net with loads needs its parasitics; the tree's dummy loads drive none.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set parasitic_report [sta::redirect_string_end]
@@ -157,7 +157,11 @@ set bare {}
 foreach line [split $parasitic_report \n] {
   set name [string trim $line]
   if {[string first / $name] < 0 || [catch {get_pins $name} pin]} continue
-  if {[$pin net] ne "NULL"} { lappend bare $name }
+  set net [$pin net]
+  if {$net eq "NULL"} continue
+  # a driver left with no load has no wire to extract
+  if {![llength [get_pins -quiet -of_objects $net -filter "direction==input"]] && ![llength [get_ports -quiet -of_objects $net]]} continue
+  lappend bare $name
 }
 if {[llength $bare]} { stop "$run: [llength $bare] drivers without parasitics in $parasitics, such as [lindex $bare 0]" }
 

@@ -9,36 +9,44 @@ Frames cross the die in 4 KB frame buffers, one per class and direction. The blo
 flat level, `soissons_dla`, in IHP SG13G2 at 115 MHz, with 12 SRAM macros, a register ring
 node and memory BIST behind an IEEE 1149.1 TAP.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 ## Status
 
-**Not signed off.** RTL freeze is not declared. The design has been routed to GDS once, on
-the 2,850 x 1,900 um core of commit bcd64b5 (run route-01 in `runs/runs.rst`). The full
-sign-off run on that layout passed DRC, LVS, routing, antennas, the power grid, IR drop, power,
-gate-level simulation of every bench run on the final netlist (the mbist run included),
-equivalence and coverage. Setup, hold, electrical rules, clock-pin slew and the clock targets
-are missed, and each miss is listed with its figure in `signoff/pending`. Since then the chain
-15 scan constraints were fixed, the crossings listed, a repair stage on the extracted wiring
-written (its incremental reroute still stops with DRT-1010, so it is not yet in the chain to GDS), and the core enlarged to 3,000 x 2,000 um for 53% utilization
-(commit 051245e). That outline has been placed and routed (run route-02) but not yet repaired
-or signed off. Bench figures come from the sign-off run of bcd64b5.
+**Not signed off.** RTL freeze is declared on top of commit 4096fc4: the RTL under `rtl/`
+is that of commit 4ef2588, unchanged since, and from here an RTL change needs a reason from a
+report, a review or a failing test, stated in its commit.
+
+The figures below come from commit 6514828, the flow to GDS on the 3,000 x 2,000 um core with
+two repair rounds on the extracted wiring (run route-03 in `runs/runs.rst`), and from the full
+sign-off run on it, full-02, whose figures are in `runs/signoff.csv`. That run passed DRC,
+LVS, routing, antennas, the power grid, placement, macros, IR drop, power, gate-level simulation of every bench run
+on the final netlist, equivalence, crossings, bench and coverage. Setup at the slow corner,
+the electrical rules and the mutants are open, and each is listed with its figure in
+`signoff/pending`. The run's verdict was FAIL only because two rows of that list were left
+from the first layout (clock-pin slew and the record), which the run reported as no longer
+needed. They are removed, and a run of the clocks check alone (check-03) then passed. The
+record's own comparison waits for the next full run. The clock tree misses insertion, skew and
+slew at the slow corner, and idle and partial-load power miss their shares. The memory BIST
+passes on the final netlist at all three corners.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | routed: setup -2.166 ns, hold -0.114 ns (misses); 3,000 x 2,000 um core at global route: -0.031 ns, hold +0.03 ns | route-01, route-02 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup -0.166 ns at slow (22 endpoints, miss); hold met at every corner | full-02 |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | 22 slew and 37 capacitance pins over at slow (miss) | full-02 |
+| clock-pin slew | 150 ps at typical | passes | full-02 |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| standard cells | about 31,000 (plan) | 38,876 in the final netlist, buffers and ties aside (sign-off `size`) | route-01 |
-| utilization | 53% | 58.4% routed on the old core; 52.5% at global route on the new one | route-01, route-02 |
+| standard cells | about 31,000 (plan) | 38,876 in the final netlist, buffers and ties aside (sign-off `size`) | full-02 |
+| utilization | 53% | 52.6% routed: 1.355 mm2 of standard cells and 1.806 mm2 of macros on a 6.01 mm2 core | `make design-report` |
 | scan | 16 chains, 0 to 14 within 5% | 15 x 751 or 752 flops, chain 15 168 ring_clk flops; shift simulation passes | `make scan-sim` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes; 23 of 30 mutants caught (open) | sign-off |
-| clock insertion, skew | 3.0 ns, 0.6 ns | 3.245 ns and 0.663 ns at slow (misses); typical 2.204 and 0.510 ns | route-01, `make clock-check` |
-| idle and partial-load power | 15% and 60% of full load | 26.1% and 69.4% (misses; clock tree power of about 24 mW at idle) | `runs/power-01.rst` |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes; 23 of 30 mutants caught (open) | full-02 |
+| clock insertion, skew | 3.0 ns, 0.6 ns | 3.496 ns and 0.717 ns at slow (misses); typical and fast pass | `make clock-check` |
+| idle and partial-load power | 15% and 60% of full load | idle 25.6% and partial 69.1% of 91.18 mW (misses); idle macro power 0.0% of full load; the whole full-load run reads 70.81 mW against sign-off's 71.00 mW | `make power` |
 | gated flops | 90% | 93.7% (10,802 of 11,527) | `make design-report` |
-| idle macro power | 5% of full load | 0.03% | `runs/power-01.rst` |
-| static IR drop | 1.6% per rail at full load | 0.88% VDD, 0.62% VSS (sign-off `ir`, maps in `runs/ir_VDD.png`, `runs/ir_VSS.png`) | route-01 |
-| BIST on the final netlist | all 12 macros pass | passes in sign-off's gate-level runs (zero delay); the timing-annotated run is open | route-01 |
+| static IR drop | 1.6% per rail at full load | 0.489% VDD, 0.389% VSS (maps in `runs/ir_VDD.png`, `runs/ir_VSS.png`) | full-02 |
+| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays; a stuck bit fails its macro alone | `make bist-sim` |
+| macro read paths | met | worst +1.079 ns setup at slow, +2.112 ns hold at fast | `make macro-paths` |
 
 Open items that sign-off tracks, and the project's own misses, are in `signoff/pending`.
 
@@ -53,9 +61,10 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 | `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case (about 15 minutes) |
 | `make scan-sim`, `make reset-x` | the scan shift simulation through all 16 chains, and the four-state reset check |
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
-| `make eco` | the repair round on the extracted wiring after detailed routing (not yet in the chain to GDS) |
-| `make signoff` | everything to GDS, then `signoff run` and the project's own checks |
-| `make picture` | the layout picture above |
+| `make clock-check`, `make macro-paths`, `make bist-sim` | clock insertion, skew and slew at every corner and mode, the macro read paths per macro, and the memory BIST in a timing-annotated simulation of the final netlist, each with a failing case (`-bad`) |
+| `make eco`, `make eco2` | the two repair rounds on the extracted wiring after detailed routing, each routing every signal net again |
+| `make signoff` | everything to GDS, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make picture FROM=6_final` | the layout picture above, drawn from the routed database |
 | `make synth floorplan place` | the flow stages, one database each under `build/flow` |
 | `make model` | the Murphi models of the link protocol and the transmitter pipeline (outside CI) |
 
