@@ -178,6 +178,17 @@ add 1.805 mm2).
      - 
      - 1.355
      - 52.6%
+   * - ci-04
+     - 4096fc4
+     - clean clone, empty HOME, ``.ci/run`` in 12 min 17 s, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48.8%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
