@@ -133,7 +133,7 @@ Sign-off
 
 The two failures were pending rows left from route-01 that this run no longer needed: the
 clock-pin slew at typical passes (worst 135 ps), and ``--record`` wrote ``runs/signoff.csv``.
-Both rows are gone, and ``signoff run ... --only clocks,record`` on the same layout (check-03) then passed clocks, 33 of 33 items. Its record check could not compare, since a partial run gives no main figures, and waits for the next full run. Hold passes at every corner (worst +0.016 ns at fast),
+Both rows are gone, and ``signoff run ... --only clocks,record`` on the same layout (check-03) then passed clocks, 33 of 33 items. A second full run on commit 647f18c (full-03, 58 minutes) then ended ``SIGNOFF OPEN soissons_dla (not signed off): 27 passed; open: mutants, slack, electrical``, with the record passing 17 of 17 items. Hold passes at every corner (worst +0.016 ns at fast),
 IR drop is 0.489% on VDD and 0.389% on VSS, sign-off's power is 71.00 mW, and the final
 netlist has 38,876 cells, buffers and ties aside. DRC took 49 of the run's 58 minutes.
 

@@ -189,6 +189,17 @@ add 1.805 mm2).
      - 
      - 
      - 48.8%
+   * - full-03
+     - 647f18c
+     - full sign-off run on route-03 with the pending list renewed: SIGNOFF OPEN
+     - -0.166
+     - -1.57
+     - met
+     - 
+     - 0
+     - 
+     - 1.355
+     - 52.6%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.

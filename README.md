@@ -23,10 +23,11 @@ sign-off run on it, full-02, whose figures are in `runs/signoff.csv`. That run p
 LVS, routing, antennas, the power grid, placement, macros, IR drop, power, gate-level simulation of every bench run
 on the final netlist, equivalence, crossings, bench and coverage. Setup at the slow corner,
 the electrical rules and the mutants are open, and each is listed with its figure in
-`signoff/pending`. The run's verdict was FAIL only because two rows of that list were left
-from the first layout (clock-pin slew and the record), which the run reported as no longer
-needed. They are removed, and a run of the clocks check alone (check-03) then passed. The
-record's own comparison waits for the next full run. The clock tree misses insertion, skew and
+`signoff/pending`. Its verdict was FAIL only because two rows of that list were left from the
+first layout (clock-pin slew and the record). With them removed, a second full run on the same
+layout (full-03, commit 647f18c) ends SIGNOFF OPEN: 27 checks pass, the record among them
+(17 of 17 figures within 2% of `runs/signoff.csv`), and mutants, slack and electrical are open.
+The clock tree misses insertion, skew and
 slew at the slow corner, and idle and partial-load power miss their shares. The memory BIST
 passes on the final netlist at all three corners.
 
