@@ -10,6 +10,8 @@ TOP          := soissons_dla
 CONFIG       := signoff/$(TOP).toml
 BUILD        := build
 THREADS      ?= 8
+# parallel checks of one sign-off run
+SIGNOFF_JOBS ?= 12
 REPLAY_FRAMES ?= 8
 
 .PHONY: all ci picture signoff signoff-function signoff-early lock clean
@@ -40,7 +42,7 @@ OWN_CHECKS := scan-sim scan-sim-bad reset-x reset-x-bad clock-check clock-check-
 
 signoff: $(BUILD)/flow/6_final.gds
 	@failed=""; \
-	signoff run $(CONFIG) -j 12 $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
