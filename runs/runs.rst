@@ -200,6 +200,50 @@ add 1.805 mm2).
      - 
      - 1.355
      - 52.6%
+   * - route-04a
+     - d0ae0b6 (try 3a)
+     - third repair round on round 2, electrical misses repaired on the extraction, routed again
+     - -0.220
+     - -1.52
+     - -0.03
+     - 
+     - 0
+     - 
+     - 
+     - 52.6%
+   * - route-04b
+     - d0ae0b6
+     - third repair round with the slow capacitance read 15% high; stopped in the second antenna round
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 52.8%
+   * - clean-04
+     - 0069875
+     - clean clone, empty build folder, ``make route``, ``make eco2``, ``make gds``: every database byte-identical to route-03
+     - -0.166
+     - -1.58
+     - +0.02
+     - 0
+     - 0
+     - 
+     - 1.355
+     - 52.6%
+   * - full-04
+     - d0ae0b6
+     - full sign-off with ``--record`` and every own check on the layout of clean-04: SIGNOFF OPEN, 26 passed
+     - -0.166
+     - -1.58
+     - +0.016
+     - 
+     - 0
+     - 
+     - 1.355
+     - 52.6%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -217,3 +261,4 @@ Records
 - ``mutants-03.rst``: the seven survivors checked against the bench rules; none can be caught at the ports.
 - ``bist-01.rst``: the memory BIST through the TAP in a timing-annotated simulation of the routed netlist, three corners and a stuck bit.
 - ``route-03.rst``: two repair rounds on the extracted wiring, the rerouting that they need, and the full sign-off run full-02.
+- ``route-04.rst``: a third repair round tried twice and left out of the chain, the layout rebuilt byte for byte from an empty build folder, and the full sign-off run full-04.

@@ -17,35 +17,38 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 is that of commit 4ef2588, unchanged since, and from here an RTL change needs a reason from a
 report, a review or a failing test, stated in its commit.
 
-The figures below come from commit 6514828, the flow to GDS on the 3,000 x 2,000 um core with
-two repair rounds on the extracted wiring (run route-03 in `runs/runs.rst`), and from the full
-sign-off run on it, full-02, whose figures are in `runs/signoff.csv`. That run passed DRC,
-LVS, routing, antennas, the power grid, placement, macros, IR drop, power, gate-level simulation of every bench run
-on the final netlist, equivalence, crossings, bench and coverage. Setup at the slow corner,
-the electrical rules and the mutants are open, and each is listed with its figure in
-`signoff/pending`. Its verdict was FAIL only because two rows of that list were left from the
-first layout (clock-pin slew and the record). With them removed, a second full run on the same
-layout (full-03, commit 647f18c) ends SIGNOFF OPEN: 27 checks pass, the record among them
-(17 of 17 figures within 2% of `runs/signoff.csv`), and mutants, slack and electrical are open.
-The clock tree misses insertion, skew and
-slew at the slow corner, and idle and partial-load power miss their shares. The memory BIST
-passes on the final netlist at all three corners.
+The figures below come from run full-04 on commit d0ae0b6: `signoff run` with `--record` and
+every project check that `make signoff` runs (the same targets, side by side), on the layout
+that `make gds` builds (two repair rounds
+on the extracted wiring, run route-03 in `runs/runs.rst`). That layout was rebuilt from a clean
+clone with an empty build folder (run clean-04): every database from synthesis to the final
+one is byte-identical, and the GDS differs only in the dates in its headers. Sign-off ends SIGNOFF OPEN: 26 checks pass,
+among them DRC, LVS, routing, antennas, the power grid, IR drop, power, equivalence,
+crossings, gate-level simulation of every bench run and coverage, and `runs/signoff.csv` is
+renewed by the run with the same figures. The memory BIST passes on the final netlist at all
+three corners.
+Setup at the slow corner, the electrical rules and the mutants are open in sign-off, and each
+is listed with its figure in `signoff/pending`, with the project's own misses: the clock tree
+misses insertion, skew and slew at the slow corner, and idle and partial-load power miss their
+shares. A third repair round (`make eco3`) was tried and is left out of the chain to GDS, since
+routing every net again moved setup to -0.220 ns and hold to -0.03 ns
+(`runs/route-04.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup -0.166 ns at slow (22 endpoints, miss); hold met at every corner | full-02 |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | 22 slew and 37 capacitance pins over at slow (miss) | full-02 |
-| clock-pin slew | 150 ps at typical | passes | full-02 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup -0.166 ns at slow (22 endpoints, miss); hold met at every corner | full-04 |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | 22 slew and 37 capacitance pins over at slow (miss) | full-04 |
+| clock-pin slew | 150 ps at typical | passes | full-04 |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| standard cells | about 31,000 (plan) | 38,876 in the final netlist, buffers and ties aside (sign-off `size`) | full-02 |
+| standard cells | about 31,000 (plan) | 38,876 in the final netlist, buffers and ties aside (sign-off `size`) | full-04 |
 | utilization | 53% | 52.6% routed: 1.355 mm2 of standard cells and 1.806 mm2 of macros on a 6.01 mm2 core | `make design-report` |
 | scan | 16 chains, 0 to 14 within 5% | 15 x 751 or 752 flops, chain 15 168 ring_clk flops; shift simulation passes | `make scan-sim` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes; 23 of 30 mutants caught (open) | full-02 |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes; 23 of 30 mutants caught (open) | full-04 |
 | clock insertion, skew | 3.0 ns, 0.6 ns | 3.496 ns and 0.717 ns at slow (misses); typical and fast pass | `make clock-check` |
 | idle and partial-load power | 15% and 60% of full load | idle 25.6% and partial 69.1% of 91.18 mW (misses); idle macro power 0.0% of full load; the whole full-load run reads 70.81 mW against sign-off's 71.00 mW | `make power` |
 | gated flops | 90% | 93.7% (10,802 of 11,527) | `make design-report` |
-| static IR drop | 1.6% per rail at full load | 0.489% VDD, 0.389% VSS (maps in `runs/ir_VDD.png`, `runs/ir_VSS.png`) | full-02 |
+| static IR drop | 1.6% per rail at full load | 0.489% VDD, 0.389% VSS (maps in `runs/ir_VDD.png`, `runs/ir_VSS.png`) | full-04 |
 | BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays; a stuck bit fails its macro alone | `make bist-sim` |
 | macro read paths | met | worst +1.079 ns setup at slow, +2.112 ns hold at fast | `make macro-paths` |
 
@@ -64,6 +67,7 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
 | `make clock-check`, `make macro-paths`, `make bist-sim` | clock insertion, skew and slew at every corner and mode, the macro read paths per macro, and the memory BIST in a timing-annotated simulation of the final netlist, each with a failing case (`-bad`) |
 | `make eco`, `make eco2` | the two repair rounds on the extracted wiring after detailed routing, each routing every signal net again |
+| `make eco3` | a third repair round, tried and not in the chain to GDS (`runs/route-04.rst`) |
 | `make signoff` | everything to GDS, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make picture FROM=6_final` | the layout picture above, drawn from the routed database |
 | `make synth floorplan place` | the flow stages, one database each under `build/flow` |
