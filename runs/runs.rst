@@ -244,6 +244,17 @@ add 1.805 mm2).
      - 
      - 1.355
      - 52.6%
+   * - ci-05
+     - db3d1bd
+     - clean clone, empty HOME, ``.ci/run`` in 12 min 6 s, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
