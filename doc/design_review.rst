@@ -112,6 +112,53 @@ and clock tree rules were worked out in detail.
      - The register-level gate fanout is taken from the slew at the slow corner, and ``make signoff`` reads the slew at each clock-tree pin in each corner and mode and fails where one is over.
      - ``scripts/clock_report.tcl`` in ``make signoff``; open: 48 pins over 150 ps at the slow corner on the first tree (run cts-01)
 
+Third review: root gates and clock tree
+=======================================
+
+The plan was reviewed once more after the root clock gates were added for the idle and
+partial-load power targets, and after the clock tree was restated with copied register-level
+gates. The reviewer had only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An isolated frame whose CRC arrives alone in the word after EOF leaves a bundle that carries only a commit. Read as "a word", the pipe gate's enable would close on it with the commit still in the centre register, while the write side's gate, which sees the commit, stays open and takes the same commit on every edge.
+     - serious as read
+     - No fault in the RTL: the receiver's ``fb_valid`` is set for a write and for a commit alone, and the pipe enable uses it at the receiver and at the centre register. The plan now defines the bundle's valid as that OR.
+     - ``ack_latency`` (lone frames of 1 to 8, 31 and 32 bytes ending in every lane, and two lone frames 0 to 27 cycles apart); ``sustained``, ``errors``
+   * - G2
+     - A write side's 768 boundary-store flops need over 100 gate copies, two buffer levels below the root gate's buffer at fanout 8. With the plan's own 0.33 ns an item the path below the tap is 1.95 ns and the total 3.45 ns.
+     - serious
+     - The leaf trees are built from the sinks up, eight to a level, and every gate drives its flops through one buffer. The plan gives the budget by level against the measured figures of run route-05.
+     - ``make clock-check`` on the routed database (every sink, macro clock pins included)
+   * - G3
+     - A root gate is clocked at its tap about 1.1 ns ahead of the leaf flops that launch its enable, and full-04 missed such a check by 0.06 ns. Enables that still came from logic in other bands would lose more once the tree grows.
+     - moderate
+     - Every root-gate enable is a flop or a small OR of flops of its own unit and its triggers. The gating checks are setup checks of the sign-off timing in every mode.
+     - sign-off ``slack`` (clock gating checks at slow in ``func`` and ``bist``)
+   * - G4
+     - A macro port gate (``sg13g2_slgcp_1``) drives the macro's CLK and BIST_CLK pins directly, so those pins would see more than the 150 ps clock-pin slew.
+     - minor
+     - The tree stage puts a buffer beside every clock gate that does not already drive one, macro port gates included.
+     - ``make clock-check`` slew at every clock-tree pin
+   * - G5
+     - A transmitter's fetch logic lies in all three channel groups of its column, but its root gate sits at one tap, so its branch crosses about 650 um beyond its own region.
+     - minor
+     - The tree stage copies a root gate for every further region that holds at least 16 of its sinks, on the same enable, each copy at its own region's tap.
+     - ``make clock-check``; the tree stage's log lists the copies
+   * - G6
+     - The band table puts ``u_clkrst`` in the centre strip, and a region taken from it would pull every root gate to the centre, 1.2 mm from the east strip.
+     - minor
+     - The root gates are placed by the tree stage at their taps, and no region holds them.
+     - ``make clock-check``
+
 Protocol models
 ===============
 

@@ -984,6 +984,46 @@ stay as they are until the next run starts.
 A run overwrites all macros, so it is started with both links idle and all frames
 acknowledged, and the frame and replay buffer contents are lost.
 
+Power
+=====
+
+The block stops the clock of every unit that has no work. This is not visible at the
+ports. A word may arrive in any cycle, the first one after a long idle time included,
+and every latency and rate in this document holds from any idle state.
+
+Idle means both links up, no symbols at either receiver and the timers running. At
+idle the logic below keeps running on ``core_clk``, and the clock of everything else is
+stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Running at idle
+     - Why
+   * - acknowledgment and credit timer units of both sides and classes: AFC and replay timers, credit counts, AFC decisions
+     - a frame, an AFC or an expiry must be seen in its own cycle
+   * - power-mode shadow
+     - a ``*_pm_ind_valid`` pulse can come in any cycle
+   * - register file and counters, core end of the ring handshake
+     - a ring request can come at any time
+   * - the receivers' input registers
+     - a word can come in any cycle
+   * - reset synchronizers, the MBIST run-level synchronizer
+     - they must follow their inputs
+
+The receive pipelines, the transmitters, the frame and replay buffers with their SRAMs,
+the registers that carry data across the die and the MBIST engine are stopped. The ring
+protocol runs on ``ring_clk`` and the TAP on ``tap_tck`` as usual.
+
+An AFC timer counts while its AFC is pending, and a replay timer while its class has
+unacknowledged frames (see `Acknowledgment policy`_ and `Transmitter and replay`_). At
+idle neither condition holds, so both timers stand at 0, and their registers are not
+clocked until they have to count. The logic that starts them keeps running, so a timer
+starts in the first cycle in which its AFC becomes pending or its class has a frame
+outstanding. AFC_TIMEOUT and REPLAY_TIMEOUT can be written at idle like at any other
+time.
+
 Resets
 ======
 
@@ -1013,6 +1053,9 @@ domain's clock are ignored, the third edge can go either way because of the
 synchronizer, and from the fourth edge on transfers are taken. A ring request
 whose word 0 arrives within 4 ``ring_clk`` cycles after the release of ``core_rst_n``
 can still get ERROR_RESP, and a later one is executed.
+
+A reset acts the same whether the clock of a unit is stopped or running at that time.
+After the release of ``core_rst_n`` the block is idle, apart from the start-up AFCs.
 
 Simultaneous requests
 =====================

@@ -414,9 +414,11 @@ Clock tree
 far from it (about 4.6 mm of wire to the northeast corner). The trunk therefore runs on
 Metal5 and TopMetal1 with double width and double spacing to a drive point at the
 centre of the die. An upper tree feeds about ten regional taps from there, one per
-strip half and channel group. The root gates of the units sit at those taps, and CTS
-builds the leaf trees below them with the gates that synthesis inserted. Short
-branches, such as the centre strip, are padded to match the long ones.
+strip half and channel group. The 21 root gates of the units sit at those taps, and CTS
+builds the leaf trees below them with the gates that synthesis inserted. Nearly every
+sink is below a root gate, the macro clock pins included, so the few units on the free
+clock (see `Clock gating`_) make the short branches, which are padded to match the long
+ones.
 
 .. list-table::
    :header-rows: 1
@@ -453,21 +455,166 @@ over the limit.
 Clock gating
 ------------
 
-Each unit with a root gate drives its own enable (``clk_en``) into ``u_clkrst``, which
-makes ``gclk_host_rx``, ``gclk_host_tx``, ``gclk_emu_rx``, ``gclk_emu_tx`` and
-``gclk_mbist``. Scan enable is tied to the test enable of each gate.
+Every unit that has nothing to do between frames runs behind a root gate of its own in
+``u_clkrst``, so that the flow can place each gate at the regional tap of its unit. Gate
+``u_clkrst.u_gate_<unit>`` drives net ``gclk_<unit>``, and its test enable is
+``scan_en``. Only the four ACTs, ``u_pms``, the core side of ``u_ring``, the reset
+synchronizers, the receivers' input registers and the flops that make the gate enables
+stay on the free clock.
 
-* A receiver's pipeline stages are gated by the valid bit of the stage before them, so
-  a stage closes only after the last word has passed and the pipeline always drains.
-* A transmitter stays clocked while a committed frame is waiting, an AFC or NAC is
-  pending or requested, a replay is requested or running, a class has unacknowledged
-  frames, an AFC or NAC arrives from the local receiver, any pipeline stage is valid or
-  the output register holds a word not yet taken.
-* The ACTs, ``u_pms`` and the core side of ``u_ring`` run on the free clock because
-  their timers run at idle. Synthesis still puts register-level gates on their enable
-  groups.
-* Register-level gates are inserted by synthesis on each enable group of four or more
-  flops.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Root gates
+     - Clocked behind each
+     - Flops each
+   * - ``u_gate_host_rx``, ``u_gate_emu_rx``
+     - receiver stages 2 to 4 and output registers (the input register is on the free clock)
+     - 635
+   * - ``u_gate_host_tx``, ``u_gate_emu_tx``
+     - the transmitter's framer: AFC and NAC insertion, frame building, symbol queue and output buffer
+     - 356
+   * - ``u_gate_host_fetch``, ``u_gate_emu_fetch``
+     - the transmitter's frame path: boundary scan, replay tables, fetch, read pipeline, prefetch FIFOs, replay buffer port and power-mode drain
+     - 1,684
+   * - ``u_gate_fb_h2e_tc0_wr``, ``u_gate_fb_h2e_tc1_wr``, ``u_gate_fb_e2h_tc0_wr``, ``u_gate_fb_e2h_tc1_wr``
+     - a frame buffer's write side: write stage, boundary store and the port A clock gates of both macros
+     - 857
+   * - ``u_gate_fb_h2e_tc0_rd``, ``u_gate_fb_h2e_tc1_rd``, ``u_gate_fb_e2h_tc0_rd``, ``u_gate_fb_e2h_tc1_rd``
+     - a frame buffer's read side: boundary read register, the BIST registers and read captures of both macros, and their port B clock gates
+     - 204
+   * - ``u_gate_rb_host_tc0``, ``u_gate_rb_host_tc1``, ``u_gate_rb_emu_tc0``, ``u_gate_rb_emu_tc1``
+     - a replay buffer: BIST registers, read capture and the clock gate of its macro
+     - 92
+   * - ``u_gate_pipe_h2e``, ``u_gate_pipe_e2h``
+     - the centre registers of one direction, ``u_pipe_*_wr`` and ``u_pipe_*_credit``
+     - 95
+   * - ``u_gate_mbist``
+     - the March C- sequencer and the BIST bus register of ``u_mbist``
+     - 68
+
+The flop counts come from a synthesis of this RTL with the flow's synthesis script
+(``REPLAY_FRAMES`` 8). Of the 11,549 flops, 10,220 sit behind a root gate and 1,079
+``core_clk`` flops on the free clock, 961 of those behind register-level gates. The
+other 250 are ``ring_clk`` and ``tap_tck`` flops.
+
+The centre registers are gated per direction rather than per bus. The two buses of a
+direction carry traffic at the same time and sit side by side in the centre strip, and
+a gate of its own for the two credit flops would cost more than those flops do.
+
+Enables
+~~~~~~~
+
+A root gate is clocked at its tap, 1 to 2 ns ahead of the leaf flops that drive its
+enable, and the enable has to come from the far side of its unit. So every enable is a
+flop or a small OR of flops. In run full-04 the enable of ``u_gate_emu_rx`` was an OR of
+23 receiver flops and missed its gating check by 0.06 ns at the slow corner, and that of
+``u_gate_host_tx`` passed by 0.02 ns. The receiver enables never came from the
+``*_rx_valid`` ports, which load only the free-running input register. The gate
+enables are built from three kinds of term.
+
+* A unit folds its own state into one busy flop on its own gated clock. The flop is
+  loaded in every open cycle with the OR of the unit's valid bits, state and output
+  pulses and of its triggers. A unit whose busy term is low changes nothing on a clock
+  edge, so the busy flop is low whenever the gate is closed and needs no free clock. The
+  receivers and the frame paths then close one cycle after they have gone quiet. The
+  framer loads its busy flop with its value for the next cycle instead, so its gate
+  closes exactly when it goes quiet, as it did before. That matters in the partial-load
+  run, where the host framer sends an AFC every few cycles.
+* Triggers are the registers of other units that start work: a word in the input
+  register, a pending AFC, a NAC requested or received, a replay request, a commit, a
+  read issue. They enter the enable directly, so the gate opens in the cycle of the
+  trigger and the first flop captures at the end of that cycle.
+* A pipeline stage is enabled by the valid bits of the stage before it and by its own,
+  so it opens in the cycle in which its first word must be captured and closes only
+  after its last word has left.
+
+Every gate that clocks a macro also takes ``en_mbist``, see `MBIST`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 22 22
+
+   * - Gates
+     - Enable
+     - Opens
+     - Closes
+   * - ``*_rx``
+     - ``in_valid`` or the receiver's busy flop
+     - the cycle after a word at ``*_rx_valid``
+     - a cycle after the last stage, frame state and output pulse have cleared
+   * - ``*_tx``
+     - framer busy flop, ``afc_pending`` of either class, the local receiver's ``nac_request``, a valid descriptor at the head of the prefetch FIFO
+     - an AFC pending, a NAC requested, a frame fetched
+     - when the output buffer has emptied with no frame, CRC, AFC or NAC under way
+   * - ``*_fetch``
+     - fetch busy flop, ``fb_commit``, the local receiver's ``nac_received``, ``replay_req`` and ``peer_ack_valid`` of the ACTs, a change of ``pm_drain``
+     - a frame committed, a NAC received, a replay timer expiry, an acknowledgment, a drain request or its end
+     - a cycle after no frame is waiting, unacknowledged or in flight and no replay or drain is under way
+   * - ``fb_*_wr``
+     - this class's ``wr_en``, ``bnd_wr_en`` or ``commit`` at the centre register or in the write stage, ``en_mbist``
+     - a write or commit at the centre register
+     - when the write stage is empty
+   * - ``fb_*_rd``
+     - the transmitter's ``fb_rd_en`` of this class and its capture cycle a cycle later, the boundary lookup of this class, ``en_mbist``
+     - a read issued or a boundary entry looked up
+     - after the capture of the last read
+   * - ``rb_*``
+     - the transmitter's ``rb_en`` of this class and, for a read, its capture cycle, ``en_mbist``
+     - an access issued
+     - after the last write, or the capture of the last read
+   * - ``pipe_*``
+     - the write bundle's valid bit (``fb_valid``, set for a word, a boundary entry or a commit alone) at the receiver's output register and at the centre register, credit return at the transmitter's output register and at the centre register
+     - a word or credit return at the input
+     - when the centre register is empty
+   * - ``mbist``
+     - ``en_mbist``: the synchronized run level, the running flag, a four-cycle tail after the BIST bus goes quiet
+     - the run level seen high
+     - four cycles after the run ends with the run level low
+
+The hazards that the rules above avoid are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hazard
+     - Handling
+   * - a word arriving in the first cycle after a gate closes
+     - every trigger enters the enable in its own cycle, so a closed gate opens for the edge that must capture the word. A receiver's input register runs on the free clock and opens the stages behind it.
+   * - a frame buffer read or a replay request while the gate is closed
+     - the read issue and the boundary lookup are triggers of the read side, and a replay request (``nac_received``, ``replay_req``) is a trigger of the frame path. The macros keep their contents while unclocked.
+   * - a NAC or a replay timeout during closing
+     - ``nac_request``, ``nac_received`` and ``replay_req`` are flops of the receiver and the ACT, outside the transmitter's gates. In the cycle in which the busy flop goes low they are still in the enable, so the gate stays open, and the ACT's replay timer counts while the transmitter is stopped.
+   * - a gate closing before its pipeline drains
+     - the valid bits of a stage are in its own enable, so the gate stays open until the last word has been captured downstream
+   * - a one-cycle pulse seen twice
+     - a pulse to another unit (a commit, a credit return, ``frame_ok``, ``afc_sent``, a read issue) is in its own unit's busy term, so the edge that clears it always reaches its flop
+   * - scan shift
+     - ``scan_en`` drives TE of every root gate and of every gate below it, so every flop shifts
+   * - memory BIST
+     - ``en_mbist`` is ORed into the enable of every gate that clocks a macro, so each macro and its BIST registers get a clock however idle the functional unit is
+   * - core reset alone
+     - every ``core_clk`` flop resets asynchronously whether its gate is open or not. After the release every busy flop and trigger is 0, so every gate is closed except the framers, which open at once for the start-up AFCs.
+   * - ring or TAP reset alone
+     - the ring side and the core end of the handshake are on clocks that no root gate stops. A TAP reset during a run drops the run level, and ``en_mbist`` holds the macro gates open through the four-cycle tail so that the wrappers flush their BIST registers.
+
+With the last word of a frame at ``*_rx_symbol`` in cycle 0, as in the acknowledgment
+latency table, the receiver's gate is closed from cycle 7 after a data frame that is
+committed and from cycle 5 after an AFC frame. A test that sweeps the gap between two
+frames over 0 to 16 idle cycles therefore crosses the closing of the receiver and of
+the gates behind it. The framer's gate closes in the cycle after its last word has been
+taken at ``*_tx_symbol``.
+
+Register-level gates are inserted by synthesis on each enable group of four or more
+flops, below the root gates and on the free clock alike. The ACTs, ``u_pms`` and the
+core side of ``u_ring`` stay on the free clock because their decisions, timers and
+counters must see every cycle. The ACT counters and timers load only in the cycles in
+which they can change, so that synthesis puts them behind register-level gates, and
+those gates are closed at idle. Each such enable only skips loads that would write the
+value already held, and a Yosys equivalence check of the ACT against its previous
+version proves that every register is loaded with the same value in every cycle.
 
 Resets and crossings
 --------------------
@@ -544,10 +691,114 @@ Power plan
      - at most 15% of full-load cell power
 
 Idle macro power must stay at or below 5% of full-load macro power, and at least 90% of
-the flops must sit behind clock gates. A side that carries only AFC frames opens its
-transmitter gate for a few cycles per AFC and keeps its receive pipeline closed, so it
-stays close to idle. At idle only the ACT timers, ``u_pms`` and ``u_ring`` are clocked,
-behind the open trunk and root gate inputs.
+the flops must sit behind clock gates.
+
+At idle every root gate is closed. The free clock then reaches the trunk, the upper
+tree and the clock pins of the root gates, and below them only these sinks:
+
+* the four ACTs: their event and decision flops, and the register-level gates of their
+  counters and timers,
+* ``u_pms``,
+* the core side of ``u_ring``: register file, counters and the core end of the handshake,
+* the reset synchronizers and the cross-domain reset copies in ``u_clkrst``,
+* each receiver's input register (``in_valid``, and the word register behind
+  register-level gates enabled by ``*_rx_valid``),
+* the run-level synchronizer and arming flops of ``u_mbist``.
+
+The AFC timer of a class counts while its AFC is pending and the replay timer while its
+class has unacknowledged frames. At idle neither condition holds, so both timers stand
+at 0 behind closed register-level gates. The ACT's decision logic stays on the free
+clock, so a received frame or an expiry never waits for a root gate to open.
+
+In the partial-load run the H2E path is busy: ``u_host_rx``, ``u_gate_pipe_h2e``, the H2E
+frame buffers and both gates of ``u_emu_tx`` with the emulator replay buffers. The E2H
+path carries only acknowledgments. The emulator's AFCs for the H2E frames pass through
+``u_emu_rx``, which opens for a few cycles per AFC frame, and the host transmitter sends
+an AFC for the frames it receives and the credits it frees, which opens
+``u_gate_host_tx``. The E2H frame buffers, ``u_gate_pipe_e2h``, the host replay buffers
+and the frame path of ``u_host_tx`` (``u_gate_host_fetch``) stay closed. A NAC to the host
+opens the framer alone, and a NAC from the host opens the frame path as well.
+
+The table gives the share of ``core_clk`` cycles in which each root gate is open over 20
+to 24 us of the three bench runs, the window of the power measurements, from an RTL
+simulation of the bench with every enable sampled at each clock edge. The two classes
+of a frame buffer or replay buffer are given as TC0 / TC1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Root gates
+     - idle (%)
+     - partial load (%)
+     - full load (%)
+   * - ``u_gate_host_rx``
+     - 0
+     - 100
+     - 100
+   * - ``u_gate_emu_rx``
+     - 0
+     - 11.3
+     - 100
+   * - ``u_gate_host_tx``
+     - 0
+     - 52.2
+     - 100
+   * - ``u_gate_emu_tx``
+     - 0
+     - 100
+     - 99.6
+   * - ``u_gate_host_fetch``
+     - 0
+     - 0
+     - 100
+   * - ``u_gate_emu_fetch``
+     - 0
+     - 100
+     - 100
+   * - ``u_gate_pipe_h2e``
+     - 0
+     - 100
+     - 100
+   * - ``u_gate_pipe_e2h``
+     - 0
+     - 0
+     - 100
+   * - ``u_gate_fb_h2e_tc*_wr``
+     - 0
+     - 54.3 / 50.2
+     - 55.7 / 46.3
+   * - ``u_gate_fb_e2h_tc*_wr``
+     - 0
+     - 0
+     - 62.8 / 39.8
+   * - ``u_gate_fb_h2e_tc*_rd``
+     - 0
+     - 61.3 / 65.4
+     - 53.5 / 36.3
+   * - ``u_gate_fb_e2h_tc*_rd``
+     - 0
+     - 0
+     - 46.7 / 42.6
+   * - ``u_gate_rb_host_tc*``
+     - 0
+     - 0
+     - 47.2 / 51.1
+   * - ``u_gate_rb_emu_tc*``
+     - 0
+     - 47.4 / 50.4
+     - 47.0 / 48.9
+   * - ``u_gate_mbist``
+     - 0
+     - 0
+     - 0
+
+In the same synthesis as above, the free clock reaches 204 sinks at idle (118 flops, 65
+register-level gates and the 21 root gates), where the RTL of run full-04 had 1,257
+(634 flops, 618 register-level and macro gates, 5 root gates). Before this change the
+whole host transmitter (2,034 flops) opened for the acknowledgments of the partial-load
+run, and now only its framer does. These are counts, not power. The idle and
+partial-load shares are measured on the routed design and stay open until then.
 
 Test
 ====
@@ -570,8 +821,12 @@ MBIST
 address, data and control to the macro wrappers through a register in
 ``u_mbist`` and another in each wrapper, and each wrapper compares its own read data
 beside the macro and returns only a sticky fail flag. Each macro's ``*_BIST_CLK`` pins
-share the gated net of its ``*_CLK`` pins, and ``bist_active`` is ORed into that gate's
-enable, so the macro is clocked in BIST however idle its functional unit is. The TAP
+share the gated net of its ``*_CLK`` pins, and the wrapper's registered ``bist_active``
+is ORed into that gate's enable. Above it, ``en_mbist`` is ORed into the enable of the
+root gate, so the macro is clocked in BIST however idle its functional unit is.
+``en_mbist`` is high while the synchronized run level is high or a run is under way,
+and for four cycles after ``bist_active`` and ``bist_clear`` go low, because a wrapper
+needs three edges after that to flush its BIST registers to their idle values. The TAP
 holds the run level, and ``u_mbist`` synchronizes it into ``core_clk`` and returns the
 status, which the TAP synchronizes back into ``tap_tck``.
 
@@ -631,3 +886,7 @@ Risks
 * The channels need Metal5 and TopMetal1 tracks that the macro grid also wants.
 * Partial-load power depends on the reverse datapath staying gated while only AFC
   frames pass.
+* Each of the 21 root gates has a gating check at its tap. The enables are ORs of two
+  to twelve flops, two or three gates deep, but those of the frame buffers' write sides
+  start at the centre registers, about 1 mm from their taps in the macro columns, and
+  ``en_mbist`` reaches all twelve gates above the macros from the centre strip.

@@ -23,11 +23,43 @@ module clkrst (
   input  logic en_emu_rx,
   input  logic en_emu_tx,
   input  logic en_mbist,
+  input  logic en_host_fetch,
+  input  logic en_emu_fetch,
+  input  logic en_pipe_h2e,
+  input  logic en_pipe_e2h,
+  input  logic en_fb_h2e_tc0_wr,
+  input  logic en_fb_h2e_tc1_wr,
+  input  logic en_fb_e2h_tc0_wr,
+  input  logic en_fb_e2h_tc1_wr,
+  input  logic en_fb_h2e_tc0_rd,
+  input  logic en_fb_h2e_tc1_rd,
+  input  logic en_fb_e2h_tc0_rd,
+  input  logic en_fb_e2h_tc1_rd,
+  input  logic en_rb_host_tc0,
+  input  logic en_rb_host_tc1,
+  input  logic en_rb_emu_tc0,
+  input  logic en_rb_emu_tc1,
   output logic gclk_host_rx,
   output logic gclk_host_tx,
   output logic gclk_emu_rx,
   output logic gclk_emu_tx,
-  output logic gclk_mbist
+  output logic gclk_mbist,
+  output logic gclk_host_fetch,
+  output logic gclk_emu_fetch,
+  output logic gclk_pipe_h2e,
+  output logic gclk_pipe_e2h,
+  output logic gclk_fb_h2e_tc0_wr,
+  output logic gclk_fb_h2e_tc1_wr,
+  output logic gclk_fb_e2h_tc0_wr,
+  output logic gclk_fb_e2h_tc1_wr,
+  output logic gclk_fb_h2e_tc0_rd,
+  output logic gclk_fb_h2e_tc1_rd,
+  output logic gclk_fb_e2h_tc0_rd,
+  output logic gclk_fb_e2h_tc1_rd,
+  output logic gclk_rb_host_tc0,
+  output logic gclk_rb_host_tc1,
+  output logic gclk_rb_emu_tc0,
+  output logic gclk_rb_emu_tc1
 );
 
   // reset synchronizers
@@ -109,6 +141,119 @@ module clkrst (
     .EN  (en_mbist),
     .TE  (scan_en),
     .GCLK(gclk_mbist)
+  );
+
+  clock_gate u_gate_host_fetch (
+    .CLK (core_clk),
+    .EN  (en_host_fetch),
+    .TE  (scan_en),
+    .GCLK(gclk_host_fetch)
+  );
+
+  clock_gate u_gate_emu_fetch (
+    .CLK (core_clk),
+    .EN  (en_emu_fetch),
+    .TE  (scan_en),
+    .GCLK(gclk_emu_fetch)
+  );
+
+  clock_gate u_gate_pipe_h2e (
+    .CLK (core_clk),
+    .EN  (en_pipe_h2e),
+    .TE  (scan_en),
+    .GCLK(gclk_pipe_h2e)
+  );
+
+  clock_gate u_gate_pipe_e2h (
+    .CLK (core_clk),
+    .EN  (en_pipe_e2h),
+    .TE  (scan_en),
+    .GCLK(gclk_pipe_e2h)
+  );
+
+  // gates above a macro, which BIST must be able to clock
+  clock_gate u_gate_fb_h2e_tc0_wr (
+    .CLK (core_clk),
+    .EN  (en_fb_h2e_tc0_wr | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_h2e_tc0_wr)
+  );
+
+  clock_gate u_gate_fb_h2e_tc1_wr (
+    .CLK (core_clk),
+    .EN  (en_fb_h2e_tc1_wr | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_h2e_tc1_wr)
+  );
+
+  clock_gate u_gate_fb_e2h_tc0_wr (
+    .CLK (core_clk),
+    .EN  (en_fb_e2h_tc0_wr | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_e2h_tc0_wr)
+  );
+
+  clock_gate u_gate_fb_e2h_tc1_wr (
+    .CLK (core_clk),
+    .EN  (en_fb_e2h_tc1_wr | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_e2h_tc1_wr)
+  );
+
+  clock_gate u_gate_fb_h2e_tc0_rd (
+    .CLK (core_clk),
+    .EN  (en_fb_h2e_tc0_rd | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_h2e_tc0_rd)
+  );
+
+  clock_gate u_gate_fb_h2e_tc1_rd (
+    .CLK (core_clk),
+    .EN  (en_fb_h2e_tc1_rd | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_h2e_tc1_rd)
+  );
+
+  clock_gate u_gate_fb_e2h_tc0_rd (
+    .CLK (core_clk),
+    .EN  (en_fb_e2h_tc0_rd | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_e2h_tc0_rd)
+  );
+
+  clock_gate u_gate_fb_e2h_tc1_rd (
+    .CLK (core_clk),
+    .EN  (en_fb_e2h_tc1_rd | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_fb_e2h_tc1_rd)
+  );
+
+  clock_gate u_gate_rb_host_tc0 (
+    .CLK (core_clk),
+    .EN  (en_rb_host_tc0 | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_rb_host_tc0)
+  );
+
+  clock_gate u_gate_rb_host_tc1 (
+    .CLK (core_clk),
+    .EN  (en_rb_host_tc1 | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_rb_host_tc1)
+  );
+
+  clock_gate u_gate_rb_emu_tc0 (
+    .CLK (core_clk),
+    .EN  (en_rb_emu_tc0 | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_rb_emu_tc0)
+  );
+
+  clock_gate u_gate_rb_emu_tc1 (
+    .CLK (core_clk),
+    .EN  (en_rb_emu_tc1 | en_mbist),
+    .TE  (scan_en),
+    .GCLK(gclk_rb_emu_tc1)
   );
 
 endmodule

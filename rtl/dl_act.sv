@@ -51,10 +51,12 @@ module dl_act
       credit_in <= credit_return;
 
   // frame buffer space
+  // Counters and timers here load only when they can change, so that synthesis puts their flops
+  // behind register-level gates and the free clock stops at those gates while the link is idle.
   always_ff @(posedge clk_free or negedge rst_n)
     if (!rst_n)
       free_slots <= 8'(BUFFER_SLOTS);
-    else
+    else if (frame_ok || credit_in)
       free_slots <= free_slots - (frame_ok ? {4'd0, frame_slots} : 8'd0) + {7'd0, credit_in};
 
   // AFC to send
@@ -120,16 +122,20 @@ module dl_act
       afc_fsn       <= START_ACK_FSN;
       afc_credit    <= START_CREDITS;
     end else begin
-      startup       <= startup_next;
-      frames_since  <= frames_next;
-      credits_since <= credits_next;
-      afc_timer     <= afc_timer_next;
-      afc_pending   <= pending_next;
-      afc_due       <= due_next;
-      afc_urgent    <= pending_next && afc_timer_next >= afc_timeout;
+      startup     <= startup_next;
+      afc_pending <= pending_next;
+      afc_due     <= due_next;
+      afc_urgent  <= pending_next && afc_timer_next >= afc_timeout;
+      if (afc_sent || frame_ok || credit_in) begin
+        frames_since  <= frames_next;
+        credits_since <= credits_next;
+      end
+      if (pending_next || afc_timer != 16'd0)
+        afc_timer <= afc_timer_next;
       if (frame_ok)
         afc_fsn <= frame_fsn;
-      afc_credit    <= afc_credit + {10'd0, credit_in};
+      if (credit_in)
+        afc_credit <= afc_credit + 11'd1;
     end
 
   // credits granted by the peer against those used by our transmitter
@@ -151,7 +157,8 @@ module dl_act
         peer_known   <= 1'b1;
         peer_granted <= afc_in_credit;
       end
-      consumed <= consumed + used_now;
+      if (frame_start)
+        consumed <= consumed + used_now;
       if (afc_in_valid)
         credit_avail <= {1'b0, afc_in_credit - consumed - used_now};
       else if (peer_known)
@@ -181,10 +188,12 @@ module dl_act
         peer_last_fsn <= afc_in_fsn;
       end
 
-      if (!outstanding || new_ack || replay_expired)
-        replay_timer <= '0;
-      else if (!hold)
+      if (!outstanding || new_ack || replay_expired) begin
+        if (replay_timer != 16'd0)
+          replay_timer <= '0;
+      end else if (!hold) begin
         replay_timer <= replay_timer + 16'd1;
+      end
       replay_req <= replay_expired;
     end
 

@@ -22,6 +22,7 @@ module dl_rx
   output logic [6:0]  fb_bnd_wr_slot,
   output logic [5:0]  fb_bnd_wr_entry,
   output logic [1:0]  fb_commit,
+  output logic        fb_valid,
 
   output logic [1:0]  frame_ok,
   output logic [4:0]  frame_fsn,
@@ -95,8 +96,8 @@ module dl_rx
   logic [63:0] in_symbol;
   logic [3:0]  in_control;
 
-  // The input register runs on the free clock, so the root gate enable comes from registers only
-  // and not from rx_valid, which arrives too late for the gate's setup check.
+  // The input register runs on the free clock and opens the root gate for the stages behind it,
+  // so rx_valid itself, which arrives late, never reaches the gate.
   always_ff @(posedge clk_free or negedge rst_n)
     if (!rst_n)
       in_valid <= 1'b0;
@@ -865,6 +866,7 @@ module dl_rx
       fb_wr_en         <= '0;
       fb_bnd_wr_en     <= '0;
       fb_commit        <= '0;
+      fb_valid         <= 1'b0;
       frame_ok         <= '0;
       frame_dup        <= '0;
       nac_request      <= 1'b0;
@@ -876,6 +878,7 @@ module dl_rx
     end else begin
       fb_wr_en         <= emit_valid ? (emit_tc ? 2'b10 : 2'b01) : 2'b00;
       fb_commit        <= commit_valid ? (commit_tc ? 2'b10 : 2'b01) : 2'b00;
+      fb_valid         <= emit_valid || commit_valid;
       if (commit_valid)
         fb_bnd_wr_en <= commit_tc ? 2'b10 : 2'b01;
       else if (emit_valid && emit_address[1:0] == 2'd3)
@@ -912,10 +915,21 @@ module dl_rx
   end
 
   // root clock enable
-  assign clk_en = in_valid || lane_valid || check_valid || skid_valid || commit_valid ||
-                  |afc_held || data_state != DATA_IDLE || control_state != CONTROL_NONE ||
-                  |fb_wr_en || |fb_bnd_wr_en || |fb_commit || |frame_ok || |frame_dup || |afc_valid ||
-                  nac_received || nac_request || ev_frame_ok || ev_crc_error || ev_seq_error ||
-                  ev_framing_error || ev_overflow;
+  // The OR of every valid bit, frame state and output pulse is too slow for the gate, which is
+  // clocked at its tap, so it goes through a flop on the gated clock. With the busy term low an
+  // edge changes nothing here, so the flop is low whenever the gate is closed.
+  logic busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      busy <= 1'b0;
+    else
+      busy <= in_valid || lane_valid || check_valid || skid_valid || commit_valid ||
+              |afc_held || data_state != DATA_IDLE || control_state != CONTROL_NONE ||
+              |fb_wr_en || |fb_bnd_wr_en || |fb_commit || fb_valid || |frame_ok || |frame_dup ||
+              |afc_valid || nac_received || nac_request || ev_frame_ok || ev_crc_error ||
+              ev_seq_error || ev_framing_error || ev_overflow;
+
+  assign clk_en = in_valid || busy;
 
 endmodule

@@ -8,11 +8,16 @@
 // A NAC or a replay timer expiry turns every prefetched frame not yet started into a stale
 // one. Stale frames are dropped from the FIFOs and the replay, which is fetched behind them,
 // sends every unacknowledged frame, the dropped new frames included, in replay order.
+//
+// The framer runs on clk and the frame path in front of it on clk_fetch, from two root gates, so
+// that a side which only sends acknowledgments keeps its frame path stopped.
 module dl_tx #(
   parameter int REPLAY_FRAMES = 12
 ) (
   input  logic         clk,
   output logic         clk_en,
+  input  logic         clk_fetch,
+  output logic         fetch_clk_en,
   input  logic         rst_n,
 
   // link output
@@ -30,6 +35,7 @@ module dl_tx #(
   output logic [13:0]  fb_bnd_rd_slot,
   input  logic [5:0]   fb_bnd_rd_entry_tc0,
   input  logic [5:0]   fb_bnd_rd_entry_tc1,
+  output logic [1:0]   fb_rd_clk_en,
   output logic [1:0]   credit_return,
 
   // replay buffer
@@ -39,6 +45,7 @@ module dl_tx #(
   output logic [127:0] rb_wdata,
   input  logic [63:0]  rb_rdata_tc0,
   input  logic [63:0]  rb_rdata_tc1,
+  output logic [1:0]   rb_clk_en,
 
   // ACTs
   input  logic [1:0]   afc_pending,
@@ -85,6 +92,7 @@ module dl_tx #(
   logic [1:0] scan_odd;
   logic [1:0] scan_pop;
   logic [1:0] scan_busy;
+  logic [1:0] scan_lookup;
 
   // replay tables
   logic [4:0] table_next_fsn [2];
@@ -181,7 +189,7 @@ module dl_tx #(
 
   // boundary scan
   dl_tx_scan u_scan_tc0 (
-    .clk                (clk),
+    .clk                (clk_fetch),
     .rst_n              (rst_n),
     .commit             (fb_commit[0]),
     .bnd_rd_slot        (fb_bnd_rd_slot[6:0]),
@@ -192,11 +200,12 @@ module dl_tx #(
     .frame_words        (scan_words[0]),
     .frame_last_symbols (scan_last_symbols[0]),
     .frame_odd          (scan_odd[0]),
+    .lookup             (scan_lookup[0]),
     .busy               (scan_busy[0])
   );
 
   dl_tx_scan u_scan_tc1 (
-    .clk                (clk),
+    .clk                (clk_fetch),
     .rst_n              (rst_n),
     .commit             (fb_commit[1]),
     .bnd_rd_slot        (fb_bnd_rd_slot[13:7]),
@@ -207,6 +216,7 @@ module dl_tx #(
     .frame_words        (scan_words[1]),
     .frame_last_symbols (scan_last_symbols[1]),
     .frame_odd          (scan_odd[1]),
+    .lookup             (scan_lookup[1]),
     .busy               (scan_busy[1])
   );
 
@@ -214,7 +224,7 @@ module dl_tx #(
   dl_tx_table #(
     .REPLAY_FRAMES (REPLAY_FRAMES)
   ) u_table_tc0 (
-    .clk            (clk),
+    .clk            (clk_fetch),
     .rst_n          (rst_n),
     .alloc          (table_alloc[0]),
     .alloc_symbols  (table_alloc_symbols[0]),
@@ -238,7 +248,7 @@ module dl_tx #(
   dl_tx_table #(
     .REPLAY_FRAMES (REPLAY_FRAMES)
   ) u_table_tc1 (
-    .clk            (clk),
+    .clk            (clk_fetch),
     .rst_n          (rst_n),
     .alloc          (table_alloc[1]),
     .alloc_symbols  (table_alloc_symbols[1]),
@@ -332,7 +342,7 @@ module dl_tx #(
   end
 
   // fetch sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active       <= 1'b0;
       fetch_tc           <= 1'b0;
@@ -401,7 +411,7 @@ module dl_tx #(
   assign fb_rd_addr = {fb_rd_addr_q[1], fb_rd_addr_q[0]};
 
   // read pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= 3; s++) begin
         stage_valid[s]   <= 1'b0;
@@ -471,7 +481,7 @@ module dl_tx #(
   end
 
   // replay buffer port, the write of an arriving new word or a replay read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
       rb_en        <= '0;
       rb_we        <= '0;
@@ -496,7 +506,7 @@ module dl_tx #(
   end
 
   // write data is guarded by rb_we
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fetch) begin
     for (int tc = 0; tc < 2; tc++) begin
       if (stage_valid[3] && !stage_replay[3] && stage_tc[3] == 1'(tc)) begin
         rb_wdata_q[tc] <= (tc == 0) ? fb_rd_data_tc0 : fb_rd_data_tc1;
@@ -507,6 +517,23 @@ module dl_tx #(
   assign rb_addr  = {rb_addr_q[1], rb_addr_q[0]};
   assign rb_wdata = {rb_wdata_q[1], rb_wdata_q[0]};
 
+  // buffer clock enables, the access cycle and for a read the capture cycle after it
+  logic [1:0] fb_capture;
+  logic [1:0] rb_capture;
+
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_capture <= '0;
+      rb_capture <= '0;
+    end else begin
+      fb_capture <= fb_rd_en;
+      rb_capture <= rb_en & ~rb_we;
+    end
+  end
+
+  assign fb_rd_clk_en = fb_rd_en | fb_capture | scan_lookup;
+  assign rb_clk_en    = rb_en | rb_capture;
+
   // prefetch queues
   assign start_tc       = replay_go ? replay_tc : new_tc;
   assign desc_push_data = {start_tc, replay_go, start_fsn, start_words, start_last_symbols, start_odd};
@@ -515,7 +542,7 @@ module dl_tx #(
     .WIDTH (16),
     .DEPTH (DESC_FIFO_DEPTH)
   ) u_desc_fifo (
-    .clk        (clk),
+    .clk        (clk_fetch),
     .rst_n      (rst_n),
     .push       (replay_go || new_go),
     .push_data  (desc_push_data),
@@ -529,7 +556,7 @@ module dl_tx #(
     .WIDTH (80),
     .DEPTH (WORD_FIFO_DEPTH)
   ) u_word_fifo (
-    .clk        (clk),
+    .clk        (clk_fetch),
     .rst_n      (rst_n),
     .push       (stage_valid[3]),
     .push_data  ({arriving_crc, arriving_word}),
@@ -554,7 +581,7 @@ module dl_tx #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
       stale_count <= '0;
       desc_stale  <= 1'b0;
@@ -616,7 +643,7 @@ module dl_tx #(
                    !replay_pending && !replay_active && !fetch_active && desc_count == 4'd0 && framer_idle;
 
   // power mode drain, frames committed before the request are marked and must go first
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
       pm_drain_q        <= 1'b0;
       pm_drained        <= 1'b0;
@@ -638,16 +665,35 @@ module dl_tx #(
     end
   end
 
-  // root clock enable
-  assign clk_en = (fb_commit != 2'b00) || (scan_busy != 2'b00) ||
-                  (frames_waiting[0] != 8'd0) || (frames_waiting[1] != 8'd0) ||
-                  (afc_pending != 2'b00) || nac_request || nac_received || (replay_req != 2'b00) ||
-                  replay_pending || replay_active || (table_empty != 2'b11) || (outstanding != 2'b00) ||
-                  (peer_ack_valid != 2'b00) ||
-                  fetch_active || stage_valid[1] || stage_valid[2] || stage_valid[3] ||
-                  (word_count != 4'd0) || (desc_count != 4'd0) || framer_busy ||
-                  (fb_rd_en != 2'b00) || (rb_en != 2'b00) || (credit_return != 2'b00) ||
-                  (frame_start != 2'b00) || ev_replay || ev_drop_new ||
-                  (pm_drain != pm_drain_q) || (pm_drained != drained);
+  // root clock enables
+  // The wide OR of the frame path's state would miss the gate's setup check, so it goes through a
+  // busy flop on the gate's own clock, and the framer registers its busy flag likewise. An edge with
+  // the busy term low changes no valid bit or state, so the flop is low whenever its gate is
+  // closed. The events that start work come from other units and go to the gates directly, so a
+  // gate opens in the cycle of its event.
+  logic fetch_busy;
+  logic send_start;
+  logic fetch_start;
+
+  assign send_start  = (afc_pending != 2'b00) || nac_request || desc_head_valid;
+  assign fetch_start = (fb_commit != 2'b00) || nac_received || (replay_req != 2'b00) ||
+                       (peer_ack_valid != 2'b00) || (pm_drain != pm_drain_q);
+
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
+    if (!rst_n)
+      fetch_busy <= 1'b0;
+    else
+      fetch_busy <= fetch_start || (scan_busy != 2'b00) ||
+                    (frames_waiting[0] != 8'd0) || (frames_waiting[1] != 8'd0) ||
+                    replay_pending || replay_active || (table_empty != 2'b11) || (outstanding != 2'b00) ||
+                    fetch_active || stage_valid[1] || stage_valid[2] || stage_valid[3] ||
+                    (word_count != 4'd0) || (desc_count != 4'd0) || desc_stale ||
+                    (fb_rd_en != 2'b00) || (fb_capture != 2'b00) || (rb_en != 2'b00) || (rb_capture != 2'b00) ||
+                    (credit_return != 2'b00) || (frame_start != 2'b00) || ev_replay || ev_drop_new ||
+                    (pm_drain_q != pm_drained);
+  end
+
+  assign clk_en       = framer_busy || send_start;
+  assign fetch_clk_en = fetch_busy || fetch_start;
 
 endmodule

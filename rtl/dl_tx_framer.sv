@@ -533,7 +533,21 @@ module dl_tx_framer (
   end
 
   assign frame_idle = !in_frame && !crc_pending;
-  assign busy       = in_frame || crc_pending || nac_pending || (queue_count != 4'd0) || tx_valid ||
-                      spare_valid || (afc_sent != 2'b00) || ev_tx_frame || ev_nac_sent;
+
+  // busy, registered from its value for the next cycle so that it can drive the root gate enable
+  // directly: a frame, CRC, NAC, AFC or event pulse under way, or a word queued or on the output
+  logic busy_next;
+
+  assign busy_next = in_frame || action[ACTION_START] || action[ACTION_CONTINUE] ||
+                     (crc_pending && action[ACTION_NONE]) || nac_pending || nac_request ||
+                     action[ACTION_AFC] || (next_count != 4'd0) || (tx_valid && !out_pop) ||
+                     spare_valid || emit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      busy <= 1'b0;
+    else
+      busy <= busy_next;
+  end
 
 endmodule

@@ -20,6 +20,7 @@ module dl_tx_scan (
   output logic [1:0] frame_last_symbols,
   output logic       frame_odd,
 
+  output logic       lookup,
   output logic       busy
 );
 
@@ -104,6 +105,8 @@ module dl_tx_scan (
   assign frame_last_symbols = queue_head[2:1];
   assign frame_odd          = queue_head[0];
 
-  assign busy = (unscanned != 8'd0) || issue_valid || arrival_valid || frame_valid;
+  // the store answers the slot issued last cycle at the end of this one
+  assign lookup = issue_valid;
+  assign busy   = (unscanned != 8'd0) || issue_valid || arrival_valid || frame_valid;
 
 endmodule

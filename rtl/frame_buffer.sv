@@ -5,10 +5,12 @@
 // transmitter beside us with a capture register on DOUT. The boundary store keeps one 6-bit entry
 // per 4-word slot in flops and is written through the same write stage as the data.
 //
-// clk must be the ungated core clock. The macro clock gates here are the only gates on the macro
-// clocks, so that BIST can clock the macros while the transmitter and receiver are idle.
+// The write side (write stage, boundary store, port A) runs on clk_wr and the read side (boundary
+// read, BIST registers, read captures, port B) on clk_rd, each from its own root gate. Both root
+// gates take the BIST enable, because BIST clocks the macros while both sides are idle.
 module frame_buffer (
-  input  logic        clk,
+  input  logic        clk_wr,
+  input  logic        clk_rd,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -21,6 +23,7 @@ module frame_buffer (
   input  logic [5:0]  bnd_wr_entry,
   input  logic        commit_in,
   output logic        commit_out,
+  output logic        wr_busy,
 
   // read side
   input  logic        rd_en,
@@ -50,7 +53,7 @@ module frame_buffer (
   logic [5:0]  bnd_wr_entry_q;
   logic        commit_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_wr or negedge rst_n) begin
     if (!rst_n) begin
       wr_en_q     <= 1'b0;
       bnd_wr_en_q <= 1'b0;
@@ -62,14 +65,14 @@ module frame_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (wr_en) begin
       wr_addr_q <= wr_addr;
       wr_data_q <= wr_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (bnd_wr_en) begin
       bnd_wr_slot_q  <= bnd_wr_slot;
       bnd_wr_entry_q <= bnd_wr_entry;
@@ -77,12 +80,13 @@ module frame_buffer (
   end
 
   assign commit_out = commit_q;
+  assign wr_busy    = wr_en_q | bnd_wr_en_q | commit_q;
 
   // boundary store
   logic [5:0] boundary [128];
 
   for (genvar slot = 0; slot < 128; slot++) begin : g_boundary
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_wr or negedge rst_n) begin
       if (!rst_n) begin
         boundary[slot] <= '0;
       end else if (bnd_wr_en_q && (bnd_wr_slot_q == 7'(slot))) begin
@@ -97,7 +101,7 @@ module frame_buffer (
   // then sees the new entry in the next cycle.
   logic [5:0] bnd_rd_entry_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rd or negedge rst_n) begin
     if (!rst_n) begin
       bnd_rd_entry_q <= '0;
     end else if (bnd_wr_en_q && (bnd_wr_slot_q == bnd_rd_slot)) begin
@@ -140,7 +144,7 @@ module frame_buffer (
     .WIDTH     (32),
     .ADDR_WIDTH(9)
   ) u_bist_lo (
-    .clk            (clk),
+    .clk            (clk_rd),
     .rst_n          (rst_n),
     .bist_active    (bist_active),
     .bist_port      (bist_port),
@@ -167,7 +171,7 @@ module frame_buffer (
     .WIDTH     (32),
     .ADDR_WIDTH(9)
   ) u_bist_hi (
-    .clk            (clk),
+    .clk            (clk_rd),
     .rst_n          (rst_n),
     .bist_active    (bist_active),
     .bist_port      (bist_port),
@@ -198,28 +202,28 @@ module frame_buffer (
   logic hi_clk_b;
 
   clock_gate u_gate_lo_a (
-    .CLK (clk),
+    .CLK (clk_wr),
     .EN  (wr_en_q | lo_bist_en),
     .TE  (scan_en),
     .GCLK(lo_clk_a)
   );
 
   clock_gate u_gate_lo_b (
-    .CLK (clk),
+    .CLK (clk_rd),
     .EN  (rd_en | lo_bist_en),
     .TE  (scan_en),
     .GCLK(lo_clk_b)
   );
 
   clock_gate u_gate_hi_a (
-    .CLK (clk),
+    .CLK (clk_wr),
     .EN  (wr_en_q | hi_bist_en),
     .TE  (scan_en),
     .GCLK(hi_clk_a)
   );
 
   clock_gate u_gate_hi_b (
-    .CLK (clk),
+    .CLK (clk_rd),
     .EN  (rd_en | hi_bist_en),
     .TE  (scan_en),
     .GCLK(hi_clk_b)

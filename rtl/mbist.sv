@@ -65,8 +65,7 @@ module mbist (
       armed <= 1'b1;
   end
 
-  assign start  = armed && run_synced;
-  assign clk_en = run_synced || running;
+  assign start = armed && run_synced;
 
   // March C- sequencer
   logic [1:0] stage;
@@ -205,5 +204,19 @@ module mbist (
       bist_clear  <= running && run_synced && stage == STAGE_CLEAR;
     end
   end
+
+  // root clock enable, also ORed into every gate above a macro
+  // A wrapper needs three more edges after the bus goes quiet to flush its BIST registers, so the
+  // gates stay open for four cycles after bist_active and bist_clear fall, an abort included.
+  logic [3:0] bus_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bus_tail <= 4'b0000;
+    else
+      bus_tail <= {bus_tail[2:0], bist_active | bist_clear};
+  end
+
+  assign clk_en = run_synced || running || (bus_tail != 4'b0000);
 
 endmodule

@@ -1,6 +1,6 @@
 // Replay buffer of one transmitter and traffic class on a single 1P macro
 module replay_buffer (
-  // ungated core clock, the macro gate below must open for BIST
+  // from a root gate whose enable takes the BIST enable
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,

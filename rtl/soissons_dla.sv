@@ -71,11 +71,43 @@ module soissons_dla #(
   logic gclk_emu_rx;
   logic gclk_emu_tx;
   logic gclk_mbist;
+  logic gclk_host_fetch;
+  logic gclk_emu_fetch;
+  logic gclk_pipe_h2e;
+  logic gclk_pipe_e2h;
+  logic gclk_fb_h2e_tc0_wr;
+  logic gclk_fb_h2e_tc1_wr;
+  logic gclk_fb_e2h_tc0_wr;
+  logic gclk_fb_e2h_tc1_wr;
+  logic gclk_fb_h2e_tc0_rd;
+  logic gclk_fb_h2e_tc1_rd;
+  logic gclk_fb_e2h_tc0_rd;
+  logic gclk_fb_e2h_tc1_rd;
+  logic gclk_rb_host_tc0;
+  logic gclk_rb_host_tc1;
+  logic gclk_rb_emu_tc0;
+  logic gclk_rb_emu_tc1;
   logic en_host_rx;
   logic en_host_tx;
   logic en_emu_rx;
   logic en_emu_tx;
   logic en_mbist;
+  logic en_host_fetch;
+  logic en_emu_fetch;
+  logic en_pipe_h2e;
+  logic en_pipe_e2h;
+  logic en_fb_h2e_tc0_wr;
+  logic en_fb_h2e_tc1_wr;
+  logic en_fb_e2h_tc0_wr;
+  logic en_fb_e2h_tc1_wr;
+  logic en_fb_h2e_tc0_rd;
+  logic en_fb_h2e_tc1_rd;
+  logic en_fb_e2h_tc0_rd;
+  logic en_fb_e2h_tc1_rd;
+  logic en_rb_host_tc0;
+  logic en_rb_host_tc1;
+  logic en_rb_emu_tc0;
+  logic en_rb_emu_tc1;
 
   clkrst u_clkrst (
     .core_clk           (core_clk),
@@ -96,11 +128,43 @@ module soissons_dla #(
     .en_emu_rx          (en_emu_rx),
     .en_emu_tx          (en_emu_tx),
     .en_mbist           (en_mbist),
+    .en_host_fetch      (en_host_fetch),
+    .en_emu_fetch       (en_emu_fetch),
+    .en_pipe_h2e        (en_pipe_h2e),
+    .en_pipe_e2h        (en_pipe_e2h),
+    .en_fb_h2e_tc0_wr   (en_fb_h2e_tc0_wr),
+    .en_fb_h2e_tc1_wr   (en_fb_h2e_tc1_wr),
+    .en_fb_e2h_tc0_wr   (en_fb_e2h_tc0_wr),
+    .en_fb_e2h_tc1_wr   (en_fb_e2h_tc1_wr),
+    .en_fb_h2e_tc0_rd   (en_fb_h2e_tc0_rd),
+    .en_fb_h2e_tc1_rd   (en_fb_h2e_tc1_rd),
+    .en_fb_e2h_tc0_rd   (en_fb_e2h_tc0_rd),
+    .en_fb_e2h_tc1_rd   (en_fb_e2h_tc1_rd),
+    .en_rb_host_tc0     (en_rb_host_tc0),
+    .en_rb_host_tc1     (en_rb_host_tc1),
+    .en_rb_emu_tc0      (en_rb_emu_tc0),
+    .en_rb_emu_tc1      (en_rb_emu_tc1),
     .gclk_host_rx       (gclk_host_rx),
     .gclk_host_tx       (gclk_host_tx),
     .gclk_emu_rx        (gclk_emu_rx),
     .gclk_emu_tx        (gclk_emu_tx),
-    .gclk_mbist         (gclk_mbist)
+    .gclk_mbist         (gclk_mbist),
+    .gclk_host_fetch    (gclk_host_fetch),
+    .gclk_emu_fetch     (gclk_emu_fetch),
+    .gclk_pipe_h2e      (gclk_pipe_h2e),
+    .gclk_pipe_e2h      (gclk_pipe_e2h),
+    .gclk_fb_h2e_tc0_wr (gclk_fb_h2e_tc0_wr),
+    .gclk_fb_h2e_tc1_wr (gclk_fb_h2e_tc1_wr),
+    .gclk_fb_e2h_tc0_wr (gclk_fb_e2h_tc0_wr),
+    .gclk_fb_e2h_tc1_wr (gclk_fb_e2h_tc1_wr),
+    .gclk_fb_h2e_tc0_rd (gclk_fb_h2e_tc0_rd),
+    .gclk_fb_h2e_tc1_rd (gclk_fb_h2e_tc1_rd),
+    .gclk_fb_e2h_tc0_rd (gclk_fb_e2h_tc0_rd),
+    .gclk_fb_e2h_tc1_rd (gclk_fb_e2h_tc1_rd),
+    .gclk_rb_host_tc0   (gclk_rb_host_tc0),
+    .gclk_rb_host_tc1   (gclk_rb_host_tc1),
+    .gclk_rb_emu_tc0    (gclk_rb_emu_tc0),
+    .gclk_rb_emu_tc1    (gclk_rb_emu_tc1)
   );
 
   //--------------------------------------------------------------------------
@@ -139,6 +203,7 @@ module soissons_dla #(
   logic [6:0]  h2e_bnd_wr_slot;
   logic [5:0]  h2e_bnd_wr_entry;
   logic [1:0]  h2e_commit;
+  logic        h2e_fb_valid;
 
   logic [1:0]  host_frame_ok;
   logic [4:0]  host_frame_fsn;
@@ -167,6 +232,7 @@ module soissons_dla #(
     .fb_bnd_wr_slot   (h2e_bnd_wr_slot),
     .fb_bnd_wr_entry  (h2e_bnd_wr_entry),
     .fb_commit        (h2e_commit),
+    .fb_valid         (h2e_fb_valid),
     .frame_ok         (host_frame_ok),
     .frame_fsn        (host_frame_fsn),
     .frame_slots      (host_frame_slots),
@@ -223,14 +289,14 @@ module soissons_dla #(
   // credit returns: slots of the H2E buffers freed by the emulator transmitter are
   // announced to the host, and the reverse
   bus_pipe #(.WIDTH(2)) u_pipe_h2e_credit (
-    .clk   (core_clk),
+    .clk   (gclk_pipe_h2e),
     .rst_n (core_rst_sync_n),
     .d     (emu_credit_return),
     .q     (h2e_credit_return)
   );
 
   bus_pipe #(.WIDTH(2)) u_pipe_e2h_credit (
-    .clk   (core_clk),
+    .clk   (gclk_pipe_e2h),
     .rst_n (core_rst_sync_n),
     .d     (host_credit_return),
     .q     (e2h_credit_return)
@@ -303,11 +369,13 @@ module soissons_dla #(
   logic [63:0] e2h_rd_data [2];
   logic [13:0] e2h_bnd_rd_slot;
   logic [5:0]  e2h_bnd_rd_entry [2];
+  logic [1:0]  e2h_rd_clk_en;
   logic [1:0]  host_rb_en;
   logic [1:0]  host_rb_we;
   logic [17:0] host_rb_addr;
   logic [127:0] host_rb_wdata;
   logic [63:0] host_rb_rdata [2];
+  logic [1:0]  host_rb_clk_en;
   logic        host_pm_drain;
   logic        host_pm_drained;
   logic        host_link_hibernated;
@@ -315,6 +383,8 @@ module soissons_dla #(
   dl_tx #(.REPLAY_FRAMES(REPLAY_FRAMES)) u_host_tx (
     .clk               (gclk_host_tx),
     .clk_en            (en_host_tx),
+    .clk_fetch         (gclk_host_fetch),
+    .fetch_clk_en      (en_host_fetch),
     .rst_n             (core_rst_sync_n),
     .tx_valid          (host_tx_valid),
     .tx_symbol         (host_tx_symbol),
@@ -328,6 +398,7 @@ module soissons_dla #(
     .fb_bnd_rd_slot    (e2h_bnd_rd_slot),
     .fb_bnd_rd_entry_tc0 (e2h_bnd_rd_entry[0]),
     .fb_bnd_rd_entry_tc1 (e2h_bnd_rd_entry[1]),
+    .fb_rd_clk_en      (e2h_rd_clk_en),
     .credit_return     (host_credit_return),
     .rb_en             (host_rb_en),
     .rb_we             (host_rb_we),
@@ -335,6 +406,7 @@ module soissons_dla #(
     .rb_wdata          (host_rb_wdata),
     .rb_rdata_tc0      (host_rb_rdata[0]),
     .rb_rdata_tc1      (host_rb_rdata[1]),
+    .rb_clk_en         (host_rb_clk_en),
     .afc_pending       (host_afc_pending),
     .afc_due           (host_afc_due),
     .afc_urgent        (host_afc_urgent),
@@ -372,6 +444,7 @@ module soissons_dla #(
   logic [6:0]  e2h_bnd_wr_slot;
   logic [5:0]  e2h_bnd_wr_entry;
   logic [1:0]  e2h_commit;
+  logic        e2h_fb_valid;
 
   logic [1:0]  emu_frame_ok;
   logic [4:0]  emu_frame_fsn;
@@ -400,6 +473,7 @@ module soissons_dla #(
     .fb_bnd_wr_slot   (e2h_bnd_wr_slot),
     .fb_bnd_wr_entry  (e2h_bnd_wr_entry),
     .fb_commit        (e2h_commit),
+    .fb_valid         (e2h_fb_valid),
     .frame_ok         (emu_frame_ok),
     .frame_fsn        (emu_frame_fsn),
     .frame_slots      (emu_frame_slots),
@@ -485,11 +559,13 @@ module soissons_dla #(
   logic [63:0] h2e_rd_data [2];
   logic [13:0] h2e_bnd_rd_slot;
   logic [5:0]  h2e_bnd_rd_entry [2];
+  logic [1:0]  h2e_rd_clk_en;
   logic [1:0]  emu_rb_en;
   logic [1:0]  emu_rb_we;
   logic [17:0] emu_rb_addr;
   logic [127:0] emu_rb_wdata;
   logic [63:0] emu_rb_rdata [2];
+  logic [1:0]  emu_rb_clk_en;
   logic        emu_pm_drain;
   logic        emu_pm_drained;
   logic        emu_link_hibernated;
@@ -497,6 +573,8 @@ module soissons_dla #(
   dl_tx #(.REPLAY_FRAMES(REPLAY_FRAMES)) u_emu_tx (
     .clk               (gclk_emu_tx),
     .clk_en            (en_emu_tx),
+    .clk_fetch         (gclk_emu_fetch),
+    .fetch_clk_en      (en_emu_fetch),
     .rst_n             (core_rst_sync_n),
     .tx_valid          (emu_tx_valid),
     .tx_symbol         (emu_tx_symbol),
@@ -510,6 +588,7 @@ module soissons_dla #(
     .fb_bnd_rd_slot    (h2e_bnd_rd_slot),
     .fb_bnd_rd_entry_tc0 (h2e_bnd_rd_entry[0]),
     .fb_bnd_rd_entry_tc1 (h2e_bnd_rd_entry[1]),
+    .fb_rd_clk_en      (h2e_rd_clk_en),
     .credit_return     (emu_credit_return),
     .rb_en             (emu_rb_en),
     .rb_we             (emu_rb_we),
@@ -517,6 +596,7 @@ module soissons_dla #(
     .rb_wdata          (emu_rb_wdata),
     .rb_rdata_tc0      (emu_rb_rdata[0]),
     .rb_rdata_tc1      (emu_rb_rdata[1]),
+    .rb_clk_en         (emu_rb_clk_en),
     .afc_pending       (emu_afc_pending),
     .afc_due           (emu_afc_due),
     .afc_urgent        (emu_afc_urgent),
@@ -547,7 +627,7 @@ module soissons_dla #(
   //--------------------------------------------------------------------------
   // cross-die write buses, centre register
   //--------------------------------------------------------------------------
-  localparam int WRITE_BUNDLE = 2 + 9 + 64 + 2 + 7 + 6 + 2;
+  localparam int WRITE_BUNDLE = 1 + 2 + 9 + 64 + 2 + 7 + 6 + 2;
 
   logic [1:0]  h2e_wr_en_c;
   logic [8:0]  h2e_wr_addr_c;
@@ -556,12 +636,13 @@ module soissons_dla #(
   logic [6:0]  h2e_bnd_wr_slot_c;
   logic [5:0]  h2e_bnd_wr_entry_c;
   logic [1:0]  h2e_commit_c;
+  logic        h2e_fb_valid_c;
 
   bus_pipe #(.WIDTH(WRITE_BUNDLE)) u_pipe_h2e_wr (
-    .clk   (core_clk),
+    .clk   (gclk_pipe_h2e),
     .rst_n (core_rst_sync_n),
-    .d     ({h2e_wr_en, h2e_wr_addr, h2e_wr_data, h2e_bnd_wr_en, h2e_bnd_wr_slot, h2e_bnd_wr_entry, h2e_commit}),
-    .q     ({h2e_wr_en_c, h2e_wr_addr_c, h2e_wr_data_c, h2e_bnd_wr_en_c, h2e_bnd_wr_slot_c, h2e_bnd_wr_entry_c, h2e_commit_c})
+    .d     ({h2e_fb_valid, h2e_wr_en, h2e_wr_addr, h2e_wr_data, h2e_bnd_wr_en, h2e_bnd_wr_slot, h2e_bnd_wr_entry, h2e_commit}),
+    .q     ({h2e_fb_valid_c, h2e_wr_en_c, h2e_wr_addr_c, h2e_wr_data_c, h2e_bnd_wr_en_c, h2e_bnd_wr_slot_c, h2e_bnd_wr_entry_c, h2e_commit_c})
   );
 
   logic [1:0]  e2h_wr_en_c;
@@ -571,12 +652,13 @@ module soissons_dla #(
   logic [6:0]  e2h_bnd_wr_slot_c;
   logic [5:0]  e2h_bnd_wr_entry_c;
   logic [1:0]  e2h_commit_c;
+  logic        e2h_fb_valid_c;
 
   bus_pipe #(.WIDTH(WRITE_BUNDLE)) u_pipe_e2h_wr (
-    .clk   (core_clk),
+    .clk   (gclk_pipe_e2h),
     .rst_n (core_rst_sync_n),
-    .d     ({e2h_wr_en, e2h_wr_addr, e2h_wr_data, e2h_bnd_wr_en, e2h_bnd_wr_slot, e2h_bnd_wr_entry, e2h_commit}),
-    .q     ({e2h_wr_en_c, e2h_wr_addr_c, e2h_wr_data_c, e2h_bnd_wr_en_c, e2h_bnd_wr_slot_c, e2h_bnd_wr_entry_c, e2h_commit_c})
+    .d     ({e2h_fb_valid, e2h_wr_en, e2h_wr_addr, e2h_wr_data, e2h_bnd_wr_en, e2h_bnd_wr_slot, e2h_bnd_wr_entry, e2h_commit}),
+    .q     ({e2h_fb_valid_c, e2h_wr_en_c, e2h_wr_addr_c, e2h_wr_data_c, e2h_bnd_wr_en_c, e2h_bnd_wr_slot_c, e2h_bnd_wr_entry_c, e2h_commit_c})
   );
 
   //--------------------------------------------------------------------------
@@ -595,8 +677,12 @@ module soissons_dla #(
   //--------------------------------------------------------------------------
   // frame buffers
   //--------------------------------------------------------------------------
+  logic [1:0]  h2e_wr_busy;
+  logic [1:0]  e2h_wr_busy;
+
   frame_buffer u_fb_h2e_tc0 (
-    .clk          (core_clk),
+    .clk_wr       (gclk_fb_h2e_tc0_wr),
+    .clk_rd       (gclk_fb_h2e_tc0_rd),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
     .wr_en        (h2e_wr_en_c[0]),
@@ -607,6 +693,7 @@ module soissons_dla #(
     .bnd_wr_entry (h2e_bnd_wr_entry_c),
     .commit_in    (h2e_commit_c[0]),
     .commit_out   (h2e_commit_out[0]),
+    .wr_busy      (h2e_wr_busy[0]),
     .rd_en        (h2e_rd_en[0]),
     .rd_addr      (h2e_rd_addr[8:0]),
     .rd_data      (h2e_rd_data[0]),
@@ -624,7 +711,8 @@ module soissons_dla #(
   );
 
   frame_buffer u_fb_h2e_tc1 (
-    .clk          (core_clk),
+    .clk_wr       (gclk_fb_h2e_tc1_wr),
+    .clk_rd       (gclk_fb_h2e_tc1_rd),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
     .wr_en        (h2e_wr_en_c[1]),
@@ -635,6 +723,7 @@ module soissons_dla #(
     .bnd_wr_entry (h2e_bnd_wr_entry_c),
     .commit_in    (h2e_commit_c[1]),
     .commit_out   (h2e_commit_out[1]),
+    .wr_busy      (h2e_wr_busy[1]),
     .rd_en        (h2e_rd_en[1]),
     .rd_addr      (h2e_rd_addr[17:9]),
     .rd_data      (h2e_rd_data[1]),
@@ -652,7 +741,8 @@ module soissons_dla #(
   );
 
   frame_buffer u_fb_e2h_tc0 (
-    .clk          (core_clk),
+    .clk_wr       (gclk_fb_e2h_tc0_wr),
+    .clk_rd       (gclk_fb_e2h_tc0_rd),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
     .wr_en        (e2h_wr_en_c[0]),
@@ -663,6 +753,7 @@ module soissons_dla #(
     .bnd_wr_entry (e2h_bnd_wr_entry_c),
     .commit_in    (e2h_commit_c[0]),
     .commit_out   (e2h_commit_out[0]),
+    .wr_busy      (e2h_wr_busy[0]),
     .rd_en        (e2h_rd_en[0]),
     .rd_addr      (e2h_rd_addr[8:0]),
     .rd_data      (e2h_rd_data[0]),
@@ -680,7 +771,8 @@ module soissons_dla #(
   );
 
   frame_buffer u_fb_e2h_tc1 (
-    .clk          (core_clk),
+    .clk_wr       (gclk_fb_e2h_tc1_wr),
+    .clk_rd       (gclk_fb_e2h_tc1_rd),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
     .wr_en        (e2h_wr_en_c[1]),
@@ -691,6 +783,7 @@ module soissons_dla #(
     .bnd_wr_entry (e2h_bnd_wr_entry_c),
     .commit_in    (e2h_commit_c[1]),
     .commit_out   (e2h_commit_out[1]),
+    .wr_busy      (e2h_wr_busy[1]),
     .rd_en        (e2h_rd_en[1]),
     .rd_addr      (e2h_rd_addr[17:9]),
     .rd_data      (e2h_rd_data[1]),
@@ -711,7 +804,7 @@ module soissons_dla #(
   // replay buffers, named by the transmitter they serve
   //--------------------------------------------------------------------------
   replay_buffer u_rb_host_tc0 (
-    .clk         (core_clk),
+    .clk         (gclk_rb_host_tc0),
     .rst_n       (core_rst_sync_n),
     .scan_en     (scan_en),
     .en          (host_rb_en[0]),
@@ -731,7 +824,7 @@ module soissons_dla #(
   );
 
   replay_buffer u_rb_host_tc1 (
-    .clk         (core_clk),
+    .clk         (gclk_rb_host_tc1),
     .rst_n       (core_rst_sync_n),
     .scan_en     (scan_en),
     .en          (host_rb_en[1]),
@@ -751,7 +844,7 @@ module soissons_dla #(
   );
 
   replay_buffer u_rb_emu_tc0 (
-    .clk         (core_clk),
+    .clk         (gclk_rb_emu_tc0),
     .rst_n       (core_rst_sync_n),
     .scan_en     (scan_en),
     .en          (emu_rb_en[0]),
@@ -771,7 +864,7 @@ module soissons_dla #(
   );
 
   replay_buffer u_rb_emu_tc1 (
-    .clk         (core_clk),
+    .clk         (gclk_rb_emu_tc1),
     .rst_n       (core_rst_sync_n),
     .scan_en     (scan_en),
     .en          (emu_rb_en[1]),
@@ -789,6 +882,29 @@ module soissons_dla #(
     .bist_clear  (bist_clear),
     .bist_fail   (bist_fail[11])
   );
+
+  //--------------------------------------------------------------------------
+  // root clock enables of the buffers and centre registers
+  //--------------------------------------------------------------------------
+  // write side: this class's write bundle at the centre register or in the write stage
+  assign en_fb_h2e_tc0_wr = h2e_wr_en_c[0] | h2e_bnd_wr_en_c[0] | h2e_commit_c[0] | h2e_wr_busy[0];
+  assign en_fb_h2e_tc1_wr = h2e_wr_en_c[1] | h2e_bnd_wr_en_c[1] | h2e_commit_c[1] | h2e_wr_busy[1];
+  assign en_fb_e2h_tc0_wr = e2h_wr_en_c[0] | e2h_bnd_wr_en_c[0] | e2h_commit_c[0] | e2h_wr_busy[0];
+  assign en_fb_e2h_tc1_wr = e2h_wr_en_c[1] | e2h_bnd_wr_en_c[1] | e2h_commit_c[1] | e2h_wr_busy[1];
+
+  // read side and replay buffers, from the transmitter beside them
+  assign en_fb_h2e_tc0_rd = h2e_rd_clk_en[0];
+  assign en_fb_h2e_tc1_rd = h2e_rd_clk_en[1];
+  assign en_fb_e2h_tc0_rd = e2h_rd_clk_en[0];
+  assign en_fb_e2h_tc1_rd = e2h_rd_clk_en[1];
+  assign en_rb_host_tc0   = host_rb_clk_en[0];
+  assign en_rb_host_tc1   = host_rb_clk_en[1];
+  assign en_rb_emu_tc0    = emu_rb_clk_en[0];
+  assign en_rb_emu_tc1    = emu_rb_clk_en[1];
+
+  // centre registers: a word or credit return at their input or in them
+  assign en_pipe_h2e = h2e_fb_valid | h2e_fb_valid_c | (|emu_credit_return) | (|h2e_credit_return);
+  assign en_pipe_e2h = e2h_fb_valid | e2h_fb_valid_c | (|host_credit_return) | (|e2h_credit_return);
 
   //--------------------------------------------------------------------------
   // power-mode shadow

@@ -687,6 +687,8 @@ module soissons_dla_tb;
     note("frames packed back to back");
     check_packed_frames(0);
     check_packed_frames(1);
+
+    test_gate_closing();
   endtask
 
   function automatic void set_ready_hold(int side, bit hold);
@@ -820,14 +822,18 @@ module soissons_dla_tb;
   task automatic test_partial_load();
     bring_up();
     clear_counters();
+    record_traffic(1);
     set_full_rate(0, 1);
     wait_cycles(3600);
     stop_feeding();
     drain(4000, "partial load");
     report_traffic("partial load");
     if (emu_peer.sent_new[0] + emu_peer.sent_new[1] != 0) fail("emulator side sent data");
+    check_logged_acks(0, "partial load");
+    expect_credits(0, "partial load");
     check_counters(0);
     check_counters(1);
+    record_traffic(0);
   endtask
 
   // links up, no traffic
@@ -1015,6 +1021,8 @@ module soissons_dla_tb;
     check_counters(0);
     check_counters(1);
     report_traffic("errors");
+
+    test_replay_gates();
   endtask
 
   // A frame waits unread while a power-mode request holds the emulator transmitter, and is acknowledged.
@@ -1179,6 +1187,8 @@ module soissons_dla_tb;
     check_counters(0);
     check_counters(1);
     report_traffic("credits");
+
+    test_credit_gates();
   endtask
 
   function automatic int peer_credit_left(int side, int tc);
@@ -1801,6 +1811,8 @@ module soissons_dla_tb;
     wait_cycles(4);
     check_idcode("after test mode");
     report_traffic("resets");
+
+    test_gate_resets();
   endtask
 
   task automatic wait_bist(int limit_us, output logic [15:0] status);
@@ -1894,6 +1906,8 @@ module soissons_dla_tb;
     pulse_core_reset(CORE_RESET_NS);
     wait_link_up("after BIST");
     traffic_burst("after BIST");
+
+    check_bist_after_traffic();
   endtask
 
   // mixed random traffic
@@ -1948,6 +1962,765 @@ module soissons_dla_tb;
     check_counters(1);
   endtask
 
+  // root clock gates: peer access and port checks
+  int ack_checks_idle = 0;
+  int ack_checks_busy = 0;
+  int ack_worst_idle = 0;
+  int ack_worst_busy = 0;
+
+  function automatic void record_traffic(bit enable);
+    host_peer.record_frames = enable;
+    emu_peer.record_frames = enable;
+    host_peer.record_traffic = enable;
+    emu_peer.record_traffic = enable;
+  endfunction
+
+  // the far peer receives what the side's peer sends into the block
+  function automatic void far_withhold(int side, bit hold);
+    if (side == 0) emu_peer.withhold_afc = hold;
+    else host_peer.withhold_afc = hold;
+  endfunction
+
+  function automatic void far_nac(int side);
+    if (side == 0) emu_peer.force_nac = 1;
+    else host_peer.force_nac = 1;
+  endfunction
+
+  function automatic void far_afc_delay(int side, int cycles);
+    if (side == 0) emu_peer.afc_delay = cycles;
+    else host_peer.afc_delay = cycles;
+  endfunction
+
+  function automatic int far_replays(int side);
+    return side ? host_peer.far_replayed_frames : emu_peer.far_replayed_frames;
+  endfunction
+
+  function automatic int far_accepted(int side, int tc);
+    return side ? host_peer.rx_accepted_total[tc] : emu_peer.rx_accepted_total[tc];
+  endfunction
+
+  function automatic int far_new_start(int side);
+    if (side == 0) return emu_peer.new_frame_edge.size() ? emu_peer.new_frame_edge[$] : -1;
+    return host_peer.new_frame_edge.size() ? host_peer.new_frame_edge[$] : -1;
+  endfunction
+
+  function automatic int far_replay_start(int side);
+    if (side == 0) return emu_peer.replay_log_edge.size() ? emu_peer.replay_log_edge[$] : -1;
+    return host_peer.replay_log_edge.size() ? host_peer.replay_log_edge[$] : -1;
+  endfunction
+
+  function automatic void set_lead_fillers(int side, int count);
+    if (side == 0) host_peer.lead_fillers = count;
+    else emu_peer.lead_fillers = count;
+  endfunction
+
+  // edge of the first AFC of the class after the given edge whose FSN covers fsn, -1 while none
+  function automatic int peer_ack_edge(int side, int tc, int after, int fsn);
+    int found;
+    found = -1;
+    if (side == 0) begin
+      for (int index = host_peer.afc_log_edge.size() - 1; index >= 0 && host_peer.afc_log_edge[index] > after; index--)
+        if (host_peer.afc_log_tc[index] == tc && fsn_distance(fsn, host_peer.afc_log_fsn[index]) < 16)
+          found = host_peer.afc_log_edge[index];
+    end else begin
+      for (int index = emu_peer.afc_log_edge.size() - 1; index >= 0 && emu_peer.afc_log_edge[index] > after; index--)
+        if (emu_peer.afc_log_tc[index] == tc && fsn_distance(fsn, emu_peer.afc_log_fsn[index]) < 16)
+          found = emu_peer.afc_log_edge[index];
+    end
+    return found;
+  endfunction
+
+  // words the side's transmitter put out in edges from_edge to to_edge - 1
+  function automatic int peer_words_between(int side, int from_edge, int to_edge);
+    int count;
+    count = 0;
+    if (side == 0) begin
+      for (int index = host_peer.word_log_edge.size() - 1; index >= 0 && host_peer.word_log_edge[index] >= from_edge; index--)
+        if (host_peer.word_log_edge[index] < to_edge) count++;
+    end else begin
+      for (int index = emu_peer.word_log_edge.size() - 1; index >= 0 && emu_peer.word_log_edge[index] >= from_edge; index--)
+        if (emu_peer.word_log_edge[index] < to_edge) count++;
+    end
+    return count;
+  endfunction
+
+  // waits until every frame is delivered and acknowledged and no port has carried a word for a while
+  task automatic settle(int quiet_cycles, int limit, string label);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < quiet_cycles && waited < limit) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+      if (link_busy() || host_tx_valid || emu_tx_valid || host_rx_valid || emu_rx_valid) quiet = 0;
+      else quiet++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: link not quiet after %0d cycles (H2E %0d and E2H %0d frames undelivered, %0d and %0d unacknowledged, valid at host rx %b tx %b, emu rx %b tx %b)",
+                     label, limit, scoreboard(0).outstanding(), scoreboard(1).outstanding(),
+                     host_peer.unacknowledged(), emu_peer.unacknowledged(), host_rx_valid, host_tx_valid,
+                     emu_rx_valid, emu_tx_valid));
+  endtask
+
+  // edge at which the block takes the last word of the side's next frame, -1 after limit cycles
+  task automatic wait_sent(int side, int previous, int limit, output int end_edge);
+    int waited;
+    waited = 0;
+    while (peer_end_edge(side) == previous && waited < limit) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+    end
+    end_edge = (peer_end_edge(side) == previous) ? -1 : peer_end_edge(side);
+  endtask
+
+  task automatic send_alone(int side, dla_frame frame, output int end_edge);
+    int previous;
+    previous = peer_end_edge(side);
+    queue_on(side, frame);
+    wait_sent(side, previous, 300, end_edge);
+    if (end_edge < 0) fail($sformatf("%s TC%0d frame of %0d bytes not sent", side_name(side), frame.tc, frame.length()));
+  endtask
+
+  // The 8-cycle limit holds when the transmitter put out nothing between the frame's end and its AFC.
+  // In these cases the transmitter has no data frame to start, so a pending AFC goes as soon as the
+  // words ahead of it have gone, and each of them may add a cycle.
+  function automatic void judge_ack(int side, int tc, int fsn, int end_edge, int afc_edge, string label);
+    int latency;
+    int words;
+    latency = afc_edge - end_edge;
+    words = peer_words_between(side, end_edge, afc_edge);
+    if (words == 0) begin
+      ack_checks_idle++;
+      if (latency > ack_worst_idle) ack_worst_idle = latency;
+      if (latency > 8)
+        fail($sformatf("%s: AFC for TC%0d FSN %0d after %0d cycles with the transmitter idle", label, tc, fsn, latency));
+    end else begin
+      ack_checks_busy++;
+      if (latency > ack_worst_busy) ack_worst_busy = latency;
+      if (latency > 8 + words)
+        fail($sformatf("%s: AFC for TC%0d FSN %0d after %0d cycles, behind %0d words", label, tc, fsn, latency, words));
+    end
+  endfunction
+
+  task automatic expect_ack(int side, dla_frame frame, int end_edge, string label);
+    int afc_edge;
+    int waited;
+    if (end_edge < 0) return;
+    waited = 0;
+    afc_edge = peer_ack_edge(side, frame.tc, end_edge, frame.fsn);
+    while (afc_edge < 0 && waited < AFC_TIMEOUT_RESET + 20) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+      afc_edge = peer_ack_edge(side, frame.tc, end_edge, frame.fsn);
+    end
+    if (afc_edge < 0) fail($sformatf("%s: no AFC for TC%0d FSN %0d", label, frame.tc, frame.fsn));
+    else judge_ack(side, frame.tc, frame.fsn, end_edge, afc_edge, label);
+  endtask
+
+  // the side's peer must get back every credit once the far side has taken its frames
+  task automatic expect_credits(int side, string label);
+    for (int tc = 0; tc < 2; tc++)
+      if (peer_credit_left(side, tc) != BUFFER_CREDITS)
+        fail($sformatf("%s: %s peer holds %0d TC%0d credits, expected %0d", label, side_name(side),
+                       peer_credit_left(side, tc), tc, BUFFER_CREDITS));
+  endtask
+
+  // With every frame acknowledged a NAC must resend nothing, so an acknowledgment that the block dropped
+  // shows up here as a replay.
+  task automatic probe_far_nac(int side, string label);
+    int replayed;
+    replayed = far_replays(side);
+    far_nac(side);
+    settle(16, 1000, label);
+    if (far_replays(side) != replayed)
+      fail($sformatf("%s: NAC after the last acknowledgment resent %0d frames", label, far_replays(side) - replayed));
+  endtask
+
+  task automatic report_acks(string label);
+    note($sformatf("%s: %0d AFCs with the transmitter idle, worst %0d cycles, %0d behind other words, worst %0d cycles",
+                   label, ack_checks_idle, ack_worst_idle, ack_checks_busy, ack_worst_busy));
+    ack_checks_idle = 0;
+    ack_checks_busy = 0;
+    ack_worst_idle = 0;
+    ack_worst_busy = 0;
+  endtask
+
+  // Two lone frames with an idle gap between them. The first opens the receiver, the frame buffer's write
+  // side, the centre registers, the far transmitter's frame path and replay buffer and both framers, and
+  // the second arrives in each cycle while they close, in the same class and in the other.
+  task automatic check_gate_gaps(int last_gap);
+    dla_frame first;
+    dla_frame second;
+    int first_end;
+    int second_end;
+    int previous;
+    string label;
+    for (int side = 0; side < 2; side++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        for (int gap = 0; gap <= last_gap; gap++) begin
+          label = $sformatf("%s TC%0d then TC%0d after %0d idle cycles", side_name(side), pair / 2, pair % 2, gap);
+          settle(16, 2000, label);
+          first = new_frame(pair / 2, 2);
+          send_alone(side, first, first_end);
+          repeat (gap) @(posedge core_clk);
+          #2;
+          second = new_frame(pair % 2, 1 + (gap + pair) % 8);
+          previous = peer_end_edge(side);
+          queue_on(side, second);
+          wait_sent(side, previous, 100, second_end);
+          expect_ack(side, first, first_end, label);
+          expect_ack(side, second, second_end, label);
+          settle(16, 2000, label);
+          expect_credits(side, label);
+          probe_far_nac(side, label);
+        end
+      end
+    end
+  endtask
+
+  // A lone frame of one word or of one credit, ending in each lane, after every gate has closed.
+  task automatic check_lone_frames();
+    dla_frame frame;
+    int end_edge;
+    int sizes[$];
+    string label;
+    sizes = {1, 2, 3, 4, 5, 6, 7, 8, 31, 32};
+    for (int side = 0; side < 2; side++) begin
+      for (int tc = 0; tc < 2; tc++) begin
+        foreach (sizes[index]) begin
+          label = $sformatf("%s TC%0d lone frame of %0d bytes", side_name(side), tc, sizes[index]);
+          settle(24, 2000, label);
+          set_lead_fillers(side, (index + tc + side) % 4);
+          frame = new_frame(tc, sizes[index]);
+          send_alone(side, frame, end_edge);
+          expect_ack(side, frame, end_edge, label);
+          settle(16, 2000, label);
+          expect_credits(side, label);
+          probe_far_nac(side, label);
+        end
+      end
+    end
+    set_lead_fillers(0, 0);
+    set_lead_fillers(1, 0);
+  endtask
+
+  // The far peer holds its AFC for a lone frame, so that the AFC reaches the far transmitter in each cycle
+  // while its frame path and replay buffer close.
+  task automatic check_late_far_acks(int last_delay);
+    dla_frame frame;
+    int end_edge;
+    string label;
+    for (int side = 0; side < 2; side++) begin
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        label = $sformatf("%s TC%0d frame, far AFC held %0d cycles", side_name(side), delay % 2, delay);
+        settle(16, 2000, label);
+        far_afc_delay(side, delay);
+        frame = new_frame(delay % 2, 2 + 6 * (delay % 3));
+        send_alone(side, frame, end_edge);
+        settle(16, 2000, label);
+        far_afc_delay(side, 0);
+        probe_far_nac(side, label);
+      end
+    end
+  endtask
+
+  // Both peers drop ready for a few cycles at a varied distance from a lone frame, so that a word waits
+  // at each output while its framer would close: the frame's last words at the far side, the AFC here.
+  task automatic check_ready_holds(int last_start);
+    dla_frame frame;
+    int end_edge;
+    string label;
+    for (int side = 0; side < 2; side++) begin
+      for (int start = 0; start <= last_start; start++) begin
+        label = $sformatf("%s TC%0d frame, ready low %0d cycles after it", side_name(side), start % 2, start);
+        settle(16, 2000, label);
+        frame = new_frame(start % 2, 2 + 24 * (start % 3));
+        send_alone(side, frame, end_edge);
+        repeat (start) @(posedge core_clk);
+        #2;
+        set_ready_hold(0, 1);
+        set_ready_hold(1, 1);
+        wait_cycles(5);
+        #2;
+        set_ready_hold(0, 0);
+        set_ready_hold(1, 0);
+        settle(16, 2000, label);
+        expect_credits(side, label);
+        probe_far_nac(side, label);
+      end
+    end
+  endtask
+
+  // A backlog keeps the side's transmitter streaming, so the AFC of one lone frame waits until it is
+  // urgent. Its timer stood at 0 while idle and starts when the AFC becomes pending, so the AFC must
+  // come no earlier than AFC_TIMEOUT after the frame and no later than that plus the 8-cycle path.
+  task automatic check_afc_timer(int side, int tc, int timeout);
+    dla_frame frame;
+    int end_edge;
+    int afc_edge;
+    int afc_fsn;
+    int latency;
+    string label;
+    label = $sformatf("%s TC%0d AFC timer of %0d cycles from idle", side_name(side), tc, timeout);
+    drain(3000, label);
+    ring.write(REG_AFC_TIMEOUT, 16'(timeout));
+    wait_cycles(200);
+    set_ready_hold(side, 1);
+    queue_frames(1 - side, 14, 3, MAX_PAYLOAD_BYTES, MAX_PAYLOAD_BYTES);
+    wait_cycles(600);
+    set_ready_hold(side, 0);
+    wait_cycles(40);
+    frame = new_frame(tc, 2);
+    send_alone(side, frame, end_edge);
+    if (end_edge >= 0) begin
+      wait_afc(side, tc, end_edge, timeout + 100, afc_edge, afc_fsn);
+      latency = afc_edge - end_edge;
+      if (afc_edge < 0) fail($sformatf("%s: no AFC", label));
+      else if (afc_fsn != frame.fsn) fail($sformatf("%s: first AFC carries FSN %0d, expected %0d", label, afc_fsn, frame.fsn));
+      else if (latency < timeout || latency > timeout + 8)
+        fail($sformatf("%s: AFC %0d cycles after the frame, expected %0d to %0d", label, latency, timeout, timeout + 8));
+      else note($sformatf("%s: AFC %0d cycles after the frame", label, latency));
+    end
+    drain(4000, label);
+    ring.write(REG_AFC_TIMEOUT, AFC_TIMEOUT_RESET);
+  endtask
+
+  // Maximum frames from idle, one direction: the far side must see them at the input rate.
+  task automatic check_burst_from_idle(int side);
+    int first;
+    int edges[$];
+    real cycles;
+    settle(40, 3000, "before a burst from idle");
+    first = side ? host_peer.new_frame_edge.size() : emu_peer.new_frame_edge.size();
+    queue_frames(side, 12, 3, MAX_PAYLOAD_BYTES, MAX_PAYLOAD_BYTES);
+    settle(16, 3000, "burst from idle");
+    edges = side ? host_peer.new_frame_edge : emu_peer.new_frame_edge;
+    cycles = mean_frame_cycles(edges, first, first + 11);
+    note($sformatf("%s burst from idle: %0.2f cycles per frame at the far side", side_name(side), cycles));
+    if (cycles > 37.0) fail($sformatf("%s burst from idle: %0.2f cycles per frame, over 37", side_name(side), cycles));
+  endtask
+
+  // lone frames next to the closing of every gate; runs after the latency figure
+  task automatic test_gate_closing();
+    drain(3000, "before the gate cases");
+    host_peer.afc_owed_limit = AFC_TIMEOUT_RESET + 80;
+    emu_peer.afc_owed_limit = AFC_TIMEOUT_RESET + 80;
+    clear_counters();
+    record_traffic(1);
+
+    note("second frame while the gates close");
+    check_gate_gaps(27);
+    report_acks("second frame while the gates close");
+
+    note("lone one-word and one-credit frames");
+    check_lone_frames();
+    report_acks("lone frames");
+
+    note("maximum frames from idle");
+    check_burst_from_idle(0);
+    check_burst_from_idle(1);
+
+    note("AFC timer from idle");
+    check_afc_timer(0, 0, 40);
+    check_afc_timer(0, 1, 150);
+    check_afc_timer(1, 1, 40);
+    check_afc_timer(1, 0, 150);
+
+    check_counters(0);
+    check_counters(1);
+    record_traffic(0);
+  endtask
+
+  // Frames of both classes wait unacknowledged while the block idles, then the far peer asks for them again.
+  task automatic check_nac_after_idle();
+    int idles[$];
+    int accepted[2];
+    int replayed;
+    int waited;
+    string label;
+    idles = {40, 250, 700};
+    for (int side = 0; side < 2; side++) begin
+      foreach (idles[index]) begin
+        label = $sformatf("%s NAC after %0d idle cycles", side_name(side), idles[index]);
+        settle(40, 3000, label);
+        far_withhold(side, 1);
+        for (int tc = 0; tc < 2; tc++) accepted[tc] = far_accepted(side, tc);
+        queue_on(side, new_frame(0, 3 + index));
+        queue_on(side, new_frame(1, 40 + index));
+        queue_on(side, new_frame(0, 64 + 2 * index));
+        queue_on(side, new_frame(1, 7 + index));
+        waited = 0;
+        while ((far_accepted(side, 0) < accepted[0] + 2 || far_accepted(side, 1) < accepted[1] + 2) && waited < 400) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited >= 400) fail($sformatf("%s: frames not delivered", label));
+        wait_cycles(idles[index]);
+        replayed = far_replays(side);
+        far_nac(side);
+        waited = 0;
+        while (far_replays(side) < replayed + 4 && waited < 400) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (far_replays(side) < replayed + 4)
+          fail($sformatf("%s: %0d of 4 frames resent", label, far_replays(side) - replayed));
+        far_withhold(side, 0);
+        settle(16, 3000, label);
+        probe_far_nac(side, label);
+      end
+    end
+  endtask
+
+  // The far peer sends a NAC for a lone frame a varied number of cycles after taking it, into the
+  // closing of the far transmitter's frame path and replay buffer.
+  task automatic check_nac_while_closing(int last_delay);
+    int accepted;
+    int replayed;
+    int waited;
+    int tc;
+    string label;
+    for (int side = 0; side < 2; side++) begin
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        tc = delay % 2;
+        label = $sformatf("%s TC%0d NAC %0d cycles after the frame", side_name(side), tc, delay);
+        settle(16, 2000, label);
+        far_withhold(side, 1);
+        accepted = far_accepted(side, tc);
+        queue_on(side, new_frame(tc, 2 + 4 * (delay % 4)));
+        waited = 0;
+        while (far_accepted(side, tc) == accepted && waited < 200) begin
+          @(posedge core_clk);
+          #2;
+          waited++;
+        end
+        if (waited >= 200) fail($sformatf("%s: frame not delivered", label));
+        repeat (delay) @(posedge core_clk);
+        #2;
+        replayed = far_replays(side);
+        far_nac(side);
+        waited = 0;
+        while (far_replays(side) == replayed && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        far_withhold(side, 0);
+        settle(16, 2000, label);
+        if (far_replays(side) != replayed + 1)
+          fail($sformatf("%s: frame resent %0d times, expected once", label, far_replays(side) - replayed));
+      end
+    end
+  endtask
+
+  // A lone frame of a whole number of words whose AFC the far peer holds back. The replay timer stood at 0
+  // while idle, and it expires into the closing of the frame path after a short frame and during a long
+  // one. The specification gives no figure for the start of a replay, and the bench allows 24 cycles.
+  task automatic check_replay_timeouts(int timeout, int step);
+    dla_frame frame;
+    int end_edge;
+    int replayed;
+    int waited;
+    int delta;
+    int latest;
+    int earliest_seen;
+    int latest_seen;
+    string label;
+    earliest_seen = 1 << 30;
+    latest_seen = 0;
+    ring.write(REG_REPLAY_TIMEOUT, 16'(timeout));
+    for (int side = 0; side < 2; side++) begin
+      for (int words = 1; words <= 36; words += step) begin
+        label = $sformatf("%s TC%0d frame of %0d words, replay timeout %0d", side_name(side), words % 2, words, timeout);
+        settle(40, 3000, label);
+        far_withhold(side, 1);
+        replayed = far_replays(side);
+        frame = new_frame(words % 2, 2 * (4 * words - 3));
+        send_alone(side, frame, end_edge);
+        waited = 0;
+        while (far_replays(side) == replayed && waited < timeout + 200) begin
+          @(posedge core_clk);
+          #2;
+          waited++;
+        end
+        far_withhold(side, 0);
+        if (far_replays(side) == replayed) begin
+          fail($sformatf("%s: no replay", label));
+        end else begin
+          delta = far_replay_start(side) - far_new_start(side);
+          if (delta - timeout < earliest_seen) earliest_seen = delta - timeout;
+          if (delta - timeout > latest_seen) latest_seen = delta - timeout;
+          latest = (timeout > words ? timeout : words) + 24;
+          if (delta < timeout || delta > latest)
+            fail($sformatf("%s: replay starts %0d cycles after the frame, expected %0d to %0d", label, delta,
+                           timeout, latest));
+        end
+        settle(16, 3000, label);
+      end
+    end
+    note($sformatf("replay timeout %0d: replays start %0d to %0d cycles after the timeout", timeout, earliest_seen,
+                   latest_seen));
+    ring.write(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET);
+  endtask
+
+  // The far peer holds its AFCs until the window is full and two more frames wait in the frame buffer,
+  // then the block idles and the AFC restarts the reads.
+  task automatic check_window_after_idle();
+    int accepted;
+    string label;
+    for (int side = 0; side < 2; side++) begin
+      label = $sformatf("%s full window after a long idle", side_name(side));
+      settle(40, 3000, label);
+      far_withhold(side, 1);
+      accepted = far_accepted(side, 0);
+      queue_frames(side, REPLAY_FRAMES + 2, 0, 1, 24);
+      wait_cycles(600);
+      if (far_accepted(side, 0) - accepted != REPLAY_FRAMES)
+        fail($sformatf("%s: %0d frames sent, the window holds %0d", label, far_accepted(side, 0) - accepted,
+                       REPLAY_FRAMES));
+      far_withhold(side, 0);
+      settle(16, 3000, label);
+      if (far_accepted(side, 0) - accepted != REPLAY_FRAMES + 2)
+        fail($sformatf("%s: %0d of %0d frames delivered", label, far_accepted(side, 0) - accepted, REPLAY_FRAMES + 2));
+      probe_far_nac(side, label);
+    end
+  endtask
+
+  // NAC, replay timeout and AFC hold-ups around the closing gates
+  task automatic test_replay_gates();
+    drain(3000, "before the replay gate cases");
+    ring.write(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET);
+    host_peer.afc_owed_limit = AFC_TIMEOUT_RESET + 80;
+    emu_peer.afc_owed_limit = AFC_TIMEOUT_RESET + 80;
+    clear_counters();
+    record_traffic(1);
+
+    note("NAC after a long idle");
+    check_nac_after_idle();
+
+    note("NAC while the far transmitter closes");
+    check_nac_while_closing(31);
+
+    note("replay timeout while the far transmitter closes");
+    check_replay_timeouts(40, 2);
+    check_replay_timeouts(300, 35);
+
+    check_counters(0);
+    check_counters(1);
+    record_traffic(0);
+  endtask
+
+  // far AFCs into the closing frame path, and a frame buffer read after a long idle
+  task automatic test_credit_gates();
+    drain(3000, "before the credit gate cases");
+    host_peer.afc_owed_limit = AFC_TIMEOUT_RESET + 80;
+    emu_peer.afc_owed_limit = AFC_TIMEOUT_RESET + 80;
+    clear_counters();
+    record_traffic(1);
+
+    note("far AFC while the far transmitter closes");
+    check_late_far_acks(24);
+
+    note("full window held over a long idle");
+    check_window_after_idle();
+
+    note("ready low while the framers close");
+    check_ready_holds(23);
+
+    check_counters(0);
+    check_counters(1);
+    record_traffic(0);
+  endtask
+
+  function automatic string reset_name(int which);
+    string name;
+    case (which)
+      0: name = "core";
+      1: name = "ring";
+      default: name = "TAP";
+    endcase
+    return name;
+  endfunction
+
+  function automatic void feed_random(bit enable);
+    for (int side = 0; side < 2; side++) begin
+      feed_min[side] = 1;
+      feed_max[side] = MAX_PAYLOAD_BYTES;
+      feed_tc_mode[side] = 2;
+      feed_enable[side] = enable;
+    end
+  endfunction
+
+  // One reset alone, with the gates open in traffic or closed after a long idle. The first access after
+  // the release comes at the first edge from which the specification has the block take it: the peers'
+  // start-up AFCs for a core reset, a ring read for a ring reset, a TAP scan for a TAP reset. Frames for
+  // both sides are queued at the release.
+  task automatic check_reset_alone(int which, bit open);
+    logic [3:0] tag;
+    logic [63:0] captured;
+    int taken_edge;
+    string label;
+    string when;
+    when = "after a long idle";
+    if (open) when = "in traffic";
+    label = $sformatf("%s reset %s", reset_name(which), when);
+    note(label);
+    ring.write(REG_SCRATCH, 16'(16'hA500 + 16 * which + open));
+    clear_counters();
+    if (open) begin
+      feed_random(1);
+      wait_cycles(300);
+    end else begin
+      settle(40, 5000, label);
+      wait_cycles(200);
+    end
+
+    case (which)
+      0: begin
+        // with the release just after an edge, the peers' start-up AFCs are taken by the fourth edge
+        host_peer.startup_delay = 2;
+        emu_peer.startup_delay = 2;
+        @(posedge core_clk);
+        #2;
+        core_rst_n = 0;
+        link_rst_n = 0;
+        #(CORE_RESET_NS);
+        @(posedge core_clk);
+        #2;
+        // the peers restart with the block, which counts from 0 again
+        host_peer.clear_statistics();
+        emu_peer.clear_statistics();
+        core_rst_n = 1;
+        link_rst_n = 1;
+        queue_frames(0, 4, 2, 1, 100);
+        queue_frames(1, 4, 2, 1, 100);
+        read_after_reset(REG_ID, ID_VALUE, 0, $sformatf("%s: read in the first ring cycle", label));
+        wait_link_up(label);
+        host_peer.startup_delay = 6;
+        emu_peer.startup_delay = 6;
+        ring.expect_value(REG_SCRATCH, 16'h0000, $sformatf("%s: SCRATCH", label));
+      end
+      1: begin
+        @(posedge ring_clk);
+        #3;
+        ring_rst_n = 0;
+        #(RING_RESET_NS);
+        @(posedge ring_clk);
+        #3;
+        ring_rst_n = 1;
+        queue_frames(0, 4, 2, 1, 100);
+        queue_frames(1, 4, 2, 1, 100);
+        tag = ring.next_tag;
+        ring.next_tag++;
+        repeat (2) @(posedge ring_clk);
+        ring.send_packet({NODE_ID, RING_READ, tag}, {8'h00, REG_SCRATCH}, 16'h0000, taken_edge);
+        expect_response(tag, RING_READ_RESP, REG_SCRATCH, 16'(16'hA500 + 16 * which + open),
+                        $sformatf("%s: read at the fourth ring edge", label));
+      end
+      default: begin
+        @(posedge tap_tck);
+        #3;
+        tap_trst_n = 0;
+        #(TAP_RESET_NS);
+        @(posedge tap_tck);
+        #3;
+        tap_trst_n = 1;
+        queue_frames(0, 4, 2, 1, 100);
+        queue_frames(1, 4, 2, 1, 100);
+        // Test-Logic-Reset is held through the edges that the synchronizer may drop, then IDCODE is shifted
+        repeat (3) tap.clock_tms(1);
+        tap.clock_tms(0);
+        tap.shift_dr(32, 64'h0, captured);
+        if (captured[31:0] != IDCODE_VALUE) fail($sformatf("%s: IDCODE %h at the fourth TAP edge", label, captured[31:0]));
+        ring.expect_value(REG_SCRATCH, 16'(16'hA500 + 16 * which + open), $sformatf("%s: SCRATCH", label));
+      end
+    endcase
+
+    wait_cycles(300);
+    feed_random(0);
+    queue_frames(0, 4, 2, 1, MAX_PAYLOAD_BYTES);
+    queue_frames(1, 4, 2, 1, MAX_PAYLOAD_BYTES);
+    drain(6000, label);
+    expect_credits(0, label);
+    expect_credits(1, label);
+    check_counters(0);
+    check_counters(1);
+  endtask
+
+  task automatic test_gate_resets();
+    drain(5000, "before the gate resets");
+    for (int which = 0; which < 3; which++) begin
+      check_reset_alone(which, 1);
+      check_reset_alone(which, 0);
+    end
+    report_traffic("resets with the gates open and closed");
+  endtask
+
+  // A run right after traffic stops, while the gates close, and traffic again with no reset between.
+  // Then a TAP reset stops a run, and traffic follows as soon as the status reads aborted.
+  task automatic check_bist_after_traffic();
+    logic [63:0] captured;
+    logic [15:0] status;
+    int waited;
+
+    note("run right after traffic");
+    tap.reset_state();
+    tap.shift_ir(IR_MBIST_CTRL);
+    clear_counters();
+    feed_random(1);
+    wait_cycles(800);
+    feed_random(0);
+    waited = 0;
+    while (link_busy() && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 5000) fail("traffic before a run did not drain");
+    tap.shift_dr(1, 64'h1, captured);
+    wait_bist(2500, status);
+    if (status != 16'h0003) fail($sformatf("BIST status %h right after traffic, expected done and pass", status));
+    tap.set_run(0);
+    traffic_burst("traffic after a run with no reset");
+    expect_credits(0, "traffic after a run with no reset");
+    expect_credits(1, "traffic after a run with no reset");
+    check_counters(0);
+    check_counters(1);
+
+    note("TAP reset during a run, then traffic");
+    tap.set_run(1);
+    #(20_000);
+    tap.read_status(status);
+    if (!status[3]) fail($sformatf("BIST not running 20 us after the start (status %h)", status));
+    pulse_tap_reset(TAP_RESET_NS);
+    tap.reset_state();
+    tap.read_status(status);
+    if (status[3:0] != 4'b0100) fail($sformatf("status %h after a TAP reset during the run, expected aborted", status));
+    traffic_burst("traffic after a TAP reset during a run");
+    check_no_bist("traffic after a TAP reset during a run");
+  endtask
+
+  // every data frame that the side's peer sent against the AFC that acknowledged it, after a drain
+  task automatic check_logged_acks(int side, string label);
+    int afc_edge;
+    int end_edge;
+    int tc;
+    int fsn;
+    int count;
+    count = side ? emu_peer.sent_log_end.size() : host_peer.sent_log_end.size();
+    for (int index = 0; index < count; index++) begin
+      end_edge = side ? emu_peer.sent_log_end[index] : host_peer.sent_log_end[index];
+      tc = side ? emu_peer.sent_log_tc[index] : host_peer.sent_log_tc[index];
+      fsn = side ? emu_peer.sent_log_fsn[index] : host_peer.sent_log_fsn[index];
+      afc_edge = peer_ack_edge(side, tc, end_edge, fsn);
+      if (afc_edge < 0) fail($sformatf("%s: no AFC for TC%0d FSN %0d sent at edge %0d", label, tc, fsn, end_edge));
+      else judge_ack(side, tc, fsn, end_edge, afc_edge, label);
+    end
+    if (count == 0) fail($sformatf("%s: no frames logged", label));
+    report_acks(label);
+  endtask
 
   // test selection
   initial begin

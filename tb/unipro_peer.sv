@@ -56,6 +56,9 @@ module unipro_peer #(
   bit expect_overflow    = 0;
   bit check_replay_order = 1;
   bit record_frames      = 0;
+  bit record_traffic     = 0;
+  int afc_delay          = 0;
+  int lead_fillers       = 0;
   int rx_corrupt_count   = 0;
   int rx_corrupt_percent = 0;
   int tx_corrupt_count   = 0;
@@ -112,6 +115,12 @@ module unipro_peer #(
   int afc_log_fsn[$];
   int new_frame_edge[$];
   int new_frame_bytes[$];
+  // with record_traffic: words from the far transmitter, ends of our frames, starts of far replays
+  int word_log_edge[$];
+  int sent_log_end[$];
+  int sent_log_tc[$];
+  int sent_log_fsn[$];
+  int replay_log_edge[$];
   int data_frames_in[2];
   int nonfiller_words;
 
@@ -132,6 +141,7 @@ module unipro_peer #(
   int frame_index;
   bit frame_active;
   int frame_tc;
+  int frame_fsn;
   int frame_last_payload;
   dla_symbol_t control_queue[$];
   int startup_count;
@@ -292,6 +302,11 @@ module unipro_peer #(
     far_sequence_nacs = 0;
     nonfiller_words = 0;
     new_frame_edge.delete();
+    word_log_edge.delete();
+    sent_log_end.delete();
+    sent_log_tc.delete();
+    sent_log_fsn.delete();
+    replay_log_edge.delete();
     new_frame_bytes.delete();
     afc_log_edge.delete();
     afc_log_tc.delete();
@@ -423,6 +438,7 @@ module unipro_peer #(
       end
     end else if (distance >= 16) begin
       far_replayed_frames++;
+      if (record_traffic) replay_log_edge.push_back(rx_sof_edge);
       far_replay_eof_seen[tc][rx_eof_lane] |= (rx_odd ? 2 : 1);
     end else begin
       violation($sformatf("TC%0d frame FSN %0d skips FSN %0d", tc, fsn, far_next_new[tc]));
@@ -814,6 +830,7 @@ module unipro_peer #(
     frame_index = 0;
     frame_active = 1;
     frame_tc = frame.tc;
+    frame_fsn = frame.fsn;
     frame_last_payload = frame_symbols.size() - 3;
   endfunction
 
@@ -943,6 +960,11 @@ module unipro_peer #(
       if (frame_index == frame_symbols.size()) begin
         frame_active = 0;
         last_frame_end_edge = cycle + 1;
+        if (record_traffic) begin
+          sent_log_end.push_back(cycle + 1);
+          sent_log_tc.push_back(frame_tc);
+          sent_log_fsn.push_back(frame_fsn);
+        end
       end
       return frame_symbols[frame_index - 1];
     end
@@ -957,12 +979,17 @@ module unipro_peer #(
       start_framing_fault(framing_inject.pop_front());
       return control_queue.pop_front();
     end
+    // fillers ahead of a frame that starts from idle move it off lane 0
+    if (lead_fillers > 0 && (pending_new[0].size() != 0 || pending_new[1].size() != 0)) begin
+      lead_fillers--;
+      return filler_symbol();
+    end
     if (start_data_frame()) begin
       frame_index = 1;
       return frame_symbols[0];
     end
     for (int tc = 1; tc >= 0; tc--)
-      if (afc_pending[tc] && !withhold_afc) begin
+      if (afc_pending[tc] && !withhold_afc && afc_age[tc] >= afc_delay) begin
         start_afc(tc);
         return control_queue.pop_front();
       end
@@ -1002,7 +1029,10 @@ module unipro_peer #(
       check_owed_afc();
       if (in_valid && in_ready) begin
         if (trace) $display("%0t %s: in  %b %h", $time, NAME, in_control, in_symbol);
-        if (in_control != 4'hF || in_symbol != 64'h0000_0000_0000_0000) nonfiller_words++;
+        if (in_control != 4'hF || in_symbol != 64'h0000_0000_0000_0000) begin
+          nonfiller_words++;
+          if (record_traffic) word_log_edge.push_back(cycle);
+        end
         for (int lane = 0; lane < 4; lane++) rx_symbol(in_control[lane], in_symbol[16 * lane +: 16], lane);
       end
       if (!started) begin
