@@ -12,3 +12,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# clock-pin slew of the core clock tree, at every corner
+set_max_transition 0.150 -clock_path [get_clocks core_clk]

@@ -11,22 +11,17 @@ GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 
 CTS_KEY := $(call flow_hash,flow/soissons_dla/clock.tcl flow/lib/clock.tcl flow/lib/route.tcl)-$(PLACE_KEY)
 GRT_KEY := $(call flow_hash,flow/soissons_dla/route.tcl flow/lib/route.tcl)-$(CTS_KEY)
-ECO_KEY := $(call flow_hash,flow/soissons_dla/eco.tcl flow/lib/eco.tcl)-$(GRT_KEY)
-ECO2_KEY := 2-$(ECO_KEY)
-ECO3_KEY := $(call flow_hash,flow/soissons_dla/eco_resize.tcl flow/lib/eco_route.tcl)-$(ECO2_KEY)
-FINAL_KEY := $(call flow_hash,flow/soissons_dla/final.tcl mk/route.mk)-$(ECO2_KEY)
+ROUTE_KEY := $(call flow_hash,flow/soissons_dla/route_repair.tcl flow/lib/eco.tcl)-$(GRT_KEY)
+FINAL_KEY := $(call flow_hash,flow/soissons_dla/final.tcl mk/route.mk)-$(ROUTE_KEY)
 
 # the clock check on the routed database, and a limit that it must refuse
 CLOCK_CHECK = CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) -no_init -exit scripts/clock_report.tcl
 
-.PHONY: cts global-route route eco eco2 eco3 final gds clock-check clock-check-bad
+.PHONY: cts global-route route final gds clock-check clock-check-bad
 
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_2_eco.odb
-eco2: $(FLOW_DIR)/5_3_eco.odb
-eco3: $(FLOW_DIR)/5_4_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -41,34 +36,17 @@ $(FLOW_DIR)/5_1_grt.odb: $(call flow_stale,5_1_grt.odb,$(GRT_KEY)) | $(FLOW_DIR)
 	ROUTE_STEP=global $(OPENROAD_RUN) -log $(FLOW_DIR)/5_1_grt.log flow/soissons_dla/route.tcl
 	@echo $(GRT_KEY) > $@.key
 
-$(FLOW_DIR)/5_route.odb: $(call flow_stale,5_route.odb,$(GRT_KEY)) | $(FLOW_DIR)/5_1_grt.odb
+# Detailed routing, antennas, and one repair on the extraction in the same session, which
+# routes again only the nets that it changes (flow/soissons_dla/route_repair.tcl).
+$(FLOW_DIR)/5_route.odb: $(call flow_stale,5_route.odb,$(ROUTE_KEY)) | $(FLOW_DIR)/5_1_grt.odb
 	@rm -f $@.key
 	ROUTE_STEP=detailed $(OPENROAD_RUN) -log $(FLOW_DIR)/5_route.log flow/soissons_dla/route.tcl
-	@echo $(GRT_KEY) > $@.key
-
-# Two repair rounds on the extracted wiring: clock pads (first round only) and slew,
-# electrical rules, setup and hold, then every signal net routed again on its guides. A third
-# round (eco3) repairs the second's buffers on their own extraction; it was tried and is not
-# in the chain to GDS (runs/route-04.rst).
-$(FLOW_DIR)/5_2_eco.odb: $(call flow_stale,5_2_eco.odb,$(ECO_KEY)) | $(FLOW_DIR)/5_route.odb
-	@rm -f $@.key
-	$(OPENROAD_RUN) -log $(FLOW_DIR)/5_2_eco.log flow/soissons_dla/eco.tcl
-	@echo $(ECO_KEY) > $@.key
+	@echo $(ROUTE_KEY) > $@.key
 
 # The final database, DEF and parasitics, then the GDS streamed by KLayout with the kit's
 # layer map: pins on datatype 2, which the kit's decks read. The LEF paths in the generated
 # technology file count from the DEF's folder, else the vias are lost with only a warning.
-$(FLOW_DIR)/5_3_eco.odb: $(call flow_stale,5_3_eco.odb,$(ECO2_KEY)) | $(FLOW_DIR)/5_2_eco.odb
-	@rm -f $@.key
-	ECO_ROUND=2 $(OPENROAD_RUN) -log $(FLOW_DIR)/5_3_eco.log flow/soissons_dla/eco.tcl
-	@echo $(ECO2_KEY) > $@.key
-
-$(FLOW_DIR)/5_4_eco.odb: $(call flow_stale,5_4_eco.odb,$(ECO3_KEY)) | $(FLOW_DIR)/5_3_eco.odb
-	@rm -f $@.key
-	$(OPENROAD_RUN) -log $(FLOW_DIR)/5_4_eco.log flow/soissons_dla/eco_resize.tcl
-	@echo $(ECO3_KEY) > $@.key
-
-$(FLOW_DIR)/6_final.odb: $(call flow_stale,6_final.odb,$(FINAL_KEY)) | $(FLOW_DIR)/5_3_eco.odb
+$(FLOW_DIR)/6_final.odb: $(call flow_stale,6_final.odb,$(FINAL_KEY)) | $(FLOW_DIR)/5_route.odb
 	@rm -f $@.key
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/6_final.log flow/soissons_dla/final.tcl
 	@echo $(FINAL_KEY) > $@.key

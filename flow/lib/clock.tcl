@@ -175,8 +175,10 @@ proc arrivals_below {net} {
 # arrives between target and latest. A load takes as many buffers as its own latest sink
 # allows with one step to spare, since the pads' own load and wire move the arrivals a
 # little, in front of it (sinks of one net that take as many share them), and what is left
-# early is settled further down.
-proc pad_clock_net {net target latest step master_name credit} {
+# early is settled further down. The last pad of a chain drives the wire and is master_name;
+# the pads before it drive only the next one and are inner_master, a small buffer, since most
+# pads sit above the root gates and toggle at idle.
+proc pad_clock_net {net target latest step master_name inner_master credit} {
   global pad_count
   set loads {}
   foreach load [arrivals_below $net] {
@@ -200,8 +202,12 @@ proc pad_clock_net {net target latest step master_name credit} {
     set count [lindex $key 0]
     set driver $net
     lassign [iterm_xy [lindex $group 0]] x y
-    foreach point [pad_points [to_um $from_x] [to_um $from_y] [to_um $x] [to_um $y] $count] {
-      buffer_loads $driver $group clock_pad_$pad_count $master_name {*}$point
+    set points [pad_points [to_um $from_x] [to_um $from_y] [to_um $x] [to_um $y] $count]
+    set index 0
+    foreach point $points {
+      incr index
+      set master [expr {$index == [llength $points] ? $master_name : $inner_master}]
+      buffer_loads $driver $group clock_pad_$pad_count $master {*}$point
       set driver [[lindex $group 0] getNet]
       incr pad_count
     }
@@ -212,7 +218,7 @@ proc pad_clock_net {net target latest step master_name credit} {
     set inst [$iterm getInst]
     set added [expr {$credit + $count * $step}]
     if {[master_kind [$inst getMaster]] in {gate buffer inverter} && $target - $early - $added >= $step} {
-      pad_clock_net [[clock_output $inst] getNet] $target $latest $step $master_name $added
+      pad_clock_net [[clock_output $inst] getNet] $target $latest $step $master_name $inner_master $added
     }
   }
 }
@@ -518,4 +524,138 @@ proc remove_clock_pads {} {
     incr removed
   }
   return $removed
+}
+
+# Split every register-level gate with more than limit loads, or loads over more than reach
+# um (half perimeter), into copies that each fit both, so that no tree is built below a gate.
+# The loads are halved across the longer side of their box until each group fits, and each
+# copy shares the original's enable, test enable and clock and sits at the middle of its group.
+proc clone_clock_gates {skip limit reach} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[master_kind [$inst getMaster]] ne "gate" || [string match $skip [$inst getName]]} continue
+    set out [clock_output $inst]
+    if {[$out getNet] eq "NULL"} continue
+    set placed {}
+    foreach iterm [net_loads [$out getNet]] {
+      lassign [iterm_xy $iterm] x y
+      lappend placed [list $iterm [to_um $x] [to_um $y]]
+    }
+    set groups [split_by_halves $placed $limit $reach]
+    if {[llength $groups] == 1} continue
+    set first 1
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+      if {$first} {
+        set probe [add_clock_cell gate_probe [[$inst getMaster] getName] $x $y]
+        $inst setLocation {*}[$probe getLocation]
+        $inst setOrient [$probe getOrient]
+        odb::dbInst_destroy $probe
+        set first 0
+        continue
+      }
+      set copy [add_clock_cell [$inst getName]_copy_$added [[$inst getMaster] getName] $x $y]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      set gclk [add_clock_net [$copy getName]_net]
+      $gclk setSigType [[$out getNet] getSigType]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $gclk
+      }
+      [clock_output $copy] connect $gclk
+      incr added
+    }
+  }
+  return $added
+}
+
+# Groups of items {iterm x y}, each of at most limit items within reach um (half perimeter),
+# by halving across the longer side of their box.
+proc split_by_halves {placed limit reach} {
+  set xs [lmap item $placed { lindex $item 1 }]
+  set ys [lmap item $placed { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $placed] == 1 || ([llength $placed] <= $limit && $width + $height <= $reach)} {
+    return [list $placed]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $placed]
+  set groups [expr {max(2, int(ceil([llength $sorted] / double($limit))))}]
+  set half [expr {int(ceil($groups / 2.0)) * [llength $sorted] / $groups}]
+  return [concat [split_by_halves [lrange $sorted 0 [expr {$half - 1}]] $limit $reach] \
+    [split_by_halves [lrange $sorted $half end] $limit $reach]]
+}
+
+# A tree of buffers below a net with more than limit loads, built from the loads up: the loads
+# go in groups of at most limit (the first level within reach um), each group behind a buffer
+# at its middle, and the buffers so made are grouped the same way until the net drives at most
+# limit. Every load gets the same number of levels, ceil(log8) of the count for a limit of
+# eight, where the stock builder's binary levels took up to eight cells (runs/route-05.rst).
+proc build_fanout_tree {net limit reach leaf_master master_name} {
+  global leaf_count
+  if {![info exists leaf_count]} { set leaf_count 0 }
+  set block [ord::get_db_block]
+  set loads [net_loads $net]
+  set level 0
+  while {[llength $loads] > $limit} {
+    set placed {}
+    foreach iterm $loads {
+      lassign [iterm_xy $iterm] x y
+      lappend placed [list $iterm [to_um $x] [to_um $y]]
+    }
+    set next {}
+    foreach group [split_by_halves $placed $limit [expr {$level == 0 ? $reach : 1e9}]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+      set name clock_leaf_$leaf_count
+      buffer_loads $net [lmap item $group { lindex $item 0 }] $name [expr {$level == 0 ? $leaf_master : $master_name}] $x $y
+      lappend next [[$block findInst $name] findITerm A]
+      incr leaf_count
+    }
+    set loads $next
+    incr level
+  }
+  return $level
+}
+
+# A root gate whose loads lie in several regions (region_of) gets a copy for each further
+# region with at least least loads, on the same enable, so that each copy can sit at its own
+# region's tap and no branch below a root gate crosses the die. Returns the copies made.
+proc split_root_gates {pattern least} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[master_kind [$inst getMaster]] ne "gate" || ![string match $pattern [$inst getName]]} continue
+    set out [clock_output $inst]
+    if {[$out getNet] eq "NULL"} continue
+    set groups [dict create]
+    foreach iterm [net_loads [$out getNet]] {
+      lassign [iterm_xy $iterm] x y
+      dict lappend groups [region_of [to_um $x] [to_um $y]] $iterm
+    }
+    set sizes [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap {region loads} $groups { list $region [llength $loads] }]]]
+    foreach {region size} [lrange $sizes 2 end] {
+      if {$size < $least} continue
+      set copy [add_clock_cell [$inst getName]_$region [[$inst getMaster] getName] {*}[lmap value [lrange [iterm_xy $out] 0 1] { to_um $value }]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      set gclk [add_clock_net [$copy getName]_net]
+      $gclk setSigType [[$out getNet] getSigType]
+      foreach iterm [dict get $groups $region] {
+        $iterm disconnect
+        $iterm connect $gclk
+      }
+      [clock_output $copy] connect $gclk
+      incr added
+    }
+  }
+  return $added
 }

@@ -1,4 +1,4 @@
-# Procedures for repair rounds on a routed database
+# Procedures for the repair on a routed database
 
 # Extract the routed database and read it per corner. The kit's extraction rules have one
 # corner, so the slow and fast copies scale every capacitance by 1.12 and 0.88 through the
@@ -61,142 +61,107 @@ proc unroute_changed_nets {before} {
   return $changed
 }
 
-# Every signal wire off, guides kept. The router reads some wires of a stored database wrongly
-# (a turn into a wire extension comes back as a skewed segment, DRT-1010) and then finds
-# hundreds of thousands of false shorts and min-area errors on unchanged nets, so an ECO
-# routes every signal net again on its guides.
-proc unroute_signal_nets {} {
+# Instance names and masters of every placed cell, to hold the unchanged ones in place.
+proc placed_masters {} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $placed
+}
+
+# Slew and capacitance misses on the extracted wiring, as {pin ...} names from the timer's
+# violator report. Every line of the report must be understood.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^-+$} $line]
+        || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line] || [string match "\[WARNING STA-1010\]*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      fail "electrical report: unparsed line '$line'"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# The driving iterm of a net, or NULL where a port drives it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A buffer beside a net's driver: the driver moves to a new net that feeds the buffer, and the
+# buffer drives the old net, so that the timer reads the buffer against the old net's
+# extracted wire.
+proc buffer_driver {net driver name master_name x y} {
+  set inst [add_clock_cell $name $master_name $x $y]
+  set in [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $in setSigType [$net getSigType]
+  $driver disconnect
+  $driver connect $in
+  [$inst findITerm A] connect $in
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# repair_design times the nets it changes by wire load, so it misses what only the extraction
+# shows: a macro data pin at the end of a wire that goes round the macro, or a flop driving a
+# long wire. Each violating net's driver, if a buffer, takes the next larger size (8, then 16);
+# any other driver gets a buffer beside it (buffer_driver). Either way the net keeps its
+# extracted wire and is checked again in the next pass. Clock nets are left to the tree.
+# Returns the nets changed.
+proc repair_extracted_electrical {passes} {
+  set block [ord::get_db_block]
+  set sizes {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set changed {}
   set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr count
-  }
-  return $count
-}
-
-# Clock pads that the extracted tree no longer needs. The estimate at global route read some
-# branches early and padded them, and after extraction those same branches are the latest.
-# Taking a pad out lowers every sink below it by the pad's own delay, and a pad goes only when
-# all its sinks then stay at or above floor (ns). Chains are read from the top down, so the
-# pad that serves the most sinks goes first.
-proc pad_delay {inst} {
-  global pad_delays
-  if {![info exists pad_delays($inst)]} {
-    set in [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-    set out [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    set pad_delays($inst) [expr {$out - $in}]
-  }
-  return $pad_delays($inst)
-}
-
-# Loads of a tree net as {iterm output-net earliest latest}: a buffer, inverter or gate with the
-# sinks below it, a sink with its own arrival. Kept for the whole session.
-proc tree_loads {net} {
-  global tree_load_cache
-  if {![info exists tree_load_cache($net)]} {
-    set loads {}
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-      if {[master_kind [$inst getMaster]] in {gate buffer inverter}} {
-        set output [clock_output $inst]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set out [$output getNet]
-        set earliest 1e9
-        set latest -1e9
-        foreach load [tree_loads $out] {
-          set earliest [expr {min($earliest, [lindex $load 2])}]
-          set latest [expr {max($latest, [lindex $load 3])}]
-        }
-        lappend loads [list $iterm $out $earliest $latest]
+  for {set pass 0} {$pass <= $passes} {incr pass} {
+    set nets [dict create]
+    foreach name [electrical_violators] {
+      set pin [get_pins -quiet $name]
+      set port [get_ports -quiet $name]
+      if {[llength $pin] == 1} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+      } elseif {[llength $port] == 1} {
+        set net [[sta::sta_to_db_port $port] getNet]
       } else {
-        set arrival [clock_arrival $iterm]
-        lappend loads [list $iterm NULL $arrival $arrival]
+        fail "electrical report: $name is no pin or port"
       }
+      if {[$net getSigType] eq "CLOCK"} continue
+      dict set nets [$net getName] $net
     }
-    set tree_load_cache($net) $loads
-  }
-  return $tree_load_cache($net)
-}
-
-proc pads_to_trim {net floor offset} {
-  set trimmed {}
-  set earliest 1e9
-  set latest -1e9
-  foreach load [tree_loads $net] {
-    lassign $load iterm out early late
-    if {$out ne "NULL"} {
-      set inst [$iterm getInst]
-      set shift $offset
-      if {[string match clock_pad_* [$inst getName]]} {
-        set delay [pad_delay $inst]
-        if {$early - $offset - $delay >= $floor} {
-          lappend trimmed $inst
-          set shift [expr {$offset + $delay}]
-        }
+    puts "electrical pass $pass: [dict size $nets] nets"
+    if {![dict size $nets] || $pass == $passes} break
+    dict for {name net} $nets {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        puts "electrical: $name is driven by a port and left as it is"
+        continue
       }
-      lassign [pads_to_trim $out $floor $shift] below early late
-      lappend trimmed {*}$below
-    } else {
-      set early [expr {$early - $offset}]
-      set late [expr {$late - $offset}]
-    }
-    set earliest [expr {min($earliest, $early)}]
-    set latest [expr {max($latest, $late)}]
-  }
-  return [list $trimmed $earliest $latest]
-}
-
-# The floor, in steps of 10 ps, that gives the earliest latest arrival with a spread of at
-# most window; the pads that it takes out go.
-proc trim_clock_pads {net window} {
-  lassign [pads_to_trim $net 1e9 0.0] unused earliest latest
-  set best [list {} $earliest $latest]
-  for {set floor $latest} {$floor > $earliest - 1.5} {set floor [expr {$floor - 0.01}]} {
-    set plan [pads_to_trim $net $floor 0.0]
-    lassign $plan trimmed low high
-    if {$high - $low <= $window && $high < [lindex $best 2]} {
-      set best $plan
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $sizes $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+      } else {
+        lassign [iterm_xy $driver] x y
+        buffer_driver $net $driver electrical_$count sg13g2_buf_8 [to_um $x] [to_um $y]
+        incr count
+      }
+      lappend changed $name
     }
   }
-  lassign $best trimmed low high
-  puts [format "clock pads: %d of them taken out, sinks %.3f to %.3f ns before, %.3f to %.3f ns expected" \
-    [llength $trimmed] $earliest $latest $low $high]
-  foreach inst $trimmed {
-    set in [[$inst findITerm A] getNet]
-    set out [[$inst findITerm X] getNet]
-    foreach iterm [$out getITerms] {
-      if {$iterm eq [$inst findITerm X]} continue
-      $iterm disconnect
-      $iterm connect $in
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-  }
-  return [llength $trimmed]
-}
-
-# Clock buffers under sg13g2_buf_16 whose loads see more slew than limit (ns) take the
-# largest size. Returns the nets they drive, which are then left alone by the splitting.
-proc upsize_slow_clock_drivers {ports limit master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  set nets {}
-  foreach net [clock_tree_nets $ports] {
-    set driver [clock_driver $net]
-    set inst [$driver getInst]
-    if {[master_kind [$inst getMaster]] ne "buffer" || [[$inst getMaster] getName] eq $master_name} continue
-    set worst 0.0
-    foreach iterm [net_loads $net] {
-      set load [$iterm getInst]
-      if {[string match sg13g2_antenna* [[$load getMaster] getName]]} continue
-      set worst [expr {max($worst, [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] slew_max])}]
-    }
-    if {$worst <= $limit} continue
-    $inst swapMaster $master
-    lappend nets $net
-  }
-  return $nets
+  return [lsort -unique $changed]
 }

@@ -66,7 +66,11 @@ proc pin_row_cells {inst} {
     set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {[[$cell getMaster] isBlock] || [string first $wrapper [$cell getName]] != 0} continue
+      if {[[$cell getMaster] isBlock]} continue
+      # A register outside the wrapper that drives a data pin directly (the transmitter's replay
+      # write data) goes with it too, since its wire went round the macro's end (route-04).
+      set register [string match sg13g2_*dfrbp* [[$cell getMaster] getName]]
+      if {[string first $wrapper [$cell getName]] != 0 && !($register && [$iterm isInputSignal])} continue
       if {[$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]} {
         dict lappend found $cell $x
       }

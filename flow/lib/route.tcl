@@ -12,6 +12,28 @@ proc set_route_layers {} {
   }
 }
 
+# Wire estimates per corner, scaled as the extraction is read (slow 1.12, fast 0.88, see
+# read_extracted) and by 1.10, the median ratio of extracted to estimated capacitance on the
+# nets over 100 fF of run route-02. Unscaled, the global-route estimate read that run's setup
+# 1.6 ns better than its extraction. The platform's figures are taken from its own script.
+proc set_corner_wire_parasitics {scales} {
+  global platform_dir
+  rename ::set_layer_rc ::platform_set_layer_rc
+  proc ::set_layer_rc {args} { lappend ::recorded_layer_rc $args }
+  set ::recorded_layer_rc {}
+  source $platform_dir/setRC.tcl
+  rename ::set_layer_rc {}
+  rename ::platform_set_layer_rc ::set_layer_rc
+  dict for {corner scale} $scales {
+    foreach call $::recorded_layer_rc {
+      if {[dict exists $call -capacitance]} {
+        dict set call -capacitance [expr {[dict get $call -capacitance] * $scale * 1.10}]
+      }
+      set_layer_rc -corner $corner {*}$call
+    }
+  }
+}
+
 # Stop before detailed routing when setup at global route is worse than floor (ns) at any
 # endpoint but the known ones, whose slack is only reported.
 proc judge_global_route {floor known} {

@@ -10,8 +10,14 @@ source flow/lib/route.tcl
 read_corner_views {slow fast}
 read_db $flow_dir/3_place.odb
 read_checked_sdc constraints/func.sdc
+# Data slew is repaired to 0.8 ns, where the Liberty allows 2.5 ns: at the slow corner a
+# cell behind a 2 ns edge takes up to 2 ns itself, and the repair at route left such nets on
+# the worst paths (runs/route-05.rst). This is a flow setting; the SDC keeps the Liberty's limit.
+set_max_transition 0.8 [current_design]
 set_wire_parasitics
+set_corner_wire_parasitics {slow 1.12 fast 0.88}
 set_dont_use [get_lib_cells $dont_use_cells]
+unset_dont_use [get_lib_cells $scan_resize_cells]
 repair_clock_inverters
 
 # Clock nets above the leaves are routed on Metal5 and TopMetal1. The platform's clock wire is
@@ -77,6 +83,20 @@ proc region_of {x y} {
 
 set gate_reach 100
 puts "register-level gates moved to their sinks: [gates_to_sinks u_clkrst.* $gate_reach]"
+
+# A register-level gate with more loads than a leaf may drive, or loads spread wider than
+# 100 um, is copied, each copy beside its share of the flops, so that no tree is built below a
+# gate and each gate drives its flops through one buffer. The enables and the test enable fan
+# out to the copies, so their nets are repaired.
+puts "register-level gate copies: [clone_clock_gates u_clkrst.* 8 $gate_reach]"
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
+# A unit that spans regions (a transmitter's fetch reaches into all three channel groups of
+# its column) gets a root gate copy in each, so that every branch below a root gate stays in
+# one region.
+puts "root gate copies for their regions: [split_root_gates u_clkrst.* 16]"
 
 # Sinks of the core clock port: flops, register-level gates and the root gates. A root gate
 # goes with the region of its own sinks' centre.
@@ -200,37 +220,24 @@ foreach gate $root_gates {
 set gate_flops 5
 puts "register-level gates given a buffer: [buffer_gate_outputs $gate_flops 8 $gate_reach sg13g2_buf_8]"
 
-# Leaf trees. Below each tap and root gate buffer, and below every register-level gate with
-# more flops or with flops spread wider than 100 um, so that such a gate drives a single
-# buffer. Clock gates count as macro sinks to the tree builder, which would otherwise gather
-# them from up to 1.6 mm around.
+# Leaf trees. Below each tap and root gate buffer, and below every clock net with more sinks
+# than a buffer may drive (8, the Liberty fanout limit) or spread wider than 100 um, a tree of
+# buffers built from the sinks up, eight to a level, the first level within 100 um. The stock
+# builder's binary levels put up to eight cells between a root gate and its register-level
+# gates (runs/route-05.rst).
 set leaf_diameter 100
-set leaf_buffer_distance 300
 set leaf_roots [concat [dict values $tap_nets] $root_nets]
 foreach clock {ring_clk tap_tck} {
   lappend leaf_roots [[$block findBTerm $clock] getNet]
 }
 set leaf_nets [lsort -unique [gated_nets $leaf_roots $gate_flops $gate_reach]]
 puts "clock tree: [llength $points] trunk buffers, [dict size $taps] taps, [llength $root_gates] root gates, [llength $leaf_nets] nets to build"
-
-# The tree builder moves the driver of each net that it builds to the root of its tree, which
-# takes the root gate buffers away from their gates. Everything placed above is put back after.
-set held {}
-foreach inst [$block getInsts] {
-  if {[string match clock_* [$inst getName]] || $inst in $root_gates} {
-    lappend held [list $inst [$inst getLocation] [$inst getOrient]]
-  }
+set levels [dict create]
+set leaf_count 0
+foreach net $leaf_nets {
+  dict incr levels [build_fanout_tree $net 8 $leaf_diameter sg13g2_buf_8 sg13g2_buf_16]
 }
-clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_diameter \
-  -macro_clustering_size 8 -macro_clustering_max_diameter $leaf_diameter \
-  -distance_between_buffers $leaf_buffer_distance -repair_clock_nets -apply_ndr none
-foreach item $held {
-  lassign $item inst location orient
-  $inst setLocation {*}$location
-  $inst setOrient $orient
-}
+puts "leaf trees by levels: $levels, $leaf_count buffers"
 
 # The tree builder leaves some leaf nets spread over several macro bands (one enable gates the
 # BIST registers of all twelve wrappers), with 400 to 600 ps of slew at typical. Their sinks are
@@ -265,7 +272,7 @@ foreach round {1 2} {
   set sinks [clock_sinks $port_net]
   lassign [arrival_spread $sinks] earliest latest count
   puts [format "core_clk before padding round %d: %d sinks, %.3f to %.3f ns" $round $count $earliest $latest]
-  pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 0.0
+  pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 sg13g2_buf_2 0.0
   detailed_placement
   estimate_parasitics -placement
 }
@@ -301,12 +308,18 @@ puts "clock nets split for slew at global route: [split_slow_nets {core_clk ring
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
-array unset clock_arrivals
-lassign [arrival_spread [clock_sinks $port_net]] earliest latest count
-pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 0.0
-detailed_placement
-global_route -congestion_iterations 5 -allow_congestion
-estimate_parasitics -global_routing
+
+# Two rounds of pads at global route: after the first, legalization and the routes of the
+# new pads left about 300 sinks up to 0.35 ns early (run route-05a), which the second takes in.
+foreach round {1 2} {
+  array unset clock_arrivals
+  lassign [arrival_spread [clock_sinks $port_net]] earliest latest count
+  puts [format "core_clk at global route, pad round %d: %.3f to %.3f ns" $round $earliest $latest]
+  pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 sg13g2_buf_2 0.0
+  detailed_placement
+  global_route -congestion_iterations 5 -allow_congestion
+  estimate_parasitics -global_routing
+}
 array unset clock_arrivals
 lassign [arrival_spread [clock_sinks $port_net]] earliest latest count
 puts [format "core_clk at global route: %.3f to %.3f ns after %d pads" $earliest $latest $pad_count]

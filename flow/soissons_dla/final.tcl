@@ -9,7 +9,7 @@ source flow/lib/route.tcl
 source flow/lib/eco.tcl
 
 read_corner_views {slow fast}
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/5_route.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 
@@ -18,8 +18,8 @@ check_supplies
 if {[check_antennas -report_file $report_dir/6_final_antennas.txt]} {
   fail "antenna violations left (see $report_dir/6_final_antennas.txt)"
 }
-if {[report_route_drc $report_dir/5_3_eco_drc.rpt]} {
-  fail "routing violations left (see $report_dir/5_3_eco_drc.rpt)"
+if {[report_route_drc $report_dir/5_route_repair_drc.rpt]} {
+  fail "routing violations left (see $report_dir/5_route_repair_drc.rpt)"
 }
 
 # Database and DEF go out before extraction, which drops the router's patches.
@@ -27,6 +27,9 @@ write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 
 read_extracted $flow_dir/6_final
+# The port budgets count from the tree's mean arrival when the SDC is read, so it is read
+# again on the extraction, as sign-off reads it.
+read_checked_sdc constraints/func.sdc
 report_stage 6_final
 
 # gating checks of the root-level clock gates, whose enables come partly from ports

@@ -9,6 +9,10 @@ source flow/lib/place.tcl
 read_views slow
 read_db $flow_dir/2_floorplan.odb
 read_checked_sdc constraints/func.sdc
+# Data slew is repaired to 0.8 ns, where the Liberty allows 2.5 ns: at the slow corner a
+# cell behind a 2 ns edge takes up to 2 ns itself, and the repair at route left such nets on
+# the worst paths (runs/route-05.rst). This is a flow setting; the SDC keeps the Liberty's limit.
+set_max_transition 0.8 [current_design]
 set_wire_parasitics
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 dict for {layer adjustment} $layer_adjustments {
@@ -35,9 +39,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 share_tie_cells sg13g2_tiehi L_HI 8
 share_tie_cells sg13g2_tielo L_LO 8
 
+# A buffer at every switching port, which sign-off wants between the block's edge and its
+# logic. The repair below sizes them with the rest. Its margins stand for the slow corner's
+# extraction, which reads long wires about 1.23 times this estimate (runs/route-05.rst).
+buffer_ports -inputs -outputs
+
 # repair and legalise
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -33,6 +33,9 @@ set replay_frames [expr {[info exists ::env(REPLAY_FRAMES)] ? $::env(REPLAY_FRAM
 set clock_period_ps 8695
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 set clock_gate_cell sg13g2_slgcp_1
+# From the clock tree on, the repair may size scan flops up: a capture register beside its
+# macro drives the wire to its transmitter.
+set scan_resize_cells {sg13g2_sdfrbpq_2}
 set clock_gate_min_flops 4
 
 # floorplan: core outline, bands and macro stacking, all in um
