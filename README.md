@@ -66,8 +66,9 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 | `make scan-sim`, `make reset-x` | the scan shift simulation through all 16 chains, and the four-state reset check |
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
 | `make clock-check`, `make macro-paths`, `make bist-sim` | clock insertion, skew and slew at every corner and mode, the macro read paths per macro, and the memory BIST in a timing-annotated simulation of the final netlist, each with a failing case (`-bad`) |
-| `make eco`, `make eco2` | the two repair rounds on the extracted wiring after detailed routing, each routing every signal net again |
-| `make eco3` | a third repair round, tried and not in the chain to GDS (`runs/route-04.rst`) |
+| `make cts global-route route gds` | clock tree, global route, detailed route with one repair on its extraction in the same session, final database and GDS |
+| `make views`, `make views-check` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) under `build/flow/views`, and their check against the layout (`views-check-bad` is its failing case) |
+| `make pin-table` | `doc/pins.rst`, every pin's side, layer and position, from the routed database |
 | `make signoff` | everything to GDS, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make picture FROM=6_final` | the layout picture above, drawn from the routed database |
 | `make synth floorplan place` | the flow stages, one database each under `build/flow` |
