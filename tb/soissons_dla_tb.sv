@@ -1023,6 +1023,9 @@ module soissons_dla_tb;
     report_traffic("errors");
 
     test_replay_gates();
+
+    note("AFCs with a bad CRC and good ones in every lane");
+    check_placed_afcs(0);
   endtask
 
   // A frame waits unread while a power-mode request holds the emulator transmitter, and is acknowledged.
@@ -1189,6 +1192,14 @@ module soissons_dla_tb;
     report_traffic("credits");
 
     test_credit_gates();
+
+    note("AFC due by freed credits with the transmitter busy");
+    record_traffic(1);
+    for (int side = 0; side < 2; side++) begin
+      check_credit_due(side, 1);
+      check_credit_due(side, 0);
+    end
+    record_traffic(0);
   endtask
 
   function automatic int peer_credit_left(int side, int tc);
@@ -2720,6 +2731,202 @@ module soissons_dla_tb;
     end
     if (count == 0) fail($sformatf("%s: no frames logged", label));
     report_acks(label);
+  endtask
+
+  // the far peer acknowledges what the side's peer sends into the block
+  function automatic void far_place_afc(int side, int tc, int lane, logic [10:0] fields, logic [15:0] crc_flip);
+    if (side == 0) emu_peer.place_afc(tc, lane, fields, crc_flip);
+    else host_peer.place_afc(tc, lane, fields, crc_flip);
+  endfunction
+
+  function automatic int far_nacs(int side);
+    return side ? host_peer.nac_received : emu_peer.nac_received;
+  endfunction
+
+  task automatic expect_crc_errors(int receiver, int expected, string label);
+    logic [15:0] value;
+    read_register(8'((receiver ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), value);
+    if (value != 16'(expected))
+      fail($sformatf("%s: %s_RX_CRC_ERRORS reads %0d, expected %0d", label, side_name(receiver), value, expected));
+  endtask
+
+  // For each lane in turn, the far peer acknowledges one frame of each class with AFCs that start in
+  // that lane. First comes one AFC per class and CRC bit with that bit inverted, each a CRC error that
+  // must bring a NAC and acknowledge nothing, so a NAC afterwards resends both frames. Then a good AFC
+  // per class, which must bring no NAC and acknowledge its frame. The good ones carry ReqAck and
+  // unlisted field bits set. The receiver must ignore them, but the CRC covers them, so the check also
+  // sees AFC symbols other than the two plain ones.
+  task automatic check_placed_afcs(int side);
+    logic [10:0] fields[8];
+    logic [15:0] value;
+    int receiver;
+    int accepted[2];
+    int crc_errors;
+    int replayed;
+    int nacs;
+    int waited;
+    string label;
+    // a field pattern per lane and class
+    fields = '{11'h100, 11'h402, 11'h1F0, 11'h7FD, 11'h00A, 11'h555, 11'h2AA, 11'h0C2};
+    receiver = 1 - side;
+    settle(16, 3000, "before the placed AFCs");
+    // The replay timer is set long, so that only the NACs below resend frames.
+    ring.write(REG_REPLAY_TIMEOUT, 16'h4000);
+    read_register(8'((receiver ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), value);
+    crc_errors = value;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      label = $sformatf("%s AFCs starting in lane %0d", side_name(receiver), lane);
+      far_withhold(side, 1);
+      for (int tc = 0; tc < 2; tc++) accepted[tc] = far_accepted(side, tc);
+      queue_on(side, new_frame(0, 6 + lane));
+      queue_on(side, new_frame(1, 21 + lane));
+      waited = 0;
+      while ((far_accepted(side, 0) == accepted[0] || far_accepted(side, 1) == accepted[1]) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 400) fail($sformatf("%s: frames not delivered", label));
+
+      // single-bit CRC errors
+      for (int tc = 1; tc >= 0; tc--) begin
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+          nacs = far_nacs(side);
+          far_place_afc(side, tc, lane, 11'h000, 16'(1) << bit_index);
+          waited = 0;
+          while (far_nacs(side) == nacs && waited < 100) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          if (far_nacs(side) == nacs)
+            fail($sformatf("%s: no NAC for a TC%0d AFC with CRC bit %0d inverted", label, tc, bit_index));
+        end
+      end
+      crc_errors += 32;
+      expect_crc_errors(receiver, crc_errors, label);
+      replayed = far_replays(side);
+      far_nac(side);
+      waited = 0;
+      while (far_replays(side) < replayed + 2 && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (far_replays(side) < replayed + 2)
+        fail($sformatf("%s: %0d of 2 frames resent after AFCs with bad CRCs", label, far_replays(side) - replayed));
+      wait_cycles(40);
+
+      // good AFCs with ignored field bits set
+      for (int tc = 1; tc >= 0; tc--) begin
+        nacs = far_nacs(side);
+        far_place_afc(side, tc, lane, fields[2 * lane + tc], 16'h0000);
+        wait_cycles(40);
+        if (far_nacs(side) != nacs)
+          fail($sformatf("%s: NAC for a good TC%0d AFC with fields %h", label, tc, fields[2 * lane + tc]));
+      end
+      replayed = far_replays(side);
+      far_nac(side);
+      wait_cycles(150);
+      if (far_replays(side) != replayed)
+        fail($sformatf("%s: %0d frames resent after good AFCs acknowledged them", label, far_replays(side) - replayed));
+      expect_crc_errors(receiver, crc_errors, label);
+      far_withhold(side, 0);
+      settle(16, 3000, label);
+    end
+
+    ring.write(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET);
+    check_counters(0);
+    check_counters(1);
+  endtask
+
+  function automatic int peer_cycle(int side);
+    return side ? emu_peer.cycle : host_peer.cycle;
+  endfunction
+
+  function automatic int peer_granted(int side, int tc);
+    return side ? emu_peer.granted_total[tc] : host_peer.granted_total[tc];
+  endfunction
+
+  // edge of the first AFC of the class after the given edge that grants at least 32 credits over base
+  function automatic int peer_credit_afc_after(int side, int tc, int after, int base);
+    if (side == 0) begin
+      foreach (host_peer.afc_log_edge[index])
+        if (host_peer.afc_log_edge[index] > after && host_peer.afc_log_tc[index] == tc &&
+            credit_distance(base % CREDIT_MODULUS, host_peer.afc_log_credit[index]) >= 32)
+          return host_peer.afc_log_edge[index];
+    end else begin
+      foreach (emu_peer.afc_log_edge[index])
+        if (emu_peer.afc_log_edge[index] > after && emu_peer.afc_log_tc[index] == tc &&
+            credit_distance(base % CREDIT_MODULUS, emu_peer.afc_log_credit[index]) >= 32)
+          return emu_peer.afc_log_edge[index];
+    end
+    return -1;
+  endfunction
+
+  // Five maximum frames of one class are acknowledged at once and then wait at the stalled far
+  // transmitter. When it takes them, their 45 credits come free while this side's transmitter streams a
+  // backlog, so the class's AFC is due by credits alone and must go at a frame boundary, long before
+  // its timer or the end of the backlog.
+  task automatic check_credit_due(int side, int tc);
+    int accepted;
+    int delivered;
+    int base;
+    int release_edge;
+    int freed_edge;
+    int afc_edge;
+    int backlog_left;
+    int waited;
+    string label;
+    label = $sformatf("%s TC%0d AFC due by freed credits", side_name(side), tc);
+    drain(3000, label);
+    ring.write(REG_AFC_TIMEOUT, 16'd3000);
+
+    set_ready_hold(1 - side, 1);
+    accepted = far_accepted(side, tc);
+    queue_frames(side, 5, tc, MAX_PAYLOAD_BYTES, MAX_PAYLOAD_BYTES);
+    waited = 0;
+    while ((queued_on(side) != 0 || peer_unacknowledged(side) != 0) && waited < 800) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 800) fail($sformatf("%s: frames not acknowledged", label));
+
+    // backlog toward this side's peer
+    set_ready_hold(side, 1);
+    delivered = scoreboard(1 - side).delivered[0] + scoreboard(1 - side).delivered[1];
+    queue_frames(1 - side, 14, 3, MAX_PAYLOAD_BYTES, MAX_PAYLOAD_BYTES);
+    waited = 0;
+    while (queued_on(1 - side) != 0 && waited < 1500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(60);
+    set_ready_hold(side, 0);
+    wait_cycles(40);
+
+    base = peer_granted(side, tc);
+    release_edge = peer_cycle(side);
+    set_ready_hold(1 - side, 0);
+    freed_edge = -1;
+    afc_edge = -1;
+    backlog_left = 0;
+    waited = 0;
+    while (afc_edge < 0 && waited < 900) begin
+      @(posedge core_clk);
+      #1;
+      waited++;
+      if (freed_edge < 0 && far_accepted(side, tc) >= accepted + 5) freed_edge = peer_cycle(side);
+      afc_edge = peer_credit_afc_after(side, tc, release_edge, base);
+      backlog_left = delivered + 14 - scoreboard(1 - side).delivered[0] - scoreboard(1 - side).delivered[1];
+    end
+    // one maximum frame at this side's output plus the 8-cycle path fit in 60 cycles
+    if (afc_edge < 0) fail($sformatf("%s: no AFC granting 32 credits within 900 cycles", label));
+    else if (freed_edge >= 0 && afc_edge > freed_edge + 60)
+      fail($sformatf("%s: AFC %0d cycles after the last frame left, expected 60 at most", label, afc_edge - freed_edge));
+    else if (backlog_left == 0) fail($sformatf("%s: the backlog ran out before the AFC", label));
+    else note($sformatf("%s: AFC %0d cycles after the far transmitter started, %0d backlog frames left", label,
+                        afc_edge - release_edge, backlog_left));
+    drain(4000, label);
+    ring.write(REG_AFC_TIMEOUT, AFC_TIMEOUT_RESET);
   endtask
 
   // test selection

@@ -38,6 +38,14 @@ module unipro_peer #(
     RX_IDLE, RX_DATA, RX_DATA_CRC, RX_CONTROL_DATA, RX_CONTROL_CRC, RX_RESUME, RX_DISCARD
   } rx_state_t;
 
+  // an AFC placed by the test: start lane, ignored field bits, CRC bits to invert
+  typedef struct {
+    int          tc;
+    int          lane;
+    logic [10:0] fields;
+    logic [15:0] crc_flip;
+  } placed_afc_t;
+
   // settings, written by the test
   bit strict             = 1;
   int startup_delay      = 6;
@@ -65,6 +73,7 @@ module unipro_peer #(
   int tx_corrupt_percent = 0;
   int drop_next[2]       = '{0, 0};
   int framing_inject[$];
+  placed_afc_t afc_inject[$];
   bit force_nac          = 0;
   int afc_lose_count     = 0;
   int nac_corrupt_count  = 0;
@@ -113,6 +122,7 @@ module unipro_peer #(
   int afc_log_edge[$];
   int afc_log_tc[$];
   int afc_log_fsn[$];
+  int afc_log_credit[$];
   int new_frame_edge[$];
   int new_frame_bytes[$];
   // with record_traffic: words from the far transmitter, ends of our frames, starts of far replays
@@ -147,6 +157,7 @@ module unipro_peer #(
   int startup_count;
   bit started;
   int shadow_expected[2];
+  int tx_lane;
 
   // receive state
   rx_state_t rx_state;
@@ -263,6 +274,7 @@ module unipro_peer #(
     afc_owed[1] = 0;
     shadow_sequence_armed = 1;
     framing_inject.delete();
+    afc_inject.delete();
     scoreboard(SEND_DIRECTION).flush();
   endfunction
 
@@ -311,6 +323,7 @@ module unipro_peer #(
     afc_log_edge.delete();
     afc_log_tc.delete();
     afc_log_fsn.delete();
+    afc_log_credit.delete();
   endfunction
 
   initial clear_statistics();
@@ -326,6 +339,15 @@ module unipro_peer #(
 
   function automatic void request_replay();
     replay_request = 1;
+  endfunction
+
+  function automatic void place_afc(int tc, int lane, logic [10:0] fields, logic [15:0] crc_flip);
+    placed_afc_t item;
+    item.tc = tc;
+    item.lane = lane;
+    item.fields = fields;
+    item.crc_flip = crc_flip;
+    afc_inject.push_back(item);
   endfunction
 
   function automatic int unacknowledged();
@@ -349,7 +371,7 @@ module unipro_peer #(
   function automatic bit busy();
     return pending_new[0].size() != 0 || pending_new[1].size() != 0 || unacknowledged() != 0 ||
            frame_active || control_queue.size() != 0 || replay_list.size() != 0 ||
-           afc_pending[0] || afc_pending[1] || nac_request || rx_state != RX_IDLE;
+           afc_pending[0] || afc_pending[1] || nac_request || rx_state != RX_IDLE || afc_inject.size() != 0;
   endfunction
 
   // receive side
@@ -541,6 +563,7 @@ module unipro_peer #(
       afc_log_edge.push_back(last_afc_edge);
       afc_log_tc.push_back(tc);
       afc_log_fsn.push_back(fsn);
+      afc_log_credit.push_back(credit);
     end
     if (!first_afc_seen[tc]) begin
       first_afc_seen[tc] = 1;
@@ -715,11 +738,19 @@ module unipro_peer #(
     return (afc_startup[tc] || (afc_pending[tc] && (afc_frames[tc] >= 4 || afc_credits[tc] >= 32))) && !withhold_afc;
   endfunction
 
-  function automatic void start_afc(int tc);
+  function automatic dla_symbol_queue_t afc_with_fields(int tc, int fsn, int credit, logic [10:0] fields);
+    dla_symbol_queue_t symbols;
+    symbols.push_back(control_symbol(TYPE_AFC, {tc[0], fields}));
+    symbols.push_back(data_symbol({fsn[4:0], credit[10:0]}));
+    symbols.push_back(data_symbol(crc16_symbols(symbols)));
+    return symbols;
+  endfunction
+
+  function automatic void start_afc(int tc, logic [10:0] fields = '0);
     dla_symbol_queue_t symbols;
     int fsn;
     fsn = fsn_add(rx_expected[tc], -1);
-    symbols = afc_frame(tc, fsn, (BUFFER_CREDITS + freed_total[tc]) % CREDIT_MODULUS);
+    symbols = afc_with_fields(tc, fsn, (BUFFER_CREDITS + freed_total[tc]) % CREDIT_MODULUS, fields);
     foreach (symbols[index]) control_queue.push_back(symbols[index]);
     last_afc_fsn_sent[tc] = fsn;
     granted_sent[tc] = BUFFER_CREDITS + freed_total[tc];
@@ -767,6 +798,24 @@ module unipro_peer #(
       end
       if (!replay_watch_pending[0] && !replay_watch_pending[1]) replay_watch = 0;
     end
+  endfunction
+
+  // A good placed AFC counts as our own. A corrupted one carries what ours would and is a CRC error
+  // at the far receiver, which must not take it.
+  function automatic void start_placed_afc(placed_afc_t item);
+    dla_symbol_queue_t symbols;
+    if (item.crc_flip == 16'h0000) begin
+      start_afc(item.tc, item.fields);
+      return;
+    end
+    symbols = afc_with_fields(item.tc, fsn_add(rx_expected[item.tc], -1),
+                              (BUFFER_CREDITS + freed_total[item.tc]) % CREDIT_MODULUS, item.fields);
+    symbols[2] ^= {1'b0, item.crc_flip};
+    foreach (symbols[index]) control_queue.push_back(symbols[index]);
+    far_crc_errors_min++;
+    far_crc_errors_max++;
+    shadow_sequence_armed = 0;
+    owe_afc();
   endfunction
 
   // starts the most urgent control frame, if any
@@ -979,6 +1028,12 @@ module unipro_peer #(
       start_framing_fault(framing_inject.pop_front());
       return control_queue.pop_front();
     end
+    // fillers up to the lane where the placed AFC starts
+    if (afc_inject.size() != 0) begin
+      if (tx_lane != afc_inject[0].lane) return filler_symbol();
+      start_placed_afc(afc_inject.pop_front());
+      return control_queue.pop_front();
+    end
     // fillers ahead of a frame that starts from idle move it off lane 0
     if (lead_fillers > 0 && (pending_new[0].size() != 0 || pending_new[1].size() != 0)) begin
       lead_fillers--;
@@ -1047,6 +1102,7 @@ module unipro_peer #(
         if (!random.chance(gap_percent)) begin
           for (int lane = 0; lane < 4; lane++) begin
             if (lane == 0 || next_valid) begin
+              tx_lane = lane;
               symbol = next_symbol(idle);
               if (lane == 0 && idle) break;
               next_valid = 1;
