@@ -84,13 +84,18 @@ set sinks {}
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
+  # A driver whose net has no load has no wire to extract, and no sink behind it.
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { set loaded 1 }
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     # antenna diodes are no sinks and have no timing
     if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
     set name [$inst getName]/[[$iterm getMTerm] getName]
     lappend tree_pins $name
-    if {[$iterm isOutputSignal]} { lappend tree_drivers $name }
+    if {[$iterm isOutputSignal] && $loaded} { lappend tree_drivers $name }
     if {![$iterm isInputSignal]} continue
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] || [string match sg13g2_slgcp* $master]} {
