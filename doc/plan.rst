@@ -414,43 +414,69 @@ Clock tree
 far from it (about 4.6 mm of wire to the northeast corner). The trunk therefore runs on
 Metal5 and TopMetal1 with double width and double spacing to a drive point at the
 centre of the die. An upper tree feeds about ten regional taps from there, one per
-strip half and channel group. The 21 root gates of the units sit at those taps, and CTS
-builds the leaf trees below them with the gates that synthesis inserted. Nearly every
-sink is below a root gate, the macro clock pins included, so the few units on the free
-clock (see `Clock gating`_) make the short branches, which are padded to match the long
-ones.
+strip half and channel group. The 21 root gates of the units sit at those taps. Where a
+unit's sinks fall in several regions (a transmitter's frame path reaches all three channel
+groups of its column), the tree stage copies its root gate, on the same enable, for every
+further region that holds at least 16 of them, so that no branch below a root gate crosses
+the die. Nearly every sink is below a root gate, the macro clock pins included, so the few
+units on the free clock (see `Clock gating`_) make the short branches, which are padded to
+match the long ones.
+
+Below each root gate the tree is built from the sinks up. Synthesis puts a register-level
+gate on every enable group of four or more flops, and the tree stage copies each gate until
+every copy has at most eight flops within 100 um, placed among them. A copy drives its
+flops through one buffer beside it, since ``sg13g2_slgcp_1`` is the only gate size and
+cannot hold 150 ps of slew on a wire. The copies, the ungated flops and the macro clock
+pins of a root gate are then grouped eight at a time by halving their box, a buffer at the
+middle of each group, and the buffers so made are grouped the same way until the root
+gate's own ``sg13g2_buf_16`` drives eight or fewer. Every sink of a root gate thus has the
+same number of levels. Pads on the early branches are chains of ``sg13g2_buf_2`` ending
+in one ``sg13g2_buf_16``, because most of them sit above the root gates and toggle at idle.
+
+The budget at the slow corner is below, with the latest branch of run route-05e at global
+route (an emulator receiver register, before padding). The total is missed there,
+but the leaf levels take twice their share: each net of the upper leaf levels spans its
+region, and where its slew reads over 150 ps it is split, one level more each time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 14 14 26
 
-   * - Slow-corner insertion budget
-     - ns
-     - Note
-   * - trunk to the centre
+   * - Level
+     - Budget (ns)
+     - route-05e (ns)
+     - Cells
+   * - trunk to the drive point at the centre
      - 0.75
-     -
-   * - upper tree to the regional taps
+     - 0.71
+     - pin and four ``buf_16``
+   * - upper tree to the root gate
      - 0.75
-     -
-   * - root gate, buffer, register-level gate and leaves
-     - 1.3
-     -
+     - 0.58
+     - group buffer and two splits
+   * - root gate and its buffer
+     - 0.45
+     - 0.43
+     - ``slgcp_1``, ``buf_16``
+   * - leaf levels
+     - 0.5
+     - 1.07
+     - two levels and five slew splits
+   * - register-level gate copy and its buffer
+     - 0.35
+     - 0.32
+     - ``slgcp_1``, ``buf_8``
    * - total
      - 2.8
-     - 0.2 ns below the 3.0 ns limit
+     - 3.11
+     - 0.2 ns below the 3.0 ns limit was planned
 
 Skew must stay within 0.6 ns over all ``core_clk`` sinks, macro clock pins included, at
 all corners. Port registers must arrive within 300 ps of the mean (500 ps where the
-macros are included).
-
-``sg13g2_slgcp_1`` is the only clock gate cell in the kit, so a ``sg13g2_buf_16``
-follows each root gate. A leaf drives at most 8 sinks, the Liberty fanout limit. A
-register-level gate drives at most six flops, or one buffer, to hold the 150 ps slew
-limit at its clock pins. Six flops is the starting figure from the typical Liberty. The
-fanout used by CTS is taken from the slew at the slow corner, and ``make signoff``
-reads the slew at each clock-tree pin in each corner and mode and fails where one is
-over the limit.
+macros are included). A leaf drives at most 8 sinks, the Liberty fanout limit, and the
+150 ps clock-pin slew holds at the slow corner, where the SDC states it as
+``set_max_transition -clock_path``. ``make signoff`` reads the slew at each clock-tree pin
+in each corner and mode and fails where one is over the limit.
 
 Clock gating
 ------------
