@@ -9,7 +9,9 @@ bridge to the device emulator on the east side of the die. Ports, protocol and r
 defined in the Soissons-DLA interface specification, and the floorplan, clock tree and power
 grid are derived in the Soissons-DLA implementation plan. Every layout figure below is taken
 from the routed database that sign-off run full-04 judged. That layout is not signed off
-(see `Open items`_).
+(see `Open items`_). It has since been replaced by the layout of run route-05d, with root
+clock gates and the repair flow of ``runs/route-05.rst``. Its sign-off figures are in the
+README, the pin table is generated from it, and these notes and the timing excerpts are to be renewed from it.
 
 .. image:: ../runs/layout.png
    :width: 800

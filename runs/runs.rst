@@ -255,6 +255,105 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - eco-05
+     - 3580e04 (route-02's global route)
+     - repair in the detailed router's session on route-02: 1,364 nets routed again, 0 violations; buffers timed by wire load read +0.033 and -0.611 ns once routed
+     - -0.611
+     - -9.06
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - route-05a
+     - e9b632a (RTL of full-04)
+     - global route; register-level gates copied to 8 flops, estimate scaled to the extraction, port buffers at placement; core_clk 2.726 to 3.185 ns
+     - -0.630
+     - -29.23
+     - +0.03
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - route-05b
+     - e9b632a (RTL of full-04)
+     - global route; copies within 60 um (3,174), scan flops sizable; core_clk 2.481 to 3.122 ns
+     - -1.018
+     - -27.91
+     - +0.03
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - route-05c
+     - e9b632a (RTL of full-04)
+     - detailed route; leaf trees eight to a level, root gates copied by region; core_clk 2.271 to 2.934 ns at global route (-0.144 ns); extraction before repair
+     - +0.139
+     - 0
+     - -0.05
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - route-05e
+     - e9b632a with pads of 0.13 ns
+     - global route of the root-gate RTL; pads counted at 0.13 ns and aimed below the unpadded latest arrival; core_clk 2.619 to 3.052 ns
+     - -0.102
+     - -0.63
+     - +0.03
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - ci-06
+     - 3763200
+     - clean clone, empty HOME, ``.ci/run`` in 15 min 23 s, no make error, beside a flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-05d
+     - 7a847d7 (flow of e9b632a)
+     - chain to GDS of the root-gate RTL: global route -0.058 ns, extraction before the repair +0.010 ns, one repair with 1,219 nets routed again, two antenna rounds
+     - +0.018
+     - 0
+     - -0.01
+     - 0
+     - 0
+     - 
+     - 1.408
+     - 53.5%
+   * - full-05
+     - 7a847d7
+     - ``signoff run -j 8 --record`` and the own checks side by side on route-05d, in this checkout's build folder: no verdict, the machine stopped before drc had ended
+     - met
+     - 0
+     - -0.006
+     - 
+     - 0
+     - 
+     - 1.408
+     - 53.5%
+   * - check-05
+     - 7a847d7 and the pending list without the electrical row
+     - ``signoff run --only electrical`` on route-05d: 28 of 28 items pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -273,3 +372,5 @@ Records
 - ``bist-01.rst``: the memory BIST through the TAP in a timing-annotated simulation of the routed netlist, three corners and a stuck bit.
 - ``route-03.rst``: two repair rounds on the extracted wiring, the rerouting that they need, and the full sign-off run full-02.
 - ``route-04.rst``: a third repair round tried twice and left out of the chain, the layout rebuilt byte for byte from an empty build folder, and the full sign-off run full-04.
+- ``timing-05.rst``: the extracted timing of the full-04 layout in every mode and corner, for the integration notes.
+- ``route-05.rst``: the fixes moved before the first detailed route, the one repair after it in the router's session, the clock tree built again, and sign-off run full-05 on the block with root gates.

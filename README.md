@@ -13,44 +13,34 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 
 ## Status
 
-**Not signed off.** RTL freeze is declared on top of commit 4096fc4: the RTL under `rtl/`
-is that of commit 4ef2588, unchanged since, and from here an RTL change needs a reason from a
-report, a review or a failing test, stated in its commit.
-
-The figures below come from run full-04 on commit d0ae0b6: `signoff run` with `--record` and
-every project check that `make signoff` runs (the same targets, side by side), on the layout
-that `make gds` builds (two repair rounds
-on the extracted wiring, run route-03 in `runs/runs.rst`). That layout was rebuilt from a clean
-clone with an empty build folder (run clean-04): every database from synthesis to the final
-one is byte-identical, and the GDS differs only in the dates in its headers. Sign-off ends SIGNOFF OPEN: 26 checks pass,
-among them DRC, LVS, routing, antennas, the power grid, IR drop, power, equivalence,
-crossings, gate-level simulation of every bench run and coverage, and `runs/signoff.csv` is
-renewed by the run with the same figures. The memory BIST passes on the final netlist at all
-three corners.
-Setup at the slow corner, the electrical rules and the mutants are open in sign-off, and each
-is listed with its figure in `signoff/pending`, with the project's own misses: the clock tree
-misses insertion, skew and slew at the slow corner, and idle and partial-load power miss their
-shares. A third repair round (`make eco3`) was tried and is left out of the chain to GDS, since
-routing every net again moved setup to -0.220 ns and hold to -0.03 ns
-(`runs/route-04.rst`).
+**Not signed off.** The RTL gained root clock gates for the idle and partial-load power
+targets (commit a87da90, reason in its message: power-01 and full-04 missed both shares),
+and the flow now does its repairs before the first detailed route and one repair after it
+in the router's own session (commit e9b632a). The figures below come from run route-05d:
+the chain to GDS of that RTL and flow (bench of commit 7a847d7, which changes no RTL), with
+`signoff run --record` and the project's own checks run side by side on its layout
+(run full-05). Sign-off's open rows are setup and hold (hold misses by 6 ps on one scan
+path at the fast corner; setup is met in every mode) and the mutants (25 of 30).
+The electrical rules pass at every corner. Idle and partial-load power now meet their shares.
+The project's own misses are the clock tree's insertion, skew and slew (see
+`signoff/pending` and `runs/route-05.rst`). Run full-05 was made on the build folder of this checkout, not from a
+clean clone.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup -0.166 ns at slow (22 endpoints, miss); hold met at every corner | full-04 |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | 22 slew and 37 capacitance pins over at slow (miss) | full-04 |
-| clock-pin slew | 150 ps at typical | passes | full-04 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup met in func, shift and bist at slow and fast; hold -0.006 ns at fast on one scan path (miss) | full-05 |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | no pin over at any corner | full-05 |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 81 pins over at slow (worst 387 ps), 25 at typical, 10 at fast (miss) | `make clock-check` |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| standard cells | about 31,000 (plan) | 38,876 in the final netlist, buffers and ties aside (sign-off `size`) | full-04 |
-| utilization | 53% | 52.6% routed: 1.355 mm2 of standard cells and 1.806 mm2 of macros on a 6.01 mm2 core | `make design-report` |
-| scan | 16 chains, 0 to 14 within 5% | 15 x 751 or 752 flops, chain 15 168 ring_clk flops; shift simulation passes | `make scan-sim` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes; 23 of 30 mutants caught (open) | full-04 |
-| clock insertion, skew | 3.0 ns, 0.6 ns | 3.496 ns and 0.717 ns at slow (misses); typical and fast pass | `make clock-check` |
-| idle and partial-load power | 15% and 60% of full load | idle 25.6% and partial 69.1% of 91.18 mW (misses); idle macro power 0.0% of full load; the whole full-load run reads 70.81 mW against sign-off's 71.00 mW | `make power` |
-| gated flops | 90% | 93.7% (10,802 of 11,527) | `make design-report` |
-| static IR drop | 1.6% per rail at full load | 0.489% VDD, 0.389% VSS (maps in `runs/ir_VDD.png`, `runs/ir_VSS.png`) | full-04 |
-| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays; a stuck bit fails its macro alone | `make bist-sim` |
-| macro read paths | met | worst +1.079 ns setup at slow, +2.112 ns hold at fast | `make macro-paths` |
+| utilization | 53% | 53.46%: 1.408 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report` |
+| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report` |
+| macro read paths | met | worst +0.960 ns setup at slow, +2.151 ns hold at fast | `make macro-paths` |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 99.0% lines, 96.7% branches; 25 of 30 mutants caught, control 15 of 20 (open) | commit 7a847d7 |
+| clock insertion, skew | 3.0 ns, 0.6 ns | 2.829 to 3.712 ns, skew 0.883 ns at slow; skew 0.628 ns at typical (misses) | `make clock-check` |
+| idle and partial-load power | 15% and 60% of full load | idle 7.68 mW = 8.4% and partial 52.37 mW = 57.4% of 91.17 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 64.94 mW against sign-off's 65.12 mW | `make power` |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (65.12 mW): 0.502% VDD, 0.388% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 103.54 mW: 1.00% VDD, 0.77% VSS (an estimate, not a separate IR run) | full-05, `make ir-map` |
+| BIST on the final netlist | all 12 macros pass | no verdict on this layout: the run had not ended when the machine stopped | `make bist-sim` |
 
 Open items that sign-off tracks, and the project's own misses, are in `signoff/pending`.
 
