@@ -429,9 +429,13 @@ flops through one buffer beside it, since ``sg13g2_slgcp_1`` is the only gate si
 cannot hold 150 ps of slew on a wire. The copies, the ungated flops and the macro clock
 pins of a root gate are then grouped eight at a time by halving their box, a buffer at the
 middle of each group, and the buffers so made are grouped the same way until the root
-gate's own ``sg13g2_buf_16`` drives eight or fewer. Every sink of a root gate thus has the
-same number of levels. Pads on the early branches are chains of ``sg13g2_buf_2`` ending
+gate's own ``sg13g2_buf_16`` drives eight or fewer. A group spans at most 100 um at the
+first level and three times as much at each level above, so that no upper leaf net spans its
+region. Every sink of a root gate thus has the same number of levels, or one more where its
+region is wide. Pads on the early branches are chains of ``sg13g2_buf_2`` ending
 in one ``sg13g2_buf_16``, because most of them sit above the root gates and toggle at idle.
+A pad counts 0.13 ns at the slow corner, and each round pads towards the latest arrival
+before any pad, with a window of 0.35 ns.
 
 The budget at the slow corner is below, with the latest branch of run route-05e at global
 route (an emulator receiver register, before padding). The total is missed there,

@@ -593,10 +593,12 @@ proc split_by_halves {placed limit reach} {
 }
 
 # A tree of buffers below a net with more than limit loads, built from the loads up: the loads
-# go in groups of at most limit (the first level within reach um), each group behind a buffer
-# at its middle, and the buffers so made are grouped the same way until the net drives at most
-# limit. Every load gets the same number of levels, ceil(log8) of the count for a limit of
-# eight, where the stock builder's binary levels took up to eight cells (runs/route-05.rst).
+# go in groups of at most limit, within reach um at the first level and three times as far at
+# each level above, each group behind a buffer at its middle, and the buffers so made are
+# grouped the same way until the net drives at most limit. A load gets ceil(log8) of the count
+# levels or a few more, where the stock builder's binary levels took up to eight cells. Without
+# a reach above the first level, upper leaf nets spanned their region and saw up to 387 ps of
+# slew on the routed tree (runs/route-05.rst).
 proc build_fanout_tree {net limit reach leaf_master master_name} {
   global leaf_count
   if {![info exists leaf_count]} { set leaf_count 0 }
@@ -610,7 +612,7 @@ proc build_fanout_tree {net limit reach leaf_master master_name} {
       lappend placed [list $iterm [to_um $x] [to_um $y]]
     }
     set next {}
-    foreach group [split_by_halves $placed $limit [expr {$level == 0 ? $reach : 1e9}]] {
+    foreach group [split_by_halves $placed $limit [expr {$reach * 3 ** $level}]] {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
       set name clock_leaf_$leaf_count

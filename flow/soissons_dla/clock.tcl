@@ -24,8 +24,21 @@ repair_clock_inverters
 # an average of the lower layers, about four times Metal5's resistance, and its Metal5 and
 # TopMetal1 values give 1.1 to 1.8 times less capacitance than the extracted clock nets carry
 # among dense signal wiring. Either way the long branches looked early and got padded past the
-# others, so the clock wire here is Metal5's resistance at 1.3 times its capacitance.
-set_wire_rc -clock -resistance 6.84e-4 -capacitance 1.11e-4
+# others, so the clock wire here is Metal5's resistance at 1.3 times its capacitance, scaled per
+# corner as the extraction is read (slow 1.12, fast 0.88). Without the corner scale the routed
+# tree of route-05d read 0.45 ns later at slow than its estimate. The extracted figure itself,
+# about 0.2 fF/um, read every branch 0.3 to 0.7 ns later than route-05d's estimate and split
+# twice as many nets (run cts-06a), more than the routed tree had moved.
+set clock_wire_scales {slow 1.12 fast 0.88}
+proc set_clock_layer_rc {} {
+  global clock_wire_scales
+  dict for {corner scale} $clock_wire_scales {
+    set_wire_rc -clock -corner $corner -resistance 6.84e-4 -capacitance [expr {1.11e-4 * $scale}]
+    set_layer_rc -corner $corner -layer Metal5 -resistance 6.84e-4 -capacitance [expr {1.11e-4 * $scale}]
+    set_layer_rc -corner $corner -layer TopMetal1 -resistance 1.28e-5 -capacitance [expr {1.43e-4 * $scale}]
+  }
+}
+set_clock_layer_rc
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -214,6 +227,17 @@ foreach gate $root_gates {
     [expr {$x + [to_um [[$gate getMaster] getWidth]] + 8}] [to_um $y]]
 }
 
+# A region whose sinks all hang below root gates leaves its tap buffer without a load (three
+# in route-05d); the gates keep their place beside it, and the buffer and its net go.
+foreach region [dict keys $tap_nets] {
+  set net [dict get $tap_nets $region]
+  if {[llength [net_loads $net]]} continue
+  odb::dbInst_destroy [$block findInst clock_tap_${region}_0]
+  odb::dbNet_destroy $net
+  dict unset tap_nets $region
+  puts "tap buffer of $region taken out: no load"
+}
+
 # A register-level gate drives five flops at most: sg13g2_slgcp_1 on six gives 130 to 190 ps
 # of clock-pin slew at typical, against 150. A gate with six to eight flops close together
 # gets one buffer, placed among them.
@@ -263,16 +287,22 @@ puts "clock nets split for slew: [split_slow_nets {core_clk ring_clk tap_tck} $u
 detailed_placement
 estimate_parasitics -placement
 
-# Pad the early branches to the latest sinks, twice, since each round moves the arrivals a little.
+# Pad the early branches to the latest sinks, twice, since each round moves the arrivals a
+# little. A pad counts 0.13 ns: the sg13g2_buf_2 pads take 0.12 to 0.16 ns at slow, and with a
+# step of 0.1 each round lifted the latest sink by about 0.1 ns (route-05d). Both rounds aim
+# below the latest arrival before any pad, so the second does not chase what the first lifted
+# (route-05e: 2.619 to 3.052 ns at global route, against 2.839 to 3.266 ns).
 set pad_count 0
-set pad_window 0.3
-set pad_step 0.1
+set pad_window 0.35
+set pad_step 0.13
+array unset clock_arrivals
+lassign [arrival_spread [clock_sinks $port_net]] earliest unpadded_latest count
 foreach round {1 2} {
   array unset clock_arrivals
   set sinks [clock_sinks $port_net]
   lassign [arrival_spread $sinks] earliest latest count
   puts [format "core_clk before padding round %d: %d sinks, %.3f to %.3f ns" $round $count $earliest $latest]
-  pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 sg13g2_buf_2 0.0
+  pad_clock_net $port_net [expr {$unpadded_latest - $pad_window}] $unpadded_latest $pad_step sg13g2_buf_16 sg13g2_buf_2 0.0
   detailed_placement
   estimate_parasitics -placement
 }
@@ -297,9 +327,10 @@ detailed_placement
 # capacitance above. The pads from the estimate are taken out first: splits on late branches
 # had left some of them on what became the latest paths. Repair after these edits in the
 # same session stopped with EST-0104, so the routing stage repairs in a session of its own.
+# The clock layers keep the extracted capacitance above, per corner; set without a corner,
+# as before, they were left unscaled at slow and the routed tree read 0.45 ns later than here.
 set_route_layers
-set_layer_rc -layer Metal5 -resistance 6.84e-4 -capacitance 1.11e-4
-set_layer_rc -layer TopMetal1 -resistance 1.28e-5 -capacitance 1.43e-4
+set_clock_layer_rc
 puts "clock pads taken out for the route-based round: [remove_clock_pads]"
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion
@@ -311,11 +342,13 @@ estimate_parasitics -global_routing
 
 # Two rounds of pads at global route: after the first, legalization and the routes of the
 # new pads left about 300 sinks up to 0.35 ns early (run route-05a), which the second takes in.
+array unset clock_arrivals
+lassign [arrival_spread [clock_sinks $port_net]] earliest unpadded_latest count
 foreach round {1 2} {
   array unset clock_arrivals
   lassign [arrival_spread [clock_sinks $port_net]] earliest latest count
   puts [format "core_clk at global route, pad round %d: %.3f to %.3f ns" $round $earliest $latest]
-  pad_clock_net $port_net [expr {$latest - $pad_window}] $latest $pad_step sg13g2_buf_16 sg13g2_buf_2 0.0
+  pad_clock_net $port_net [expr {$unpadded_latest - $pad_window}] $unpadded_latest $pad_step sg13g2_buf_16 sg13g2_buf_2 0.0
   detailed_placement
   global_route -congestion_iterations 5 -allow_congestion
   estimate_parasitics -global_routing

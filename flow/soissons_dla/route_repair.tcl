@@ -20,7 +20,9 @@ global_route -start_incremental
 # sit at their load pin, where that estimate holds.
 puts "nets repaired on the extraction: [llength [repair_extracted_electrical 3]]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
+# Hold margin 0.1 ns: at 0.05 one scan shift path that the repair's view read at +0.05 ns
+# missed by 6 ps at the fast corner after the changed nets were routed again (route-05d).
+repair_timing -hold -hold_margin 0.10
 report_stage 5_route_repaired
 
 # Only new and resized cells move.
