@@ -38,7 +38,8 @@ ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-bad c
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 OWN_CHECKS := scan-sim scan-sim-bad reset-x reset-x-bad clock-check clock-check-bad check-floorplan \
               power power-bad design-report design-report-bad ir-map \
-              macro-paths macro-paths-bad bist-sim bist-sim-bad views views-check views-check-bad
+              macro-paths macro-paths-bad bist-sim bist-sim-bad views views-check views-check-bad \
+              timing-report timing-report-bad
 
 signoff: $(BUILD)/flow/6_final.gds
 	@failed=""; \

@@ -354,6 +354,28 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - cts-06a
+     - 075e771 with the clock wire at 0.2 fF/um
+     - clock tree and its global route; every clock wire at the extracted 0.2 fF/um, scaled per corner: core_clk 3.297 to 3.912 ns, 129 slew splits at global route (twice as many), not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-06b
+     - 3dcf465 with root gates at their sinks' centre
+     - clock tree and its global route; each root gate placed at the centre of its loads in place of beside its tap: core_clk 2.636 to 3.097 ns, against 2.562 to 3.074 ns, not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
