@@ -134,5 +134,20 @@ The one wire from the root buffer to ``clock_slew_2246``, 300 um up from the gat
 0.240 ns of slew once routed against 0.058 ns at global route, and that costs 0.2 ns over
 the next two stages. The long leaf nets between a root gate copy and flops far from its tap
 are where the routed tree departs from the estimate, so the next tree should not have them.
-Run cts-06c, with a copy for every region that holds four of a root gate's loads, is the
-first step, and it is being routed as run route-06c.
+Run cts-06c, with a copy for every region that holds four of a root gate's loads, was
+routed to the end as run route-06c (from cts-06c's tree stage, built at four threads). Its
+routing stage left one antenna on ``net22743`` after the three rounds, so the final stage
+stopped, and we extracted its routed database in a session of its own to read the tree:
+
+.. code-block:: text
+
+   route_06c: WNS 0.234 ns, TNS 0.000 ns
+   func slow: insertion delay 2.563 to 3.631 ns, mean 2.807 ns
+   func slow: skew 1.068 ns (earliest u_fb_h2e_tc1.boundary\[743\]_reg/CLK, latest u_host_tx.rb_wdata_q\[0\]\[75\]_reg/CLK)
+   func slow: worst slew 348 ps at u_clkrst.u_gate_host_fetch.u_gate_west_channel_1/CLK, 75 pins over 150 ps
+
+The gain at global route did not hold. The new copies hang on their region's feed net,
+which the slew splits leave alone, and the longer feed wires gave the copies' clock pins up
+to 348 ps. The flow keeps 16 loads a region. A copy needs a feed of its own, a buffer at
+its region's tap, before more copies can help, and the antenna rounds need a last step for
+a net that three rounds leave.

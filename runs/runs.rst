@@ -376,6 +376,39 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - cts-06c
+     - 3dcf465 with a root gate copy for 4 loads a region
+     - clock tree and its global route; root gate copies for every region with 4 of a gate's loads, in place of 16: core_clk 2.556 to 2.994 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel-06
+     - 3dcf465
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder: global route -0.095 ns, extraction before the repair +0.249 ns, 1,232 hold buffers and 2,756 nets routed again, three antenna rounds; core_clk 2.465 to 3.362 ns at slow, skew 0.896 ns
+     - +0.235
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 
+     - 
+     - 53.7%
+   * - route-06c
+     - cts-06c
+     - routed to the end from cts-06c: one antenna left after three rounds stopped the final stage; extracted apart, core_clk 2.563 to 3.631 ns, skew 1.068 ns, 75 clock pins over 150 ps; not taken
+     - +0.234
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 53.8%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -395,4 +428,6 @@ Records
 - ``route-03.rst``: two repair rounds on the extracted wiring, the rerouting that they need, and the full sign-off run full-02.
 - ``route-04.rst``: a third repair round tried twice and left out of the chain, the layout rebuilt byte for byte from an empty build folder, and the full sign-off run full-04.
 - ``timing-05.rst``: the extracted timing of the full-04 layout in every mode and corner, for the integration notes.
+- ``route-06.rst``: where the clock tree's delay goes, the tries at it, and the clean run rel-06 of commit 3dcf465.
+- ``timing-06.rst``: the extracted timing of the rel-06 layout in every mode and corner.
 - ``route-05.rst``: the fixes moved before the first detailed route, the one repair after it in the router's session, the clock tree built again, and sign-off run full-05 on the block with root gates.
