@@ -438,41 +438,50 @@ A pad counts 0.13 ns at the slow corner, and each round pads towards the latest 
 before any pad, with a window of 0.35 ns.
 
 The budget at the slow corner is below, with the latest branch of run route-05e at global
-route (an emulator receiver register, before padding). The total is missed there,
-but the leaf levels take twice their share: each net of the upper leaf levels spans its
-region, and where its slew reads over 150 ps it is split, one level more each time.
+route (an emulator receiver register, before padding) and the latest sink of run rel-06 on
+its extracted layout (an emulator transmitter word FIFO register). The total is missed in
+both, and the leaf levels take twice their share. In rel-06 that branch leaves a root gate
+copy at its tap for flops 600 um away, through two slew splits, and its first long leaf wire
+reads 0.24 ns of slew once routed where the estimate had 0.06 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 26
+   :widths: 40 12 12 12 24
 
    * - Level
      - Budget (ns)
      - route-05e (ns)
+     - rel-06 (ns)
      - Cells
    * - trunk to the drive point at the centre
      - 0.75
      - 0.71
+     - 0.79
      - pin and four ``buf_16``
    * - upper tree to the root gate
      - 0.75
      - 0.58
+     - 0.57
      - group buffer and two splits
    * - root gate and its buffer
      - 0.45
      - 0.43
-     - ``slgcp_1``, ``buf_16``
+     - 0.58
+     - ``slgcp_1``, ``buf_8`` split, ``buf_16``
    * - leaf levels
      - 0.5
      - 1.07
-     - two levels and five slew splits
+     - 1.08
+     - three levels and two slew splits
    * - register-level gate copy and its buffer
      - 0.35
      - 0.32
+     - 0.34
      - ``slgcp_1``, ``buf_8``
    * - total
      - 2.8
      - 3.11
+     - 3.36
      - 0.2 ns below the 3.0 ns limit was planned
 
 Skew must stay within 0.6 ns over all ``core_clk`` sinks, macro clock pins included, at
