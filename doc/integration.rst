@@ -3,15 +3,14 @@ Soissons-DLA integration notes
 ================================
 
 Soissons-DLA is delivered as one hard block, the flat Verilog module ``soissons_dla``, with
-12 SRAM macros and 38,876 standard cells (buffers and ties aside) on a core of
+12 SRAM macros and 39,207 logic cells after synthesis (62,179 placed cells with the clock
+tree, buffers, fill and ties) on a core of
 3,000 x 2,003.4 um. It sits between the host PHY adapter, which abuts its west edge, and the
 bridge to the device emulator on the east side of the die. Ports, protocol and registers are
 defined in the Soissons-DLA interface specification, and the floorplan, clock tree and power
 grid are derived in the Soissons-DLA implementation plan. Every layout figure below is taken
-from the routed database that sign-off run full-04 judged. That layout is not signed off
-(see `Open items`_). It has since been replaced by the layout of run route-05d, with root
-clock gates and the repair flow of ``runs/route-05.rst``. Its sign-off figures are in the
-README, the pin table is generated from it, and these notes and the timing excerpts are to be renewed from it.
+from the routed database of run rel-06, built by ``make signoff`` from a clean clone of commit
+3dcf465, which sign-off run full-06 judged. That layout is not signed off (see `Open items`_).
 
 .. image:: ../runs/layout.png
    :width: 800
@@ -116,8 +115,8 @@ Timing assumes every input is driven by an ``sg13g2_buf_4`` and every output dri
 except ``ring_out_*``, ``tap_tdo`` and ``tap_tdo_en``, which drive 20 fF. The external delays
 below apply in every mode, with a minimum of 0 for each. Each counts from the mean arrival of
 its clock at the block's registers, not from the clock pin. For ``core_clk`` that mean is
-2.973 ns after the pin at slow, 1.921 ns at typical and 1.332 ns at fast
-(``scripts/clock_report.tcl`` on the full-04 database). The budgets therefore hold for
+2.778 ns after the pin at slow, 1.788 ns at typical and 1.228 ns at fast
+(``scripts/clock_report.tcl`` on the rel-06 database). The budgets therefore hold for
 neighbouring registers that are clocked in step with the block's own registers, that much
 later than the block's clock pin.
 
@@ -228,7 +227,7 @@ give every clock 0.26 ns of setup and 0.05 ns of hold uncertainty, and derate ce
 by 5% early and late.
 
 The ``core_clk`` tree inside the block has these insertion delays from the pin to the
-registers and macro clock pins (``scripts/clock_report.tcl`` on the full-04 database):
+registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-06 database):
 
 .. list-table::
    :header-rows: 1
@@ -238,17 +237,17 @@ registers and macro clock pins (``scripts/clock_report.tcl`` on the full-04 data
      - Mean
      - Skew
    * - slow
-     - 2.778 to 3.496 ns
-     - 2.973 ns
-     - 0.717 ns
+     - 2.465 to 3.362 ns
+     - 2.778 ns
+     - 0.896 ns
    * - typical
-     - 1.789 to 2.269 ns
-     - 1.921 ns
-     - 0.481 ns
+     - 1.585 to 2.197 ns
+     - 1.788 ns
+     - 0.612 ns
    * - fast
-     - 1.231 to 1.567 ns
-     - 1.332 ns
-     - 0.337 ns
+     - 1.092 to 1.529 ns
+     - 1.228 ns
+     - 0.437 ns
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer in its own
 domain. The clocks of the affected domains must run while a reset is low. In test mode every
@@ -321,33 +320,33 @@ that sign-off's IR check uses. Positions are from the die origin at its lower le
      - 0.44 um, each row
      - standard-cell rails
 
-At the steady full-load power of 103.56 mW (`Power`_) each rail carries
-103.56 mW / 1.2 V = 86.3 mA. Shared evenly over six taps, that is 14.4 mA per tap, and
-18.0 mA per tap at 1.25 times full load (107.9 mA per rail). The split between taps was not
+At the steady full-load power of 104.35 mW (`Power`_) each rail carries
+104.35 mW / 1.2 V = 87.0 mA. Shared evenly over six taps, that is 14.5 mA per tap, and
+18.1 mA per tap at 1.25 times full load (108.7 mA per rail). The split between taps was not
 measured, so the per-tap currents are estimates. The grid was sized for 100 mW (83 mA per
 rail), slightly under the steady full load.
 
 The chip allows this block 2% static drop per rail at 1.25 times its full-load power
 (implementation plan, section Power grid). Sign-off's IR check uses the activity of the whole
-``full_load`` bench run, which averages 71.00 mW because 45% of the run is start-up, counter
-clearing and drain. Static drop is linear in current, so we scaled its result to 1.25 x 103.56 mW = 129.45 mW, a factor of
-1.25 x 103.56 / 71.00 = 1.823. The scaled figures below were not run as an IR analysis of
+``full_load`` bench run, which averages 65.70 mW because 45% of the run is start-up, counter
+clearing and drain. Static drop is linear in current, so we scaled its result to 1.25 x 104.35 mW = 130.44 mW, a factor of
+1.25 x 104.35 / 65.70 = 1.985. The scaled figures below were not run as an IR analysis of
 their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off at 71.00 mW (full-04)
-     - Scaled to 129.45 mW
+     - Sign-off at 65.70 mW (full-06)
+     - Scaled to 130.44 mW
      - Allowed
    * - VDD
-     - 0.489% (5.9 mV)
-     - 0.892% (10.7 mV)
+     - 0.536% (6.4 mV)
+     - 1.064% (12.8 mV)
      - 2%
    * - VSS
-     - 0.389% (4.7 mV)
-     - 0.709% (8.5 mV)
+     - 0.367% (4.4 mV)
+     - 0.729% (8.8 mV)
      - 2%
 
 The drop maps, ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``, were drawn by ``make ir-map``
@@ -357,7 +356,7 @@ inner TopMetal2 pairs, toward the west edge.
 Power
 =====
 
-Power was measured with ``make power`` in run full-04. The final netlist is simulated on the
+Power was measured with ``make power`` in run rel-06. The final netlist is simulated on the
 bench's workloads, and OpenSTA reads the activity of each run's 20 to 24 us window with the
 extracted parasitics at the typical corner (1.2 V, 25 C). The method is described in the run
 record power-01.
@@ -372,30 +371,30 @@ record power-01.
      - Total
    * - full load, steady
      - ``full_load``
-     - 91.18 mW
+     - 91.97 mW
      - 12.38 mW
-     - 103.56 mW
+     - 104.35 mW
    * - partial load
      - ``partial_load``
-     - 62.99 mW
+     - 52.73 mW
      - 7.39 mW
-     - 70.38 mW
+     - 60.12 mW
    * - idle
      - ``idle``
-     - 23.32 mW
+     - 7.63 mW
      - 0.00 mW
-     - 23.32 mW
+     - 7.64 mW
    * - whole ``full_load`` run, 0 to 58.42 us
      - ``full_load``
-     - 65.55 mW
+     - 60.26 mW
      - 5.27 mW
-     - 70.81 mW
+     - 65.52 mW
 
-Sign-off's own power check gives 71.00 mW for the whole ``full_load`` run. Two of the
-specification's power targets are missed. Idle standard-cell power is 25.6% of full load
-against at most 15%, and partial-load standard-cell power is 69.1% against at most 60%. Most
-of the idle power is the clock tree above the register-level gates. Idle macro power is 0.0%
-of full load, within its 5%.
+Sign-off's own power check gives 65.70 mW for the whole ``full_load`` run. Idle
+standard-cell power is 8.3% of full load and partial-load standard-cell power 57.3%, within
+the specification's 15% and 60%. At idle only the acknowledgment timers, the power-mode
+shadow, the ring node's core side and the clock tree above the root gates are clocked.
+Idle macro power is 0.0% of full load, within its 5%.
 
 Register ring
 =============
@@ -528,9 +527,10 @@ typical, slow and fast corners, and a stuck bit in macro 11 fails that macro alo
 Extracted timing
 ================
 
-We timed the full-04 database in each mode at each corner with OpenSTA, reading the flow's
-extraction (scaled to 1.12 and 0.88 of the capacitance at slow and fast) before the mode's
-SDC. The worst paths are in run record timing-05, section Worst paths.
+``make timing-report`` times the final database in each mode at each corner with OpenSTA,
+one session each, reading the flow's extraction (scaled to 1.12 and 0.88 of the capacitance
+at slow and fast) before the mode's SDC. On the rel-06 layout it gives the figures below,
+which equal sign-off's. The worst paths are in run record timing-06.
 
 .. list-table::
    :header-rows: 1
@@ -543,37 +543,35 @@ SDC. The worst paths are in run record timing-05, section Worst paths.
      - Hold at typical
      - Hold at fast
    * - func
-     - -0.166 ns
-     - +2.150 ns
-     - +3.032 ns
-     - +0.080 ns
-     - +0.033 ns
-     - +0.016 ns
+     - +0.235 ns
+     - +2.763 ns
+     - +3.271 ns
+     - +0.198 ns
+     - +0.105 ns
+     - +0.048 ns
    * - shift
-     - +1.986 ns
-     - +4.117 ns
-     - +4.368 ns
-     - +0.080 ns
-     - +0.033 ns
-     - +0.016 ns
+     - +2.048 ns
+     - +4.354 ns
+     - +4.514 ns
+     - +0.198 ns
+     - +0.105 ns
+     - +0.048 ns
    * - bist
-     - -0.166 ns
-     - +2.150 ns
-     - +3.032 ns
-     - +0.080 ns
-     - +0.033 ns
-     - +0.016 ns
+     - +0.235 ns
+     - +2.763 ns
+     - +3.271 ns
+     - +0.198 ns
+     - +0.105 ns
+     - +0.048 ns
 
-In func and bist the block misses setup by 0.166 ns at slow on 22 endpoints (TNS -1.573 ns):
-19 in the transmitters' word FIFOs, behind the deepest clock branch, and three clock gate
-enables. Typical and fast have at least 2.150 ns of setup margin. In shift the smallest
-setup margin is 1.986 ns, on the 8 ns bound of ``core_rst_n``. Hold is met everywhere with
-+0.016 ns at fast, on a scan path. The same worst setup and hold are what sign-off found in
-full-04.
+No endpoint misses in any mode or corner. The smallest setup margin at slow is 0.235 ns in
+the emulator transmitter's word FIFO, and the smallest hold margin is 0.048 ns at fast on a
+scan path inside the emulator-to-host frame buffer. In shift the smallest setup margin is
+2.048 ns, on the 8 ns bound of ``core_rst_n``.
 
 The port budgets pick the register that stands for the mean clock arrival when the SDC is
-read. A timing session must therefore read the parasitics before the SDC. Read the other way
-round, hold at fast reads -0.028 ns on ``emu_tx_symbol[3]``.
+read. A timing session must therefore read the parasitics before the SDC (run record
+timing-05 shows the port paths moving by up to 0.12 ns otherwise).
 
 Hand-off views
 ==============
@@ -613,8 +611,9 @@ from the same database.
 Open items
 ==========
 
-The block is not signed off. Sign-off run full-04 ends SIGNOFF OPEN, with every failing check
-listed as pending, and the views are preliminary until it passes. These items are open:
+The block is not signed off. Sign-off run full-06 on the rel-06 layout ends SIGNOFF OPEN with
+the mutants as its only open check, and the views are preliminary until it passes. Timing, the electrical rules, DRC, LVS,
+antennas, IR drop and the power shares pass. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -622,17 +621,15 @@ listed as pending, and the views are preliminary until it passes. These items ar
 
    * - Item
      - Figure
-   * - setup
-     - -0.166 ns at slow in func and bist, 22 endpoints, TNS -1.57 ns. Hold is met at every corner.
-   * - electrical rules
-     - at slow, 22 pins over their slew limit (the replay buffers' ``A_DIN``, worst 1.285 ns against 0.595 ns) and 37 over 300 fF (the port input buffers at the block's edge, worst 478 fF). At typical 6 and 12, at fast 3 and 3.
    * - mutants
-     - 23 of 30 caught against a bar of 26. The seven survivors change no port in any run that the specification allows.
+     - 25 of 30 caught against a bar of 26, control 15 of 20. The five survivors of the full draw change no port in any run that the specification allows.
    * - clock insertion
-     - 3.496 ns at slow against 3.0 ns. Typical and fast pass.
+     - 3.362 ns at slow against 3.0 ns. Typical and fast pass.
    * - clock skew
-     - 0.717 ns at slow against 0.6 ns. Typical and fast pass.
+     - 0.896 ns at slow and 0.612 ns at typical against 0.6 ns. Fast passes with 0.437 ns.
    * - clock slew
-     - 87 clock-tree pins over 150 ps at slow, worst 177 ps. Typical and fast pass.
-   * - power shares
-     - idle standard-cell power 25.6% of full load against 15%, partial load 69.1% against 60%.
+     - 62 clock-tree pins over 150 ps at slow (worst 301 ps), 23 at typical and 14 at fast.
+
+The clock misses do not cost timing at the block's ports beyond what the port budgets state,
+since those count from the mean arrival of 2.778 ns at slow. Inside the block every path is
+timed with the routed tree and meets setup and hold.

@@ -151,3 +151,67 @@ which the slew splits leave alone, and the longer feed wires gave the copies' cl
 to 348 ps. The flow keeps 16 loads a region. A copy needs a feed of its own, a buffer at
 its region's tap, before more copies can help, and the antenna rounds need a last step for
 a net that three rounds leave.
+
+Sign-off (full-06)
+==================
+
+In rel-06, ``make signoff`` ran sign-off on the commit's own pending list, which still held
+the row for hold, and sign-off failed on that row alone:
+
+.. code-block:: text
+
+   FAIL  slack        60 of 61 items passed
+         fail pending/*: nothing fails under the pending row soissons_dla:slack: remove the row
+   SIGNOFF FAIL soissons_dla (not signed off): 26 passed; failed: slack; open: mutants;
+         not applicable: lock, frozen, rebuilt, levels, faults, record
+
+With the row removed, ``signoff run signoff/soissons_dla.toml -j 8 --record`` from the
+project root on the same layout (run full-06) gives:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   OPEN  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 3 set aside)
+   PASS  drc          3 of 3 items passed, 3908 s
+   SIGNOFF OPEN soissons_dla (not signed off): 28 passed; open: mutants;
+         not applicable: frozen, rebuilt, levels, faults, record
+
+The lock check reads N/A from a clone outside the project folder and passes from the
+project root. ``runs/signoff.csv`` is renewed by full-06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner unless named)
+     - full-04
+     - route-05d
+     - rel-06
+   * - setup WNS
+     - -0.166 ns (22 endpoints)
+     - met
+     - +0.235 ns
+   * - hold WNS (fast)
+     - +0.016 ns
+     - -0.006 ns (1 endpoint)
+     - +0.048 ns
+   * - electrical pins over
+     - 22 slew, 37 capacitance
+     - none
+     - none
+   * - clock insertion, skew
+     - 3.496 ns, 0.717 ns
+     - 3.712 ns, 0.883 ns
+     - 3.362 ns, 0.896 ns
+   * - clock pins over 150 ps
+     - 87
+     - 81
+     - 62
+   * - idle, partial-load cell power
+     - 25.6%, 69.1%
+     - 8.4%, 57.4%
+     - 8.3%, 57.3%
+   * - mutants
+     - 23 of 30
+     - 25 of 30
+     - 25 of 30

@@ -409,6 +409,28 @@ add 1.805 mm2).
      - 
      - 
      - 53.8%
+   * - full-06
+     - the release commit's sources on rel-06's layout
+     - ``signoff run -j 8 --record`` from the project root: SIGNOFF OPEN, 28 checks pass, mutants open (25 of 30); ``runs/signoff.csv`` renewed
+     - +0.235
+     - 0
+     - +0.048
+     - 
+     - 0
+     - 39,241
+     - 1.423
+     - 53.7%
+   * - release-06
+     - the release commit's sources on rel-06's layout
+     - ``signoff run -j 6 --release`` beside full-06, so against the record of full-04: SIGNOFF FAIL on mutants and record
+     - +0.235
+     - 0
+     - +0.048
+     - 
+     - 0
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
