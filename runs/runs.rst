@@ -450,6 +450,6 @@ Records
 - ``route-03.rst``: two repair rounds on the extracted wiring, the rerouting that they need, and the full sign-off run full-02.
 - ``route-04.rst``: a third repair round tried twice and left out of the chain, the layout rebuilt byte for byte from an empty build folder, and the full sign-off run full-04.
 - ``timing-05.rst``: the extracted timing of the full-04 layout in every mode and corner, for the integration notes.
+- ``route-05.rst``: the fixes moved before the first detailed route, the one repair after it in the router's session, the clock tree built again, and sign-off run full-05 on the block with root gates.
 - ``route-06.rst``: where the clock tree's delay goes, the tries at it, and the clean run rel-06 of commit 3dcf465.
 - ``timing-06.rst``: the extracted timing of the rel-06 layout in every mode and corner.
-- ``route-05.rst``: the fixes moved before the first detailed route, the one repair after it in the router's session, the clock tree built again, and sign-off run full-05 on the block with root gates.
