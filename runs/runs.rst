@@ -431,6 +431,28 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - release-06b
+     - the release commit's sources on rel-06's layout
+     - ``signoff run -j 10 --release`` after full-06 renewed the record: SIGNOFF FAIL, 29 checks pass, failed: mutants (25 of 30)
+     - +0.235
+     - 0
+     - +0.048
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - ci-07
+     - ceeca8f
+     - clean clone, empty HOME, ``.ci/run`` in 28 min 18 s beside two sign-off runs and the BIST simulation, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
