@@ -520,9 +520,9 @@ buffer contents are lost.
      - replay buffers
 
 Frame buffer macros are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and replay buffer macros
-``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist with SDF delays at the
-typical, slow and fast corners, and a stuck bit in macro 11 fails that macro alone
-(``make bist-sim`` and ``make bist-sim-bad``, run record bist-01).
+``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist of run rel-06 with
+SDF delays at the typical, slow and fast corners (``make bist-sim``), and a stuck bit in
+macro 11 fails that macro alone (``make bist-sim-bad``, run record bist-01).
 
 Extracted timing
 ================
