@@ -45,6 +45,7 @@ project's `make clock-check` measures. Each is listed in `signoff/pending`.
 | idle and partial-load power | 15% and 60% of full load | idle 7.63 mW = 8.3% and partial 52.73 mW = 57.3% of 91.97 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 65.52 mW against sign-off's 65.70 mW | `make power`, rel-06 |
 | static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (65.70 mW): 0.536% VDD, 0.367% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 104.35 mW: 1.06% VDD, 0.73% VSS (an estimate, not a separate IR run) | full-06, `make ir-map` |
 | BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction (rel-06); the stuck-bit case `bist-sim-bad` was still running when these figures were taken | `make bist-sim`, rel-06 |
+
 Open items that sign-off tracks, and the project's own misses, are in `signoff/pending`.
 
 ## Release 1.0
