@@ -453,6 +453,17 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - ci-08
+     - ce30aac
+     - clean clone, empty HOME, ``.ci/run`` in 15 min 51 s with only the BIST simulation beside it, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
