@@ -35,16 +35,26 @@ ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-bad c
 
 # everything from a clean checkout to GDS, then the sign-off run and the project's own checks;
 # each check runs even when an earlier one fails, and the target fails if any did
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The two BIST simulations on the routed
+# netlist take over an hour each and share nothing with the other checks, so they run beside
+# them, each into a log of its own that is printed when it ends.
 OWN_CHECKS := scan-sim scan-sim-bad reset-x reset-x-bad clock-check clock-check-bad check-floorplan \
               power power-bad design-report design-report-bad ir-map \
-              macro-paths macro-paths-bad bist-sim bist-sim-bad views views-check views-check-bad \
+              macro-paths macro-paths-bad views views-check views-check-bad \
               timing-report timing-report-bad
+LONG_CHECKS := bist-sim bist-sim-bad
 
 signoff: $(BUILD)/flow/6_final.gds
-	@failed=""; \
+	@failed=""; long=""; \
+	for check in $(LONG_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/flow/$$check.log 2>&1 & long="$$long $$!:$$check"; \
+	done; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for job in $$long; do \
+	  wait $${job%%:*} || failed="$$failed $${job#*:}"; \
+	  echo "--- $${job#*:}"; cat $(BUILD)/flow/$${job#*:}.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 

@@ -661,3 +661,16 @@ proc split_root_gates {pattern least} {
   }
   return $added
 }
+
+# Half perimeter in um of a net's driver and loads.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return 0.0 }
+  return [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}

@@ -175,9 +175,12 @@ foreach iterm $loads {
 }
 set drive_net [buffer_chain $port_net $points clock_trunk sg13g2_buf_16]
 
-# Upper tree: the drive point feeds a group buffer for each side (west, centre, east) on the
-# middle line, at the mean position of the side's taps, and each group buffer feeds the tap
-# buffers of its side, three at most. The branches thus leave the centre in three directions.
+# Upper tree: a group buffer for each region on the middle line, at the mean position of its
+# side's taps (west, centre, east), each feeding its region's tap buffer and root gates. With
+# three regions to a group, a group net carried more than eight loads, and the fanout split
+# put one more level in front of every root gate (run cts-07j). Each side takes the trunk net
+# whose buffer lies nearest: the west groups sit beside the trunk's last bend, and fed from
+# the centre their branches ran 760 um back west and held the latest sinks (route-07b).
 set sides [dict create]
 dict for {region point} $taps {
   set side [lindex [split $region _] 0]
@@ -188,12 +191,22 @@ set feed_nets [dict create]
 dict for {side members} $sides {
   set anchor [expr {[tcl::mathop::+ {*}[lmap region $members { lindex [dict get $taps $region] 0 }]] / [llength $members]}]
   set members [lsort -command [list compare_y $taps] $members]
-  for {set first 0} {$first < [llength $members]} {incr first 3} {
-    set group [buffer_chain $drive_net [list [list $anchor $middle_y]] clock_group_${side}_[expr {$first / 3}] sg13g2_buf_16]
-    foreach region [lrange $members $first [expr {$first + 2}]] {
-      dict set feed_nets $region $group
-      dict set tap_nets $region [buffer_chain $group [list [dict get $taps $region]] clock_tap_$region sg13g2_buf_16]
+  set source $drive_net
+  set nearest 1e9
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points $index] x y
+    set distance [expr {abs($x - $anchor) + abs($y - $middle_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set source [$block findNet clock_trunk_${index}_net]
     }
+  }
+  set index 0
+  foreach region $members {
+    set group [buffer_chain $source [list [list $anchor $middle_y]] clock_group_${side}_$index sg13g2_buf_16]
+    dict set feed_nets $region $group
+    dict set tap_nets $region [buffer_chain $group [list [dict get $taps $region]] clock_tap_$region sg13g2_buf_16]
+    incr index
   }
 }
 set upper_nets [list $port_net]
@@ -374,6 +387,18 @@ for {set i 0} {$i < [llength $ruled]} {incr i} {
     }
   }
 }
+
+# Every other clock net that spans more than 150 um gets the rule too. At Metal5's minimum
+# width such nets read 0.5 to 1.1 kohm once routed, and up to 0.3 ns of slew at their loads
+# against 0.06 ns here, on the latest branches of rel-06. With the rule the routed tree lands
+# within 0.07 ns of this stage's estimate (route-07b).
+set wide 0
+foreach net [clock_tree_nets {core_clk ring_clk tap_tck}] {
+  if {$net in $ruled || [net_span $net] <= 150} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr wide
+}
+puts "clock nets over 150 um given the wide rule: $wide"
 global_connect
 
 check_placement -verbose
