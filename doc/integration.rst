@@ -3,14 +3,16 @@ Soissons-DLA integration notes
 ================================
 
 Soissons-DLA is delivered as one hard block, the flat Verilog module ``soissons_dla``, with
-12 SRAM macros and 39,207 logic cells after synthesis (62,179 placed cells with the clock
+12 SRAM macros and 39,207 logic cells after synthesis (62,274 placed cells with the clock
 tree, buffers, fill and ties) on a core of
 3,000 x 2,003.4 um. It sits between the host PHY adapter, which abuts its west edge, and the
 bridge to the device emulator on the east side of the die. Ports, protocol and registers are
 defined in the Soissons-DLA interface specification, and the floorplan, clock tree and power
 grid are derived in the Soissons-DLA implementation plan. Every layout figure below is taken
-from the routed database of run rel-06, built by ``make signoff`` from a clean clone of commit
-3dcf465, which sign-off run full-06 judged. That layout is not signed off (see `Open items`_).
+from the routed database of run rel-07, built by ``make signoff`` from a clean clone of commit
+7f50dd9, and judged by sign-off in the same run. That layout is not signed off (see
+`Open items`_). Release 1.0 is the earlier layout of run rel-06, and its notes are those of
+the commit tagged ``v1.0``.
 
 .. image:: ../runs/layout.png
    :width: 800
@@ -115,8 +117,8 @@ Timing assumes every input is driven by an ``sg13g2_buf_4`` and every output dri
 except ``ring_out_*``, ``tap_tdo`` and ``tap_tdo_en``, which drive 20 fF. The external delays
 below apply in every mode, with a minimum of 0 for each. Each counts from the mean arrival of
 its clock at the block's registers, not from the clock pin. For ``core_clk`` that mean is
-2.778 ns after the pin at slow, 1.788 ns at typical and 1.228 ns at fast
-(``scripts/clock_report.tcl`` on the rel-06 database). The budgets therefore hold for
+2.652 ns after the pin at slow, 1.704 ns at typical and 1.170 ns at fast
+(``scripts/clock_report.tcl`` on the rel-07 database). The budgets therefore hold for
 neighbouring registers that are clocked in step with the block's own registers, that much
 later than the block's clock pin.
 
@@ -227,7 +229,7 @@ give every clock 0.26 ns of setup and 0.05 ns of hold uncertainty, and derate ce
 by 5% early and late.
 
 The ``core_clk`` tree inside the block has these insertion delays from the pin to the
-registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-06 database):
+registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-07 database):
 
 .. list-table::
    :header-rows: 1
@@ -237,17 +239,17 @@ registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-06 datab
      - Mean
      - Skew
    * - slow
-     - 2.465 to 3.362 ns
-     - 2.778 ns
-     - 0.896 ns
-   * - typical
-     - 1.585 to 2.197 ns
-     - 1.788 ns
+     - 2.345 to 2.958 ns
+     - 2.652 ns
      - 0.612 ns
+   * - typical
+     - 1.496 to 1.921 ns
+     - 1.704 ns
+     - 0.425 ns
    * - fast
-     - 1.092 to 1.529 ns
-     - 1.228 ns
-     - 0.437 ns
+     - 1.020 to 1.334 ns
+     - 1.170 ns
+     - 0.315 ns
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer in its own
 domain. The clocks of the affected domains must run while a reset is low. In test mode every
@@ -320,33 +322,33 @@ that sign-off's IR check uses. Positions are from the die origin at its lower le
      - 0.44 um, each row
      - standard-cell rails
 
-At the steady full-load power of 104.35 mW (`Power`_) each rail carries
-104.35 mW / 1.2 V = 87.0 mA. Shared evenly over six taps, that is 14.5 mA per tap, and
-18.1 mA per tap at 1.25 times full load (108.7 mA per rail). The split between taps was not
+At the steady full-load power of 105.56 mW (`Power`_) each rail carries
+105.56 mW / 1.2 V = 88.0 mA. Shared evenly over six taps, that is 14.7 mA per tap, and
+18.3 mA per tap at 1.25 times full load (110.0 mA per rail). The split between taps was not
 measured, so the per-tap currents are estimates. The grid was sized for 100 mW (83 mA per
 rail), slightly under the steady full load.
 
 The chip allows this block 2% static drop per rail at 1.25 times its full-load power
 (implementation plan, section Power grid). Sign-off's IR check uses the activity of the whole
-``full_load`` bench run, which averages 65.70 mW because 45% of the run is start-up, counter
-clearing and drain. Static drop is linear in current, so we scaled its result to 1.25 x 104.35 mW = 130.44 mW, a factor of
-1.25 x 104.35 / 65.70 = 1.985. The scaled figures below were not run as an IR analysis of
+``full_load`` bench run, which averages 66.56 mW because 45% of the run is start-up, counter
+clearing and drain. Static drop is linear in current, so we scaled its result to 1.25 x 105.56 mW = 131.95 mW, a factor of
+1.25 x 105.56 / 66.56 = 1.982. The scaled figures below were not run as an IR analysis of
 their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off at 65.70 mW (full-06)
-     - Scaled to 130.44 mW
+     - Sign-off at 66.56 mW (rel-07)
+     - Scaled to 131.95 mW
      - Allowed
    * - VDD
-     - 0.536% (6.4 mV)
-     - 1.064% (12.8 mV)
+     - 0.478% (5.7 mV)
+     - 0.948% (11.4 mV)
      - 2%
    * - VSS
-     - 0.367% (4.4 mV)
-     - 0.729% (8.8 mV)
+     - 0.375% (4.5 mV)
+     - 0.743% (8.9 mV)
      - 2%
 
 The drop maps, ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``, were drawn by ``make ir-map``
@@ -356,7 +358,7 @@ inner TopMetal2 pairs, toward the west edge.
 Power
 =====
 
-Power was measured with ``make power`` in run rel-06. The final netlist is simulated on the
+Power was measured with ``make power`` in run rel-07. The final netlist is simulated on the
 bench's workloads, and OpenSTA reads the activity of each run's 20 to 24 us window with the
 extracted parasitics at the typical corner (1.2 V, 25 C). The method is described in the run
 record power-01.
@@ -371,27 +373,27 @@ record power-01.
      - Total
    * - full load, steady
      - ``full_load``
-     - 91.97 mW
+     - 93.19 mW
      - 12.38 mW
-     - 104.35 mW
+     - 105.56 mW
    * - partial load
      - ``partial_load``
-     - 52.73 mW
+     - 54.06 mW
      - 7.39 mW
-     - 60.12 mW
+     - 61.45 mW
    * - idle
      - ``idle``
-     - 7.63 mW
+     - 7.99 mW
      - 0.00 mW
-     - 7.64 mW
+     - 7.99 mW
    * - whole ``full_load`` run, 0 to 58.42 us
      - ``full_load``
-     - 60.26 mW
+     - 61.12 mW
      - 5.27 mW
-     - 65.52 mW
+     - 66.38 mW
 
-Sign-off's own power check gives 65.70 mW for the whole ``full_load`` run. Idle
-standard-cell power is 8.3% of full load and partial-load standard-cell power 57.3%, within
+Sign-off's own power check gives 66.56 mW for the whole ``full_load`` run. Idle
+standard-cell power is 8.6% of full load and partial-load standard-cell power 58.0%, within
 the specification's 15% and 60%. At idle only the acknowledgment timers, the power-mode
 shadow, the ring node's core side and the clock tree above the root gates are clocked.
 Idle macro power is 0.0% of full load, within its 5%.
@@ -520,7 +522,7 @@ buffer contents are lost.
      - replay buffers
 
 Frame buffer macros are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and replay buffer macros
-``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist of run rel-06 with
+``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist of run rel-07 with
 SDF delays at the typical, slow and fast corners (``make bist-sim``), and a stuck bit in
 macro 11 fails that macro alone (``make bist-sim-bad``, run record bist-01).
 
@@ -529,8 +531,8 @@ Extracted timing
 
 ``make timing-report`` times the final database in each mode at each corner with OpenSTA,
 one session each, reading the flow's extraction (scaled to 1.12 and 0.88 of the capacitance
-at slow and fast) before the mode's SDC. On the rel-06 layout it gives the figures below,
-which equal sign-off's. The worst paths are in run record timing-06.
+at slow and fast) before the mode's SDC. On the rel-07 layout it gives the figures below,
+which equal sign-off's. The worst paths are in run record timing-07.
 
 .. list-table::
    :header-rows: 1
@@ -543,31 +545,33 @@ which equal sign-off's. The worst paths are in run record timing-06.
      - Hold at typical
      - Hold at fast
    * - func
-     - +0.235 ns
-     - +2.763 ns
-     - +3.271 ns
-     - +0.198 ns
-     - +0.105 ns
-     - +0.048 ns
+     - +0.369 ns
+     - +2.439 ns
+     - +3.058 ns
+     - -0.017 ns
+     - -0.060 ns
+     - -0.084 ns
    * - shift
-     - +2.048 ns
-     - +4.354 ns
-     - +4.514 ns
-     - +0.198 ns
-     - +0.105 ns
-     - +0.048 ns
+     - +2.059 ns
+     - +4.157 ns
+     - +4.385 ns
+     - -0.017 ns
+     - -0.060 ns
+     - -0.084 ns
    * - bist
-     - +0.235 ns
-     - +2.763 ns
-     - +3.271 ns
-     - +0.198 ns
-     - +0.105 ns
-     - +0.048 ns
+     - +0.369 ns
+     - +2.439 ns
+     - +3.058 ns
+     - -0.017 ns
+     - -0.060 ns
+     - -0.084 ns
 
-No endpoint misses in any mode or corner. The smallest setup margin at slow is 0.235 ns in
-the emulator transmitter's word FIFO, and the smallest hold margin is 0.048 ns at fast on a
-scan path inside the emulator-to-host frame buffer. In shift the smallest setup margin is
-2.048 ns, on the 8 ns bound of ``core_rst_n``.
+Setup is met everywhere, with 0.369 ns at slow in the emulator transmitter
+(``u_emu_tx.marked[7]_reg``). Hold misses at every corner on scan paths from
+``u_host_tx.stage_rb_addr`` into the BIST capture registers of ``u_rb_host_tc1`` (4 endpoints
+at fast, 1 at slow). Their launch flops sit below a clock pad whose net was routed again
+after the hold repair, and they arrive 0.30 ns earlier at slow than the repair saw. In shift
+the smallest setup margin is 2.059 ns, on the 8 ns bound of ``core_rst_n``.
 
 The port budgets pick the register that stands for the mean clock arrival when the SDC is
 read. A timing session must therefore read the parasitics before the SDC (run record
@@ -611,9 +615,9 @@ from the same database.
 Open items
 ==========
 
-The block is not signed off. Sign-off run full-06 on the rel-06 layout ends SIGNOFF OPEN with
-the mutants as its only open check, and the views are preliminary until it passes. Timing, the electrical rules, DRC, LVS,
-antennas, IR drop and the power shares pass. These items are open:
+The block is not signed off. Sign-off in run rel-07 ends SIGNOFF FAIL: routing, DRC and
+slack fail, and the mutants are open. The views are preliminary until sign-off passes. The
+electrical rules, LVS, antennas, IR drop and the power shares pass. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -623,13 +627,14 @@ antennas, IR drop and the power shares pass. These items are open:
      - Figure
    * - mutants
      - 25 of 30 caught against a bar of 26, control 15 of 20. The five survivors of the full draw change no port in any run that the specification allows.
-   * - clock insertion
-     - 3.362 ns at slow against 3.0 ns. Typical and fast pass.
+   * - hold
+     - -0.084 ns at fast, -0.060 ns at typical and -0.017 ns at slow on 4 scan paths into ``u_rb_host_tc1.u_bist``, in every mode.
+   * - TopMetal1 spacing
+     - 3 TM1.b errors (6 in sign-off's routing check) at x = 563.2 um, y = 794 to 867 um, where one signal net jogs off its track beside a clock net.
    * - clock skew
-     - 0.896 ns at slow and 0.612 ns at typical against 0.6 ns. Fast passes with 0.437 ns.
+     - 0.612 ns at slow against 0.6 ns. Typical (0.425 ns) and fast (0.315 ns) pass, and insertion passes at every corner.
    * - clock slew
-     - 62 clock-tree pins over 150 ps at slow (worst 301 ps), 23 at typical and 14 at fast.
+     - 43 clock-tree pins over 150 ps at slow (worst 315 ps), 22 at typical and 9 at fast.
 
 The clock misses do not cost timing at the block's ports beyond what the port budgets state,
-since those count from the mean arrival of 2.778 ns at slow. Inside the block every path is
-timed with the routed tree and meets setup and hold.
+since those count from the mean arrival of 2.652 ns at slow.

@@ -412,9 +412,12 @@ Clock tree
 
 ``core_clk`` enters at the southwest corner, while the emulator side and most macros are
 far from it (about 4.6 mm of wire to the northeast corner). The trunk therefore runs on
-Metal5 and TopMetal1 with double width and double spacing to a drive point at the
-centre of the die. An upper tree feeds about ten regional taps from there, one per
-strip half and channel group. The 21 root gates of the units sit at those taps. Where a
+Metal5 and TopMetal1 with double width and double spacing up the west strip and along the
+middle line to a drive point at the centre of the die. An upper tree feeds about ten
+regional taps, one per strip half and channel group, each through a group buffer of its
+own on the middle line. The west groups take the trunk where it passes them, at its last
+bend, and the centre and east groups take the drive point. The 21 root gates of the units
+sit at the taps, on their group's net. Where a
 unit's sinks fall in several regions (a transmitter's frame path reaches all three channel
 groups of its column), the tree stage copies its root gate, on the same enable, for every
 further region that holds at least 16 of them, so that no branch below a root gate crosses
@@ -435,14 +438,17 @@ region. Every sink of a root gate thus has the same number of levels, or one mor
 region is wide. Pads on the early branches are chains of ``sg13g2_buf_2`` ending
 in one ``sg13g2_buf_16``, because most of them sit above the root gates and toggle at idle.
 A pad counts 0.13 ns at the slow corner, and each round pads towards the latest arrival
-before any pad, with a window of 0.35 ns.
+before any pad, with a window of 0.35 ns. Every clock net that spans more than 150 um gets
+the trunk's double width and spacing on Metal5. At minimum width such nets read up to
+1.1 kohm once routed and carried the latest sinks of rel-06.
 
-The budget at the slow corner is below, with the latest branch of run route-05e at global
-route (an emulator receiver register, before padding) and the latest sink of run rel-06 on
-its extracted layout (an emulator transmitter word FIFO register). The total is missed in
-both, and the leaf levels take twice their share. In rel-06 that branch leaves a root gate
-copy at its tap for flops 600 um away, through two slew splits, and its first long leaf wire
-reads 0.24 ns of slew once routed where the estimate had 0.06 ns.
+The budget at the slow corner is below, with the latest sink of run rel-06 on its extracted
+layout (an emulator transmitter word FIFO register) and that of rel-07 (a boundary register
+of ``u_fb_h2e_tc1``). In rel-06 the latest branch left a root gate copy at its tap for flops
+600 um away, through two slew splits on wires of Metal5's minimum width, and the leaf levels
+took twice their share. In rel-07 the long clock nets are wide, the leaf levels keep to their
+share, and the latest branch is a padded one whose last pad drives 870 um of wire at 304 ps
+of slew, so the upper tree takes more than planned.
 
 .. list-table::
    :header-rows: 1
@@ -450,38 +456,38 @@ reads 0.24 ns of slew once routed where the estimate had 0.06 ns.
 
    * - Level
      - Budget (ns)
-     - route-05e (ns)
      - rel-06 (ns)
-     - Cells
+     - rel-07 (ns)
+     - Cells in rel-07
    * - trunk to the drive point at the centre
      - 0.75
-     - 0.71
      - 0.79
+     - 0.74
      - pin and four ``buf_16``
    * - upper tree to the root gate
      - 0.75
-     - 0.58
      - 0.57
-     - group buffer and two splits
+     - 0.86
+     - two pads, group buffer, one pad
    * - root gate and its buffer
      - 0.45
-     - 0.43
      - 0.58
+     - 0.56
      - ``slgcp_1``, ``buf_8`` split, ``buf_16``
    * - leaf levels
      - 0.5
-     - 1.07
      - 1.08
-     - three levels and two slew splits
-   * - register-level gate copy and its buffer
-     - 0.35
-     - 0.32
      - 0.34
-     - ``slgcp_1``, ``buf_8``
+     - two levels
+   * - register-level gate copy and its buffers
+     - 0.35
+     - 0.34
+     - 0.46
+     - ``slgcp_1``, ``buf_8`` split, ``buf_8``
    * - total
      - 2.8
-     - 3.11
      - 3.36
+     - 2.96
      - 0.2 ns below the 3.0 ns limit was planned
 
 Skew must stay within 0.6 ns over all ``core_clk`` sinks, macro clock pins included, at

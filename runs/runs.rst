@@ -464,6 +464,149 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - route-07a
+     - 3dcf465 with the wide rule on clock nets over 150 um and no single-load leaf buffer
+     - clock tree from rel-06's placement, routed: core_clk 2.713 to 3.122 ns at global route, 2.648 to 3.148 ns and skew 0.500 ns on the extraction before the repair, 25 clock pins over 150 ps; 1,237 hold buffers; not taken
+     - +0.230
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - route-07b
+     - 3dcf465 with the wide rule on clock nets over 150 um
+     - clock tree from rel-06's placement, routed to the extraction before the repair: core_clk 2.538 to 3.042 ns at global route, 2.478 to 3.116 ns and skew 0.638 ns routed, 31 clock pins over 150 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-07c
+     - route-07b with Metal5 at half its resistance in the tree stage's estimate
+     - routed to the extraction before the repair: 2.384 to 2.866 ns at global route, 2.445 to 3.136 ns routed, 49 clock pins over 150 ps; the estimate was only optimistic, not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07d
+     - route-07a with sg13g2_buf_16 slew splits
+     - clock tree and its global route from rel-06's placement: core_clk 2.527 to 3.155 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07e
+     - route-07a with clock nets allowed on Metal4
+     - clock tree and its global route from rel-06's placement: core_clk 2.771 to 3.382 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07f
+     - route-07b with root gate copies for regions of 4 loads on the tap net
+     - clock tree and its global route from rel-06's placement: core_clk 2.737 to 3.347 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07g
+     - cts-07f with the west groups fed from the trunk's bend
+     - clock tree and its global route from rel-06's placement: core_clk 2.378 to 2.971 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07h
+     - route-07b with the west groups fed from the trunk's bend
+     - clock tree and its global route from rel-06's placement: core_clk 2.523 to 2.998 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07i
+     - cts-07h with root gate copies for far regions of 4 loads
+     - clock tree and its global route from rel-06's placement: core_clk 2.545 to 2.994 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07j
+     - cts-07h with one group buffer per region
+     - clock tree and its global route from rel-06's placement: core_clk 2.346 to 2.925 ns, taken in 7f50dd9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-07k
+     - route-07a with a sg13g2_buf_8 after each root gate
+     - clock tree and its global route from rel-06's placement: core_clk 2.611 to 3.127 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel-07
+     - 7f50dd9
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder: global route -0.133 ns, extraction before the repair +0.213 ns, 1,141 hold buffers and 2,578 nets routed again; core_clk 2.345 to 2.958 ns at slow, skew 0.612 ns, 43 clock pins over 150 ps; sign-off SIGNOFF FAIL, 24 checks pass, failed: routing, drc (3 TM1.b at one place), slack (hold, 4 endpoints), mutants open
+     - +0.369
+     - 0
+     - -0.084 (fast)
+     - 0
+     - 6 (sign-off)
+     - 62,274
+     - 1.426
+     - 53.8%
+   * - route-07l
+     - 7f50dd9 with a clock slew repair on the extraction
+     - routed from rel-07's global route with 80 clock nets resized or buffered before the hold repair: core_clk 2.497 to 3.904 ns, skew 1.407 ns, 37 clock pins over 150 ps; not taken
+     - -0.544
+     - -15.83
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 53.8%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -486,3 +629,5 @@ Records
 - ``route-05.rst``: the fixes moved before the first detailed route, the one repair after it in the router's session, the clock tree built again, and sign-off run full-05 on the block with root gates.
 - ``route-06.rst``: where the clock tree's delay goes, the tries at it, and the clean run rel-06 of commit 3dcf465.
 - ``timing-06.rst``: the extracted timing of the rel-06 layout in every mode and corner.
+- ``route-07.rst``: the wide rule on long clock nets, the shorter upper tree, the tries at both, and the clean run rel-07 of commit 7f50dd9.
+- ``timing-07.rst``: the extracted timing of the rel-07 layout in every mode and corner.

@@ -13,40 +13,47 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 
 ## Status
 
-**Not signed off.** The figures below come from run rel-06: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 3dcf465 with an empty build folder, which
-built the layout and ran sign-off and the project's checks (its last ones, `bist-sim-bad`
-and the views, had not ended when these figures were taken; `make views views-check
-views-check-bad` passed on the same layout from the release commit), and from sign-off run full-06
-(`signoff run --record`) on that layout with the sources of the release commit, whose
-design, constraint and flow files are those of 3dcf465. In rel-06 sign-off ended SIGNOFF
-FAIL only because the pending list still held a row for hold, which that layout meets (see
-`runs/route-06.rst`). With the row gone, full-06 ends SIGNOFF OPEN, with 28 checks passed and the mutants
-open.
+**Not signed off.** The figures below come from run rel-07: `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 7f50dd9 with an empty build folder and an
+empty HOME, which built the layout and ran sign-off and the project's checks. Sign-off ended
+SIGNOFF FAIL: 24 checks pass, `routing`, `drc` and `slack` fail, and the mutants are open.
+Its record was not copied into `runs/signoff.csv`, which still holds full-06's figures of the
+release 1.0 layout. What changed since rel-06 and why is in `runs/route-07.rst`.
 
-Closed since the last full run: setup and hold are met in every mode and corner (+0.235 ns
-setup at slow, +0.048 ns hold at fast), the electrical rules pass at every corner, and idle
-and partial-load power meet their shares. Open: the mutants (25 of 30, bar 26, after four
-rounds) and the clock tree's insertion, skew and slew at the slow corner, which the
-project's `make clock-check` measures. Each is listed in `signoff/pending`.
+Since rel-06 the clock tree's insertion delay passes at every corner (2.345 to 2.958 ns at
+slow, against 3.362 ns), its skew passes at typical and fast and misses by 12 ps at slow, and
+setup gained 0.13 ns. Three misses are new in rel-07, all from the incremental routes after
+the repair:
+
+- Hold misses at 4 endpoints, worst -0.084 ns at fast, all scan paths from
+  `u_host_tx.stage_rb_addr` into `u_rb_host_tc1.u_bist`. The antenna rounds routed a clock pad
+  net again after the hold repair, and its 169 sinks, these launch flops among them, arrived
+  0.30 ns earlier at slow.
+- Three TopMetal1 spacing errors (TM1.b) at x = 563.2 um, y = 806 to 867 um, where net22402
+  jogs 1.36 um off its track beside a clock net and a signal net. The router's own check read
+  0 violations, and sign-off's `routing` check and DRC both find them.
+
+Open, each in `signoff/pending`: the mutants (25 of 30, bar 26, after four rounds), clock skew
+at slow and clock-pin slew at every corner (the project's `make clock-check`), and the hold
+and TopMetal1 misses above.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.235 ns at slow, hold +0.048 ns at fast; no endpoint misses in func, shift or bist at any corner | full-06, `make timing-report` |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | no pin over at any corner | full-06 |
-| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 62 pins over at slow (worst 301 ps), 23 at typical, 14 at fast (miss) | `make clock-check`, rel-06 |
-| clock insertion, skew | 3.0 ns, 0.6 ns | 2.465 to 3.362 ns, skew 0.896 ns at slow; skew 0.612 ns at typical (misses); fast 0.437 ns | `make clock-check`, rel-06 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.369 ns at slow; hold -0.017 ns at slow, -0.060 ns at typical, -0.084 ns at fast on one scan path (miss, 4 endpoints) | rel-07 sign-off, `make timing-report` |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | no pin over at any corner | rel-07 sign-off |
+| DRC and routing | no violation | 3 TM1.b spacing errors on TopMetal1 at one place (miss); LVS, antennas pass | rel-07 sign-off |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 43 pins over at slow (worst 315 ps), 22 at typical, 9 at fast (miss) | `make clock-check`, rel-07 |
+| clock insertion | 3.0 ns | 2.345 to 2.958 ns at slow, 1.496 to 1.921 ns at typical, 1.020 to 1.334 ns at fast | `make clock-check`, rel-07 |
+| clock skew | 0.6 ns | 0.612 ns at slow (miss), 0.425 ns at typical, 0.315 ns at fast | `make clock-check`, rel-07 |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 99.0% lines, 96.7% branches; 25 of 30 mutants caught, control 15 of 20 (open) | full-06 |
-| utilization | 53% | 53.71%: 1.423 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-06 |
-| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-06 |
-| macro read paths | met | worst +0.818 ns setup at slow, +2.153 ns hold at fast | `make macro-paths`, rel-06 |
-| idle and partial-load power | 15% and 60% of full load | idle 7.63 mW = 8.3% and partial 52.73 mW = 57.3% of 91.97 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 65.52 mW against sign-off's 65.70 mW | `make power`, rel-06 |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (65.70 mW): 0.536% VDD, 0.367% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 104.35 mW: 1.06% VDD, 0.73% VSS (an estimate, not a separate IR run) | full-06, `make ir-map` |
-| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction (rel-06); the stuck-bit case `bist-sim-bad` was still running when these figures were taken | `make bist-sim`, rel-06 |
-
-Open items that sign-off tracks, and the project's own misses, are in `signoff/pending`.
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | coverage passes (the RTL is that of full-06: 99.0% lines, 96.7% branches); 25 of 30 mutants caught, control 15 of 20 (open) | rel-07 sign-off |
+| utilization | 53% | 53.77%: 1.426 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-07 |
+| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-07 |
+| macro read paths | met | worst +0.675 ns setup at slow, +2.180 ns hold at fast | `make macro-paths`, rel-07 |
+| idle and partial-load power | 15% and 60% of full load | idle 7.99 mW = 8.6% and partial 54.06 mW = 58.0% of 93.19 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.38 mW against sign-off's 66.56 mW | `make power`, rel-07 |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.56 mW): 0.478% VDD, 0.375% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 105.56 mW: 0.95% VDD, 0.74% VSS (an estimate, not a separate IR run) | rel-07 sign-off, `make ir-map` |
+| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must; both ran beside sign-off, about 40 minutes a corner | `make bist-sim`, rel-07 |
 
 ## Release 1.0
 
@@ -79,7 +86,7 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 | `make views`, `make views-check` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) under `build/flow/views`, and their check against the layout (`views-check-bad` is its failing case) |
 | `make timing-report` | setup and hold of the final layout in every mode at every corner, one OpenSTA session each, with the worst paths and a summary under `build/flow/reports/timing` (`timing-report-bad` is its failing case) |
 | `make pin-table` | `doc/pins.rst`, every pin's side, layer and position, from the routed database |
-| `make signoff` | everything to GDS, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything to GDS, then `signoff run` and the project's own checks, with the two BIST simulations beside them (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make picture FROM=6_final` | the layout picture above, drawn from the routed database |
 | `make synth floorplan place` | the flow stages, one database each under `build/flow` |
 | `make model` | the Murphi models of the link protocol and the transmitter pipeline (outside CI) |
