@@ -185,6 +185,15 @@ The project's checks in rel-07: ``scan-sim``, ``reset-x``, ``check-floorplan``, 
 (idle 8.6% and partial load 58.0% of 93.19 mW cell power), ``design-report`` (53.77%, 98.19%
 gated), ``ir-map`` (0.478% VDD and 0.375% VSS at 66.56 mW), ``macro-paths`` (+0.675 ns setup,
 +2.180 ns hold), ``bist-sim`` at three corners and ``timing-report`` pass, and each failing
-case fails as it must. ``clock-check`` fails on the skew and slew above. The views and their
-check are in the run table. ``make signoff`` ran the two BIST simulations beside sign-off for
-the first time here, and both ended before sign-off did.
+case fails as it must. ``views`` and ``views-check`` pass. ``clock-check`` fails on the skew
+and slew above, so ``make signoff`` ended with "failed: signoff clock-check" after 3 h 7 min.
+It ran the two BIST simulations beside sign-off for the first time here, and both ended
+before sign-off did.
+
+The hold misses are no matter for the repair's margin: the repair saw these paths before the
+clock moved. A hold repair on the saved final database, with net22402's wire taken off as
+well, was tried in a session of its own (438 nets to route again). The router stopped on
+reading the stored wires back, ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on nets
+that it had not touched, as in route-03, so a repair after the route stage still means
+routing every net again. The next fix belongs in the router's session, after the last
+antenna round.

@@ -22,13 +22,12 @@ release 1.0 layout. What changed since rel-06 and why is in `runs/route-07.rst`.
 
 Since rel-06 the clock tree's insertion delay passes at every corner (2.345 to 2.958 ns at
 slow, against 3.362 ns), its skew passes at typical and fast and misses by 12 ps at slow, and
-setup gained 0.13 ns. Three misses are new in rel-07, all from the incremental routes after
-the repair:
+setup gained 0.13 ns. Two misses are new in rel-07:
 
 - Hold misses at 4 endpoints, worst -0.084 ns at fast, all scan paths from
-  `u_host_tx.stage_rb_addr` into `u_rb_host_tc1.u_bist`. The antenna rounds routed a clock pad
-  net again after the hold repair, and its 169 sinks, these launch flops among them, arrived
-  0.30 ns earlier at slow.
+  `u_host_tx.stage_rb_addr` into `u_rb_host_tc1.u_bist`. The incremental routes after the
+  repair on the extraction routed a clock pad net again, and its 169 sinks, these launch flops
+  among them, arrived 0.30 ns earlier at slow than the hold repair had seen.
 - Three TopMetal1 spacing errors (TM1.b) at x = 563.2 um, y = 806 to 867 um, where net22402
   jogs 1.36 um off its track beside a clock net and a signal net. The router's own check read
   0 violations, and sign-off's `routing` check and DRC both find them.
@@ -66,9 +65,12 @@ and TopMetal1 misses above.
 | release run | run release-06b, `signoff run --release`: SIGNOFF FAIL, 29 checks pass, failed: mutants (25 of 30 caught, bar 26) |
 | open rows | mutants 25 of 30; clock insertion 3.362 ns, skew 0.896 ns and 62 clock-tree pins over 150 ps at slow (`make clock-check`) |
 
+This section is about the tagged commit. The sources on main have moved on since: their
+flow builds the rel-07 layout of the status above, which is not a release.
+
 The release bars allow nothing open, so version 1.0 is not signed off. The layout meets
 timing, the electrical rules, DRC, LVS, antennas, IR drop and power, and is handed over with
-the open rows above stated in `signoff/pending` and in the integration notes.
+the open rows above stated in the tagged commit's `signoff/pending` and integration notes.
 
 ## Using it
 
