@@ -190,7 +190,7 @@ and slew above, so ``make signoff`` ended with "failed: signoff clock-check" aft
 It ran the two BIST simulations beside sign-off for the first time here, and both ended
 before sign-off did.
 
-The hold misses are no matter for the repair's margin: the repair saw these paths before the
+A larger hold margin would not have caught these misses, since the repair saw the paths before the
 clock moved. A hold repair on the saved final database, with net22402's wire taken off as
 well, was tried in a session of its own (438 nets to route again). The router stopped on
 reading the stored wires back, ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on nets

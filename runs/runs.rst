@@ -587,7 +587,7 @@ add 1.805 mm2).
      - 
    * - rel-07
      - 7f50dd9
-     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder: global route -0.133 ns, extraction before the repair +0.213 ns, 1,141 hold buffers and 2,578 nets routed again; core_clk 2.345 to 2.958 ns at slow, skew 0.612 ns, 43 clock pins over 150 ps; sign-off SIGNOFF FAIL, 24 checks pass, failed: routing, drc (3 TM1.b at one place), slack (hold, 4 endpoints), mutants open; the project's checks pass but ``clock-check``, views and views-check included; 3 h 7 min in all
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder: global route -0.133 ns, extraction before the repair +0.213 ns, 1,141 hold buffers and 2,578 nets routed again; core_clk 2.345 to 2.958 ns at slow, skew 0.612 ns, 43 clock pins over 150 ps; sign-off SIGNOFF FAIL, 24 checks pass, failed: routing, drc (3 TM1.b at one place), slack (hold, 4 endpoints), mutants open; every project check passes except ``clock-check``, the views and their check among them; 3 h 7 min in all
      - +0.369
      - 0
      - -0.084 (fast)
