@@ -607,6 +607,17 @@ add 1.805 mm2).
      - 
      - 
      - 53.8%
+   * - ci-09
+     - 129af1e
+     - clean clone, empty HOME, ``.ci/run`` in 13 min 22 s with rel-07's own checks and a router session beside it, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
