@@ -674,7 +674,9 @@ transmitter has no data frame to start. A NAC requested by the local receiver go
 first and preempts like an urgent AFC.
 
 At a frame boundary the transmitter picks the first of: NAC, urgent AFC (TC1 before
-TC0), due or pending AFC (TC1 before TC0), replay, new TC1 frame, new TC0 frame.
+TC0), due AFC (TC1 before TC0), a data frame (a replay, then a new TC1 frame, then a new
+TC0 frame), and last a pending AFC (TC1 before TC0), which goes only when no data frame is
+ready.
 
 Acknowledgment latency
 ----------------------
