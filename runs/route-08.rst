@@ -289,9 +289,14 @@ The project's checks in rel-08: ``scan-sim``, ``reset-x``, ``check-floorplan``, 
 98.19% gated), ``ir-map`` (0.478% VDD and 0.376% VSS at 66.92 mW), ``macro-paths``
 (+0.865 ns setup, +2.163 ns hold) and ``bist-sim`` at three corners pass, and each failing
 case fails as it must. ``clock-check`` fails on insertion and skew at slow and on slew at
-every corner. The steady full-load window reads 13.0 mW more cell power than rel-07's
-(93.19 mW), nearly all internal, while the whole run moved by 0.35 mW; this was not looked
-into. ``views`` and ``views-check`` pass (13 views, 12 port arcs within 5%
+every corner. The steady full-load window read 13.0 mW more cell power than rel-07's
+(93.19 mW), nearly all internal, while the whole run moved by 0.35 mW. The cause, found
+later, is the dump: OpenSTA's ``read_vcd`` skips a real value (``r19996.452 #4,``, a timing
+variable of the SRAM model) and takes its id ``#4,`` for a time stamp, so every value after it
+in the window's first block was dated 4 ps and the tie-high net read a duty of 6. Read again
+with the real values taken out of the dumps, rel-08 gives 93.68 mW of cell power at full
+load, 54.29 mW at partial load (58.0%) and 8.17 mW at idle (8.7%); rel-07's figures do not
+move. ``scripts/netlist_sim.sh`` now strips real values from every dump. ``views`` and ``views-check`` pass (13 views, 12 port arcs within 5%
 of the routed timing), and ``timing-report`` equals sign-off. ``make signoff`` ended with
 "failed: signoff clock-check" after 4 h 34 min, longer than rel-07's 3 h 7 min because the
 tries above ran beside it on the same cores.

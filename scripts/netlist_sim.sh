@@ -125,5 +125,10 @@ for spec in "$@"; do
     || fail "$test gave no window from $from_ns to $to_ns ns (see $work/$run.window.log)"
   ! grep -q "BENCH FAIL\| ERROR " "$work/$run.window.log" || fail "$test reports errors in its window (see $work/$run.window.log)"
   [[ -s $work/$run.vcd ]] || fail "$test wrote no dump"
+
+  # OpenSTA's read_vcd has no case for real values (r<value> <id>): it drops the value and takes
+  # the id for the next token, so an id that begins with # resets the time. The SRAM models'
+  # timing variables are reals and carry no power, so their changes are taken out.
+  sed -i '/^\$enddefinitions/,$ {/^[rR]/d}' "$work/$run.vcd"
   echo "netlist simulation: $test passes; $(grep -m1 '^POWER WINDOW' "$work/$run.window.log" | cut -d' ' -f3-4 | sed 's/ / to /') ns dumped to $work/$run.vcd ($((SECONDS - start)) s)"
 done
