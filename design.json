@@ -64,6 +64,7 @@
   "bench": {
     "top": "soissons_dla_tb",
     "files": [
+      "tb/sram_fault_pkg.sv",
       "model/dla_ref_pkg.sv",
       "tb/unipro_peer.sv",
       "tb/ring_agent.sv",

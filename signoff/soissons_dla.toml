@@ -20,11 +20,14 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# models of our own, which behave as the kit's and take a stuck read-data bit from the bench
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "model/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "model/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1919,6 +1919,83 @@ module soissons_dla_tb;
     traffic_burst("after BIST");
 
     check_bist_after_traffic();
+    check_stuck_bits();
+  endtask
+
+  // macros behind the BIST fail flags, in status bit order
+  function automatic string bist_macro_name(int index);
+    string frame_buffers[4] = '{"u_fb_h2e_tc0", "u_fb_h2e_tc1", "u_fb_e2h_tc0", "u_fb_e2h_tc1"};
+    string replay_buffers[4] = '{"u_rb_host_tc0", "u_rb_host_tc1", "u_rb_emu_tc0", "u_rb_emu_tc1"};
+    if (index < 8) return {frame_buffers[index / 2], (index % 2) ? ".u_hi" : ".u_lo"};
+    return {replay_buffers[index - 8], ".u_ram"};
+  endfunction
+
+  // macros among those chosen that have the stuck bit on one of their ports
+  function automatic logic [11:0] stuck_macros(int a_bit, int b_bit, logic [11:0] chosen);
+    logic [11:0] flagged;
+    for (int index = 0; index < 12; index++) begin
+      bit two_port = index < 8;
+      int width = two_port ? 32 : 64;
+      flagged[index] = chosen[index] && ((a_bit >= 0 && a_bit < width) || (two_port && b_bit >= 0 && b_bit < width));
+    end
+    return flagged;
+  endfunction
+
+  // one BIST run with the stuck bit in place
+  task automatic run_stuck_bist(string label, logic [11:0] expected);
+    logic [15:0] status;
+    tap.set_run(1);
+    wait_bist(2500, status);
+    tap.set_run(0);
+    if (status[3:0] != 4'b0001) fail($sformatf("%s: status %h, expected done without pass", label, status));
+    for (int index = 0; index < 12; index++) begin
+      if (status[4 + index] && !expected[index])
+        fail($sformatf("%s: %s flagged, but it has no such bit (status %h)", label, bist_macro_name(index), status));
+      else if (!status[4 + index] && expected[index])
+        fail($sformatf("%s: %s not flagged (status %h)", label, bist_macro_name(index), status));
+    end
+  endtask
+
+  // stuck read-data bits in the macro models
+  // A compare bit of one port shows only while that port alone reads the stuck bit, so the two-port
+  // macros take bit k on port A in run k and bit k - 32 on port B from run 32 on.
+  task automatic check_stuck_bits();
+    logic [15:0] status;
+    logic [11:0] chosen;
+    int position;
+
+    note("stuck read-data bit at each position");
+    for (int run = 0; run < 64; run++) begin
+      sram_fault_pkg::stick(run, run - 32, 1'(run % 2));
+      run_stuck_bist($sformatf("bit %0d of %s stuck at %0d", run % 32, run < 32 ? "port A" : "port B", run % 2),
+                     stuck_macros(run, run - 32, '1));
+    end
+
+    // Each macro takes the bit in the runs given by the binary digits of its index plus one.
+    note("stuck read-data bit in a subset of the macros");
+    for (int run = 0; run < 4; run++) begin
+      position = 3 + 8 * run;
+      sram_fault_pkg::stick(position, position, 1'(run % 2));
+      for (int index = 0; index < 12; index++) begin
+        chosen[index] = 1'((index + 1) >> run);
+        if (chosen[index]) sram_fault_pkg::restrict_to(bist_macro_name(index));
+      end
+      run_stuck_bist($sformatf("bit %0d stuck at %0d in macros %h", position, run % 2, chosen),
+                     stuck_macros(position, position, chosen));
+    end
+    sram_fault_pkg::clear();
+
+    note("clean run after the stuck bits, then traffic");
+    tap.set_run(1);
+    wait_bist(2500, status);
+    tap.set_run(0);
+    if (status != 16'h0003) fail($sformatf("BIST status %h after the stuck bits, expected done and pass", status));
+    clear_counters();
+    traffic_burst("after the stuck bits");
+    expect_credits(0, "after the stuck bits");
+    expect_credits(1, "after the stuck bits");
+    check_counters(0);
+    check_counters(1);
   endtask
 
   // mixed random traffic
@@ -2946,7 +3023,7 @@ module soissons_dla_tb;
     ring_rst_n = (test_name == "resets");
     tap_trst_n = (test_name == "resets");
     link_rst_n = 0;
-    watchdog_ns = (test_name == "mbist") ? 3_000_000.0 : 400_000.0;
+    watchdog_ns = (test_name == "mbist") ? 12_000_000.0 : 400_000.0;
     fork
       begin
         #(watchdog_ns);
