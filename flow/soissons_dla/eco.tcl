@@ -95,7 +95,10 @@ for {set round 0} {1} {incr round} {
   set misread [expr {$round == 0 ? [unroute_nets [extended_wire_nets]] : 0}]
   set spaced [unroute_nets $nets]
   puts "eco round $round: $changed changed nets, $misread nets whose stored wires the router misreads, $spaced nets at spacing markers to route again"
-  global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion_$round.rpt
+  # The routed channels between the macros stay near their capacity, and a buffer added
+  # there stopped the incremental route with GRT-0232 in a trial on rel-09. The few changed
+  # nets are left to the detailed router, whose result the next round checks.
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco_congestion_$round.rpt
   filler_placement $fillers
   global_connect
   check_placement -verbose
