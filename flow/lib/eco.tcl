@@ -117,26 +117,6 @@ proc electrical_violators {} {
   return $pins
 }
 
-# The nets of the slew and capacitance misses, as a dict by name, without the clock nets,
-# whose pins the SDC holds to the tree's own slew limit and which are left to the tree.
-proc electrical_nets {} {
-  set nets [dict create]
-  foreach name [electrical_violators] {
-    set pin [get_pins -quiet $name]
-    set port [get_ports -quiet $name]
-    if {[llength $pin] == 1} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-    } elseif {[llength $port] == 1} {
-      set net [[sta::sta_to_db_port $port] getNet]
-    } else {
-      fail "electrical report: $name is no pin or port"
-    }
-    if {[$net getSigType] eq "CLOCK"} continue
-    dict set nets [$net getName] $net
-  }
-  return $nets
-}
-
 # The driving iterm of a net, or NULL where a port drives it.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -165,15 +145,28 @@ proc buffer_driver {net driver name master_name x y} {
 # shows: a macro data pin at the end of a wire that goes round the macro, or a flop driving a
 # long wire. Each violating net's driver, if a buffer, takes the next larger size (8, then 16);
 # any other driver gets a buffer beside it (buffer_driver). Either way the net keeps its
-# extracted wire and is checked again in the next pass. Clock nets are left to the tree. New
-# buffers are named prefix_N, so that each caller keeps its own names.
+# extracted wire and is checked again in the next pass. Clock nets are left to the tree.
 # Returns the nets changed.
-proc repair_extracted_electrical {passes {prefix electrical}} {
+proc repair_extracted_electrical {passes} {
+  set block [ord::get_db_block]
   set sizes {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set changed {}
   set count 0
   for {set pass 0} {$pass <= $passes} {incr pass} {
-    set nets [electrical_nets]
+    set nets [dict create]
+    foreach name [electrical_violators] {
+      set pin [get_pins -quiet $name]
+      set port [get_ports -quiet $name]
+      if {[llength $pin] == 1} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+      } elseif {[llength $port] == 1} {
+        set net [[sta::sta_to_db_port $port] getNet]
+      } else {
+        fail "electrical report: $name is no pin or port"
+      }
+      if {[$net getSigType] eq "CLOCK"} continue
+      dict set nets [$net getName] $net
+    }
     puts "electrical pass $pass: [dict size $nets] nets"
     if {![dict size $nets] || $pass == $passes} break
     dict for {name net} $nets {
@@ -188,7 +181,7 @@ proc repair_extracted_electrical {passes {prefix electrical}} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
       } else {
         lassign [iterm_xy $driver] x y
-        buffer_driver $net $driver ${prefix}_$count sg13g2_buf_8 [to_um $x] [to_um $y]
+        buffer_driver $net $driver electrical_$count sg13g2_buf_8 [to_um $x] [to_um $y]
         incr count
       }
       lappend changed $name

@@ -1,19 +1,17 @@
 # Post-route ECO of soissons_dla on the routed database, to 5_eco.odb
 #
 # Each round reads three things that the routing stage cannot settle in its own session:
-# spacing between two nets that the router's own report leaves out, antennas, and hold, slew
-# and capacitance at both corners on the extraction after the last reroute. Where all are
-# clean, the round ends the stage. Otherwise hold is repaired with buffers at the load pins,
-# slew and capacitance at the driver, antennas with diodes, the nets of each spacing marker
-# that are no clock net lose their wires, and only the new and changed nets are routed again. No clock cell is added, sized or moved. After the last round
+# spacing between two nets that the router's own report leaves out, antennas, and hold at both
+# corners on the extraction after the last reroute. Where all three are clean, the round ends
+# the stage. Otherwise hold is repaired with buffers at the load pins, antennas with diodes,
+# the nets of each spacing marker that are no clock net lose their wires, and only the new and
+# changed nets are routed again. No clock cell is added, sized or moved. After the last round
 # the stage does not fail on what is left, which the final stage and sign-off report.
 #
 # Why here: in rel-07 the antenna rounds after the repair rerouted the net of one clock pad,
 # whose 169 sinks then arrived 0.30 ns earlier at slow, and hold on 4 scan paths missed by
 # 0.084 ns at fast; and one signal net jogged off its TopMetal1 track beside a clock net,
-# 6 spacing errors that the router read as none (runs/route-07.rst). In rel-09 the antenna
-# rounds put four diodes on a tie cell's net to a macro's tied inputs, whose slew then broke
-# the macro's limit at fast and typical (runs/route-09.rst).
+# 6 spacing errors that the router read as none (runs/route-07.rst).
 
 source flow/soissons_dla/setup.tcl
 source flow/lib/session.tcl
@@ -27,9 +25,8 @@ read_corner_views {slow fast}
 read_db $flow_dir/5_route.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
-# The Liberty's slew limits, as sign-off holds them. At the routing stage's own 0.8 ns the
-# stage also buffered nets whose slew is the wire's, and the incremental route of those
-# buffers stopped with GRT-0232 in a trial on rel-09.
+# the routing stage's data slew limit (see flow/soissons_dla/route.tcl)
+set_max_transition 0.8 [current_design]
 set_dont_use [get_lib_cells $dont_use_cells]
 unset_dont_use [get_lib_cells $scan_resize_cells]
 unset_dont_use [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}]
@@ -62,12 +59,11 @@ for {set round 0} {1} {incr round} {
   read_checked_sdc constraints/func.sdc
   set hold [sta::worst_slack -min]
   set setup [sta::worst_slack -max]
-  set electrical [dict size [electrical_nets]]
   set nets [dict get $markers nets]
-  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d nets over their slew or capacitance limit, %d markers between two nets (%d nets to route again), %d on one net, antennas %s" \
-    $round $setup $hold $electrical [dict get $markers between] [llength $nets] [dict get $markers single] \
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d markers between two nets (%d nets to route again), %d on one net, antennas %s" \
+    $round $setup $hold [dict get $markers between] [llength $nets] [dict get $markers single] \
     [expr {$antennas ? "left" : "none"}]]
-  if {$hold >= $hold_floor && !$electrical && ![llength $nets] && !$antennas} {
+  if {$hold >= $hold_floor && ![llength $nets] && !$antennas} {
     puts "eco: clean after $round rounds"
     break
   }
@@ -84,9 +80,6 @@ for {set round 0} {1} {incr round} {
   if {$hold < $hold_floor} {
     repair_timing -hold -hold_margin $hold_margin
   }
-  if {$electrical} {
-    puts "eco round $round: nets repaired for slew or capacitance: [llength [repair_extracted_electrical 1 eco${round}_electrical]]"
-  }
   if {$antennas} {
     repair_antennas sg13g2_antennanp -iterations 1
   }
@@ -95,10 +88,7 @@ for {set round 0} {1} {incr round} {
   set misread [expr {$round == 0 ? [unroute_nets [extended_wire_nets]] : 0}]
   set spaced [unroute_nets $nets]
   puts "eco round $round: $changed changed nets, $misread nets whose stored wires the router misreads, $spaced nets at spacing markers to route again"
-  # The routed channels between the macros stay near their capacity, and a buffer added
-  # there stopped the incremental route with GRT-0232 in a trial on rel-09. The few changed
-  # nets are left to the detailed router, whose result the next round checks.
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco_congestion_$round.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion_$round.rpt
   filler_placement $fillers
   global_connect
   check_placement -verbose
