@@ -452,49 +452,56 @@ of slew, so the upper tree takes more than planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 10 10 10 26
+   :widths: 30 9 9 9 9 9 25
 
    * - Level
      - Budget (ns)
      - rel-06 (ns)
      - rel-07 (ns)
      - rel-08 (ns)
+     - rel-09 (ns)
      - Cells in rel-07
    * - trunk to the drive point at the centre, or to the bend for a west group
      - 0.75
      - 0.79
      - 0.74
      - 0.52
+     - 0.51
      - pin and four ``buf_16``
    * - upper tree to the root gate
      - 0.75
      - 0.57
      - 0.86
      - 0.42
+     - 0.55
      - two pads, group buffer, one pad
    * - root gate and its buffer
      - 0.45
      - 0.58
      - 0.56
      - 0.51
+     - 0.61
      - ``slgcp_1``, ``buf_8`` split, ``buf_16``
    * - leaf levels
      - 0.5
      - 1.08
      - 0.34
      - 1.43
+     - 1.08
      - two levels
    * - register-level gate copy and its buffers
      - 0.35
      - 0.34
      - 0.46
      - 0.31
+     - 0.34
      - ``slgcp_1``, ``buf_8`` split, ``buf_8``
    * - total
      - 2.8
      - 3.36
      - 2.96
      - 3.19
+     - 3.09
      - 0.2 ns below the 3.0 ns limit was planned
 
 Run rel-08 was built from the same sources as rel-07 up to routing, and its tree came out
@@ -503,6 +510,12 @@ buffer: the pads were placed for an early branch by the global-route estimate, a
 routed the split buffer's input saw 0.344 ns of slew from a 363 um pad net, and the root
 gate above it 0.295 ns from 1.07 mm of Metal5. The estimate gives each load its driver's
 slew, so neither showed before routing.
+
+In run rel-09 a pad chain in front of one far cell ends beside that cell, and skew met the
+limit at every corner. Its latest branch runs through the same root gate, and the leaf levels
+again hold pads and splits (six cells). The tree read 2.925 ns at global route, 3.020 ns on
+the first extraction and 3.087 ns on the final database, so the 0.2 ns that the budget keeps
+below the limit was taken by the routing and its repairs alone.
 
 Skew must stay within 0.6 ns over all ``core_clk`` sinks, macro clock pins included, at
 all corners. Port registers must arrive within 300 ps of the mean (500 ps where the
@@ -921,7 +934,7 @@ The self-checking top-level testbench is written from the interface specificatio
    * - ``resets``
      - each reset alone and together, in traffic and at minimum length
    * - ``mbist``
-     - TAP-driven BIST on all 12 macros
+     - TAP-driven BIST on all 12 macros, then 68 BIST runs with one read-data bit stuck in our macro models, which together reach every bit of every port and must each flag exactly the macros that hold the stuck bit
    * - ``random``
      - random traffic, errors and register accesses on both sides
 
