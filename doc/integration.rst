@@ -9,8 +9,8 @@ tree, buffers, fill and ties) on a core of
 bridge to the device emulator on the east side of the die. Ports, protocol and registers are
 defined in the Soissons-DLA interface specification, and the floorplan, clock tree and power
 grid are derived in the Soissons-DLA implementation plan. Every layout figure below is taken
-from the routed database of run rel-08, built by ``make signoff`` from a clean clone of commit
-27a337c, and judged by sign-off in run full-08. That layout is not signed off (see
+from the routed database of run rel-09, built by ``make signoff`` from a clean clone of commit
+9243282, and judged by sign-off in run full-09. That layout is not signed off (see
 `Open items`_). Release 1.0 is the earlier layout of run rel-06, and its notes are those of
 the commit tagged ``v1.0``.
 
@@ -117,8 +117,8 @@ Timing assumes every input is driven by an ``sg13g2_buf_4`` and every output dri
 except ``ring_out_*``, ``tap_tdo`` and ``tap_tdo_en``, which drive 20 fF. The external delays
 below apply in every mode, with a minimum of 0 for each. Each counts from the mean arrival of
 its clock at the block's registers, not from the clock pin. For ``core_clk`` that mean is
-2.671 ns after the pin at slow, 1.719 ns at typical and 1.183 ns at fast
-(``scripts/clock_report.tcl`` on the rel-08 database). The budgets therefore hold for
+2.753 ns after the pin at slow, 1.781 ns at typical and 1.235 ns at fast
+(``scripts/clock_report.tcl`` on the rel-09 database). The budgets therefore hold for
 neighbouring registers that are clocked in step with the block's own registers, that much
 later than the block's clock pin.
 
@@ -229,7 +229,7 @@ give every clock 0.26 ns of setup and 0.05 ns of hold uncertainty, and derate ce
 by 5% early and late.
 
 The ``core_clk`` tree inside the block has these insertion delays from the pin to the
-registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-08 database):
+registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-09 database):
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +239,17 @@ registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-08 datab
      - Mean
      - Skew
    * - slow
-     - 2.416 to 3.185 ns
-     - 2.671 ns
-     - 0.769 ns
+     - 2.509 to 3.087 ns
+     - 2.753 ns
+     - 0.578 ns
    * - typical
-     - 1.544 to 2.105 ns
-     - 1.719 ns
-     - 0.561 ns
+     - 1.589 to 2.030 ns
+     - 1.781 ns
+     - 0.440 ns
    * - fast
-     - 1.056 to 1.476 ns
-     - 1.183 ns
-     - 0.421 ns
+     - 1.083 to 1.423 ns
+     - 1.235 ns
+     - 0.340 ns
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer in its own
 domain. The clocks of the affected domains must run while a reset is low. In test mode every
@@ -322,33 +322,33 @@ that sign-off's IR check uses. Positions are from the die origin at its lower le
      - 0.44 um, each row
      - standard-cell rails
 
-At the steady full-load power of 118.57 mW (`Power`_) each rail carries
-118.57 mW / 1.2 V = 98.8 mA. Shared evenly over six taps, that is 16.5 mA per tap, and
-20.6 mA per tap at 1.25 times full load (123.5 mA per rail). The split between taps was not
+At the steady full-load power of 105.60 mW (`Power`_) each rail carries
+105.60 mW / 1.2 V = 88.0 mA. Shared evenly over six taps, that is 14.7 mA per tap, and
+18.3 mA per tap at 1.25 times full load (110.0 mA per rail). The split between taps was not
 measured, so the per-tap currents are estimates. The grid was sized for 100 mW (83 mA per
-rail), under the steady full load.
+rail), a little under the steady full load.
 
 The chip allows this block 2% static drop per rail at 1.25 times its full-load power
 (implementation plan, section Power grid). Sign-off's IR check uses the activity of the whole
-``full_load`` bench run, which averages 66.92 mW because 45% of the run is start-up, counter
-clearing and drain. Static drop is linear in current, so we scaled its result to 1.25 x 118.57 mW = 148.21 mW, a factor of
-1.25 x 118.57 / 66.92 = 2.215. The scaled figures below were not run as an IR analysis of
-their own.
+``full_load`` bench run, which averages 66.81 mW because 45% of the run is start-up, counter
+clearing and drain. Static drop is linear in current, so we scaled its result to
+1.25 x 105.60 mW = 132.00 mW, a factor of 1.25 x 105.60 / 66.81 = 1.976. The scaled figures
+below were not run as an IR analysis of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off at 66.92 mW (rel-08)
-     - Scaled to 148.21 mW
+     - Sign-off at 66.81 mW (rel-09)
+     - Scaled to 132.00 mW
      - Allowed
    * - VDD
      - 0.478% (5.7 mV)
-     - 1.058% (12.7 mV)
+     - 0.944% (11.3 mV)
      - 2%
    * - VSS
      - 0.376% (4.5 mV)
-     - 0.833% (10.0 mV)
+     - 0.743% (8.9 mV)
      - 2%
 
 The drop maps, ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``, were drawn by ``make ir-map``
@@ -358,10 +358,11 @@ inner TopMetal2 pairs, toward the west edge.
 Power
 =====
 
-Power was measured with ``make power`` in run rel-08. The final netlist is simulated on the
+Power was measured with ``make power`` in run rel-09. The final netlist is simulated on the
 bench's workloads, and OpenSTA reads the activity of each run's 20 to 24 us window with the
 extracted parasitics at the typical corner (1.2 V, 25 C). The method is described in the run
-record power-01.
+record power-01. Real-valued changes are taken out of each dump first, since OpenSTA's VCD
+reader misreads them (run record route-09).
 
 .. list-table::
    :header-rows: 1
@@ -373,30 +374,28 @@ record power-01.
      - Total
    * - full load, steady
      - ``full_load``
-     - 106.19 mW
+     - 93.22 mW
      - 12.38 mW
-     - 118.57 mW
+     - 105.60 mW
    * - partial load
      - ``partial_load``
-     - 60.86 mW
+     - 53.77 mW
      - 7.39 mW
-     - 68.25 mW
+     - 61.16 mW
    * - idle
      - ``idle``
-     - 8.20 mW
+     - 8.50 mW
      - 0.00 mW
-     - 8.20 mW
+     - 8.51 mW
    * - whole ``full_load`` run, 0 to 58.42 us
      - ``full_load``
-     - 61.47 mW
+     - 61.37 mW
      - 5.27 mW
-     - 66.73 mW
+     - 66.63 mW
 
-Sign-off's own power check gives 66.92 mW for the whole ``full_load`` run. Idle
-standard-cell power is 7.7% of full load and partial-load standard-cell power 57.3%, within
-the specification's 15% and 60%. The steady full-load window reads 13.0 mW more cell power
-than on the rel-07 layout (93.19 mW), nearly all of it internal power, while the whole run
-moved by 0.35 mW. The cause was not looked into. At idle only the acknowledgment timers, the power-mode
+Sign-off's own power check gives 66.81 mW for the whole ``full_load`` run. Idle
+standard-cell power is 9.1% of full load and partial-load standard-cell power 57.7%, within
+the specification's 15% and 60%. At idle only the acknowledgment timers, the power-mode
 shadow, the ring node's core side and the clock tree above the root gates are clocked.
 Idle macro power is 0.0% of full load, within its 5%.
 
@@ -524,7 +523,7 @@ buffer contents are lost.
      - replay buffers
 
 Frame buffer macros are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and replay buffer macros
-``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist of run rel-08 with
+``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist of run rel-09 with
 SDF delays at the typical, slow and fast corners (``make bist-sim``), and a stuck bit in
 macro 11 fails that macro alone (``make bist-sim-bad``, run record bist-01).
 
@@ -533,8 +532,8 @@ Extracted timing
 
 ``make timing-report`` times the final database in each mode at each corner with OpenSTA,
 one session each, reading the flow's extraction (scaled to 1.12 and 0.88 of the capacitance
-at slow and fast) before the mode's SDC. On the rel-08 layout sign-off gives the figures
-below. The worst paths are in run record timing-08.
+at slow and fast) before the mode's SDC. On the rel-09 layout sign-off gives the figures
+below. The worst paths are in run record timing-09.
 
 .. list-table::
    :header-rows: 1
@@ -547,26 +546,26 @@ below. The worst paths are in run record timing-08.
      - Hold at typical
      - Hold at fast
    * - func
-     - +0.172 ns
-     - +2.418 ns
-     - +3.040 ns
-     - +0.138 ns
-     - +0.080 ns
-     - +0.041 ns
+     - +0.312 ns
+     - +2.478 ns
+     - +3.083 ns
+     - +0.189 ns
+     - +0.120 ns
+     - +0.061 ns
    * - shift
-     - +2.092 ns
-     - +4.163 ns
-     - +4.388 ns
-     - +0.138 ns
-     - +0.080 ns
-     - +0.041 ns
+     - +2.098 ns
+     - +4.139 ns
+     - +4.373 ns
+     - +0.189 ns
+     - +0.120 ns
+     - +0.061 ns
    * - bist
-     - +0.172 ns
-     - +2.418 ns
-     - +3.040 ns
-     - +0.138 ns
-     - +0.080 ns
-     - +0.041 ns
+     - +0.312 ns
+     - +2.478 ns
+     - +3.083 ns
+     - +0.189 ns
+     - +0.120 ns
+     - +0.061 ns
 
 Setup and hold are met in every mode at every corner. The post-route ECO repairs hold to
 0.10 ns on the extraction after the last reroute of the routing stage, and its own reroutes
@@ -614,9 +613,10 @@ from the same database.
 Open items
 ==========
 
-The block is not signed off. Sign-off of the rel-08 layout (run full-08) ends SIGNOFF OPEN: 28 checks pass and only the mutants are open.
-The views are preliminary until sign-off passes. Timing, the electrical rules, DRC, LVS,
-antennas, IR drop and the power shares pass. These items are open:
+The block is not signed off. Sign-off of the rel-09 layout (run full-09) ends SIGNOFF OPEN:
+27 checks pass and only ``electrical`` is open.
+The views are preliminary until sign-off passes. Timing, DRC, LVS, antennas, IR drop and the
+power shares pass, and the mutants pass at 26 of 30. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -624,14 +624,14 @@ antennas, IR drop and the power shares pass. These items are open:
 
    * - Item
      - Figure
-   * - mutants
-     - 25 of 30 caught against a bar of 26, control 15 of 20. The five survivors of the full draw change no port in any run that the specification allows.
+   * - electrical
+     - six tied inputs of ``u_fb_e2h_tc0.u_lo`` (``B_WEN``, ``B_DIN[5]`` to ``B_DIN[9]``) read
+       0.443 ns of slew at fast against the macro's 0.38 ns, and 0.493 ns at typical against
+       0.476 ns. They are constant in every mode, so no timing depends on them.
    * - clock insertion
-     - 3.185 ns at slow against 3.0 ns (2.416 to 3.185 ns). Typical and fast pass.
-   * - clock skew
-     - 0.769 ns at slow against 0.6 ns. Typical (0.561 ns) and fast (0.421 ns) pass.
+     - 3.087 ns at slow against 3.0 ns (2.509 to 3.087 ns). Typical and fast pass.
    * - clock slew
-     - 46 clock-tree pins over 150 ps at slow (worst 485 ps), 26 at typical and 15 at fast.
+     - 48 clock-tree pins over 150 ps at slow (worst 285 ps), 17 at typical and 9 at fast.
 
 The clock misses do not cost timing at the block's ports beyond what the port budgets state,
-since those count from the mean arrival of 2.671 ns at slow.
+since those count from the mean arrival of 2.753 ns at slow.

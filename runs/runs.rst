@@ -695,6 +695,116 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - cts-09a
+     - 9243282 with the tree-stage changes of the run record
+     - from rel-08's placement: the global-route slew split counts the wire's share (four times the load's wire delay), takes the group nets too and runs twice, and a pad chain to one far cell is spread along the way; core_clk 2.675 to 3.286 ns at global route after 2,217 pads, 49 pins over 150 ps predicted; not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-09b
+     - 9243282 with the tree-stage changes of the run record
+     - the same split once before and once after the pads, pads as in 9a22322: 2.560 to 3.020 ns after the pads, 2.569 to 3.185 ns after the last split, 37 predicted; not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-09c
+     - 9243282, clock layers Metal3 to TopMetal1
+     - 3.383 to 4.186 ns at global route after 2,300 pads, against an estimate that gives Metal3 and Metal4 the platform's higher resistance; not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-09d
+     - 9243282 with the LEF's via resistance in the tree stage's estimate and the split at twice the wire delay
+     - 2.491 to 3.057 ns after 2,146 pads, 55 predicted; not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-09e
+     - 9243282 with the LEF's via resistance in the tree stage's estimate
+     - 2.590 to 3.056 ns after 2,156 pads; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pw-09
+     - 16ae573 on rel-08's layout
+     - ``make power`` with the real values taken out of the dumps: full-load cell power 93.68 mW (106.19 mW before), partial load 58.0%, idle 8.7%, whole run unchanged at 61.47 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel-09
+     - 9243282
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder: core_clk 2.523 to 2.925 ns at global route, setup -0.071 ns there; extraction before the repair +0.162 ns, 1,086 hold buffers; the ECO took hold from +0.019 ns to +0.061 ns in two rounds (77 hold buffers, 18 diodes); core_clk 2.509 to 3.087 ns at slow, skew 0.578 ns, 48 clock pins over 150 ps (worst 285 ps); sign-off SIGNOFF FAIL, 26 checks pass, failed: electrical (6 tied macro inputs at fast and typical), mutants open on the old bench; every project check passes except ``clock-check``
+     - +0.312
+     - 0
+     - +0.061 (fast)
+     - 
+     - 0
+     - 62,386
+     - 1.429
+     - 53.8%
+   * - eco-09
+     - 279a394 and 5210447 on rel-09's routed database
+     - the ECO with a slew and capacitance repair at the driver: at the routing stage's 0.8 ns limit the second round's incremental route stopped with GRT-0232; at the Liberty's limits the second round buffered the tie net of the six failing pins, which then read 0.72 ns at slow against 0.60 ns; stopped, both commits reverted in 7fbbc53
+     - +0.311
+     - 
+     - +0.061
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-11
+     - 1c77913
+     - clean clone, empty HOME, ``.ci/run`` in 16 min 48 s, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - full-09
+     - e4cbad5 on rel-09's layout
+     - ``signoff run -j 12 --record`` with the new bench and models and rel-09's pending list: SIGNOFF OPEN, 27 checks pass, mutants 26 of 30 and control 16 of 20 among them, open: electrical; 49 min; ``runs/signoff.csv`` renewed
+     - +0.312
+     - 0
+     - +0.061 (fast)
+     - 
+     - 0
+     - 62,386
+     - 1.429
+     - 53.8%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -721,3 +831,5 @@ Records
 - ``timing-07.rst``: the extracted timing of the rel-07 layout in every mode and corner.
 - ``timing-08.rst``: the extracted timing of the rel-08 layout in every mode and corner.
 - ``route-08.rst``: the post-route ECO stage, the cause of the clock-pin slew, two tries at it, and the clean run rel-08 of commit 27a337c.
+- ``timing-09.rst``: the extracted timing of the rel-09 layout in every mode and corner.
+- ``route-09.rst``: what the extraction reads on a clock net, five tries in the tree stage, the clean run rel-09 of commit 9243282, a slew repair in the ECO that was not kept, the power dump fix and the mutants.
