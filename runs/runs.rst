@@ -805,6 +805,17 @@ add 1.805 mm2).
      - 62,386
      - 1.429
      - 53.8%
+   * - ci-12
+     - 518509a
+     - clean clone, empty HOME, ``.ci/run`` in 17 min 52 s, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
