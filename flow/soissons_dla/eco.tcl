@@ -1,12 +1,13 @@
 # Post-route ECO of soissons_dla on the routed database, to 5_eco.odb
 #
-# Each round reads three things that the routing stage cannot settle in its own session:
-# spacing between two nets that the router's own report leaves out, antennas, and hold at both
-# corners on the extraction after the last reroute. Where all three are clean, the round ends
-# the stage. Otherwise hold is repaired with buffers at the load pins, antennas with diodes,
-# the nets of each spacing marker that are no clock net lose their wires, and only the new and
-# changed nets are routed again. No clock cell is added, sized or moved. After the last round
-# the stage does not fail on what is left, which the final stage and sign-off report.
+# Each round reads four things that the routing stage cannot settle in its own session:
+# spacing between two nets that the router's own report leaves out, what that report itself
+# still holds, antennas, and hold at both corners on the extraction after the last reroute.
+# Where all four are clean, the round ends the stage. Otherwise hold is repaired with buffers
+# at the load pins, antennas with diodes, the signal nets named by a marker of either check
+# lose their wires, and only the new and changed nets are routed again. No clock cell is
+# added, sized or moved. After the last round the stage does not fail on what is left, which
+# the final stage and sign-off report.
 #
 # Why here: in rel-07 the antenna rounds after the repair rerouted the net of one clock pad,
 # whose 169 sinks then arrived 0.30 ns earlier at slow, and hold on 4 scan paths missed by
@@ -46,8 +47,31 @@ file copy -force $report_dir/5_route_repair_drc.rpt $report_dir/5_eco_drc.rpt
 # (flow/soissons_dla/eco_extract.tcl), each round checks the wiring before it extracts, and the
 # database is written before the extraction too. Once this session has routed, its router keeps
 # the patches, as in the routing stage's repair.
+#
+# The rule check misses a short to a supply net that the router reports: rel-10's routing
+# stage ended on one, signal net _02094_ against VSS on Metal5, and the stage took the route as
+# clean because hold needed no round. So the last router report is read too, and a round is
+# clean only when it is empty.
+set block [ord::get_db_block]
 for {set round 0} {1} {incr round} {
   set markers [spacing_markers $report_dir/5_eco_markers_$round.rpt]
+  set router_markers [report_route_drc $report_dir/5_eco_drc.rpt]
+  set channel [open $report_dir/5_eco_drc.rpt]
+  set router_text [read $channel]
+  close $channel
+  set router_nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $router_text] {
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      fail "router report names no net '$name'"
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend router_nets [$net getName]
+    }
+  }
   set antennas [check_antennas -report_file $report_dir/5_eco_antennas_$round.txt]
   write_db $flow_dir/5_eco.odb
   if {$round == 0} {
@@ -59,11 +83,11 @@ for {set round 0} {1} {incr round} {
   read_checked_sdc constraints/func.sdc
   set hold [sta::worst_slack -min]
   set setup [sta::worst_slack -max]
-  set nets [dict get $markers nets]
-  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d markers between two nets (%d nets to route again), %d on one net, antennas %s" \
-    $round $setup $hold [dict get $markers between] [llength $nets] [dict get $markers single] \
-    [expr {$antennas ? "left" : "none"}]]
-  if {$hold >= $hold_floor && ![llength $nets] && !$antennas} {
+  set nets [lsort -unique [concat [dict get $markers nets] $router_nets]]
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d markers between two nets, %d on one net, %d in the router's report (%d nets to route again), antennas %s" \
+    $round $setup $hold [dict get $markers between] [dict get $markers single] $router_markers \
+    [llength $nets] [expr {$antennas ? "left" : "none"}]]
+  if {$hold >= $hold_floor && ![llength $nets] && !$antennas && !$router_markers} {
     puts "eco: clean after $round rounds"
     break
   }
