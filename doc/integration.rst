@@ -3,16 +3,16 @@ Soissons-DLA integration notes
 ================================
 
 Soissons-DLA is delivered as one hard block, the flat Verilog module ``soissons_dla``, with
-12 SRAM macros and 39,207 logic cells after synthesis (62,274 placed cells with the clock
-tree, buffers, fill and ties) on a core of
+12 SRAM macros and 39,207 logic cells after synthesis (62,407 placed cells with the clock
+tree, buffers and ties) on a core of
 3,000 x 2,003.4 um. It sits between the host PHY adapter, which abuts its west edge, and the
 bridge to the device emulator on the east side of the die. Ports, protocol and registers are
 defined in the Soissons-DLA interface specification, and the floorplan, clock tree and power
 grid are derived in the Soissons-DLA implementation plan. Every layout figure below is taken
-from the routed database of run rel-09, built by ``make signoff`` from a clean clone of commit
-9243282, and judged by sign-off in run full-09. That layout is not signed off (see
-`Open items`_). Release 1.0 is the earlier layout of run rel-06, and its notes are those of
-the commit tagged ``v1.0``.
+from the routed database of run rel-10, built by ``make signoff`` from a clean clone of commit
+5e840c2 and continued from the post-route ECO at commit 6836a98, where sign-off passes. One
+project target is still open (see `Open items`_). Release 1.0 is the earlier layout of run
+rel-06, and its notes are those of the commit tagged ``v1.0``.
 
 .. image:: ../runs/layout.png
    :width: 800
@@ -117,8 +117,8 @@ Timing assumes every input is driven by an ``sg13g2_buf_4`` and every output dri
 except ``ring_out_*``, ``tap_tdo`` and ``tap_tdo_en``, which drive 20 fF. The external delays
 below apply in every mode, with a minimum of 0 for each. Each counts from the mean arrival of
 its clock at the block's registers, not from the clock pin. For ``core_clk`` that mean is
-2.753 ns after the pin at slow, 1.781 ns at typical and 1.235 ns at fast
-(``scripts/clock_report.tcl`` on the rel-09 database). The budgets therefore hold for
+2.642 ns after the pin at slow, 1.702 ns at typical and 1.174 ns at fast
+(``scripts/clock_report.tcl`` on the rel-10 database). The budgets therefore hold for
 neighbouring registers that are clocked in step with the block's own registers, that much
 later than the block's clock pin.
 
@@ -229,7 +229,9 @@ give every clock 0.26 ns of setup and 0.05 ns of hold uncertainty, and derate ce
 by 5% early and late.
 
 The ``core_clk`` tree inside the block has these insertion delays from the pin to the
-registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-09 database):
+registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-10 database). The
+figures include the constraints' 5% late derate, as the timing of the port paths does;
+sign-off reads the same tree without it (mean 2.516 ns and skew 0.526 ns at slow):
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +241,17 @@ registers and macro clock pins (``scripts/clock_report.tcl`` on the rel-09 datab
      - Mean
      - Skew
    * - slow
-     - 2.509 to 3.087 ns
-     - 2.753 ns
-     - 0.578 ns
+     - 2.398 to 2.950 ns
+     - 2.642 ns
+     - 0.552 ns
    * - typical
-     - 1.589 to 2.030 ns
-     - 1.781 ns
-     - 0.440 ns
+     - 1.531 to 1.975 ns
+     - 1.702 ns
+     - 0.443 ns
    * - fast
-     - 1.083 to 1.423 ns
-     - 1.235 ns
-     - 0.340 ns
+     - 1.050 to 1.405 ns
+     - 1.174 ns
+     - 0.355 ns
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer in its own
 domain. The clocks of the affected domains must run while a reset is low. In test mode every
@@ -322,33 +324,33 @@ that sign-off's IR check uses. Positions are from the die origin at its lower le
      - 0.44 um, each row
      - standard-cell rails
 
-At the steady full-load power of 105.60 mW (`Power`_) each rail carries
-105.60 mW / 1.2 V = 88.0 mA. Shared evenly over six taps, that is 14.7 mA per tap, and
-18.3 mA per tap at 1.25 times full load (110.0 mA per rail). The split between taps was not
+At the steady full-load power of 105.36 mW (`Power`_) each rail carries
+105.36 mW / 1.2 V = 87.8 mA. Shared evenly over six taps, that is 14.6 mA per tap, and
+18.3 mA per tap at 1.25 times full load (109.8 mA per rail). The split between taps was not
 measured, so the per-tap currents are estimates. The grid was sized for 100 mW (83 mA per
 rail), a little under the steady full load.
 
 The chip allows this block 2% static drop per rail at 1.25 times its full-load power
 (implementation plan, section Power grid). Sign-off's IR check uses the activity of the whole
-``full_load`` bench run, which averages 66.81 mW because 45% of the run is start-up, counter
+``full_load`` bench run, which averages 66.61 mW because 45% of the run is start-up, counter
 clearing and drain. Static drop is linear in current, so we scaled its result to
-1.25 x 105.60 mW = 132.00 mW, a factor of 1.25 x 105.60 / 66.81 = 1.976. The scaled figures
+1.25 x 105.36 mW = 131.70 mW, a factor of 1.25 x 105.36 / 66.61 = 1.977. The scaled figures
 below were not run as an IR analysis of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off at 66.81 mW (rel-09)
-     - Scaled to 132.00 mW
+     - Sign-off at 66.61 mW (rel-10)
+     - Scaled to 131.70 mW
      - Allowed
    * - VDD
-     - 0.478% (5.7 mV)
-     - 0.944% (11.3 mV)
+     - 0.472% (5.7 mV)
+     - 0.934% (11.2 mV)
      - 2%
    * - VSS
-     - 0.376% (4.5 mV)
-     - 0.743% (8.9 mV)
+     - 0.386% (4.6 mV)
+     - 0.763% (9.2 mV)
      - 2%
 
 The drop maps, ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``, were drawn by ``make ir-map``
@@ -358,7 +360,7 @@ inner TopMetal2 pairs, toward the west edge.
 Power
 =====
 
-Power was measured with ``make power`` in run rel-09. The final netlist is simulated on the
+Power was measured with ``make power`` in run rel-10. The final netlist is simulated on the
 bench's workloads, and OpenSTA reads the activity of each run's 20 to 24 us window with the
 extracted parasitics at the typical corner (1.2 V, 25 C). The method is described in the run
 record power-01. Real-valued changes are taken out of each dump first, since OpenSTA's VCD
@@ -374,27 +376,27 @@ reader misreads them (run record route-09).
      - Total
    * - full load, steady
      - ``full_load``
-     - 93.22 mW
+     - 92.98 mW
      - 12.38 mW
-     - 105.60 mW
+     - 105.36 mW
    * - partial load
      - ``partial_load``
-     - 53.77 mW
+     - 53.96 mW
      - 7.39 mW
-     - 61.16 mW
+     - 61.35 mW
    * - idle
      - ``idle``
-     - 8.50 mW
+     - 8.41 mW
      - 0.00 mW
-     - 8.51 mW
+     - 8.42 mW
    * - whole ``full_load`` run, 0 to 58.42 us
      - ``full_load``
-     - 61.37 mW
+     - 61.16 mW
      - 5.27 mW
-     - 66.63 mW
+     - 66.43 mW
 
-Sign-off's own power check gives 66.81 mW for the whole ``full_load`` run. Idle
-standard-cell power is 9.1% of full load and partial-load standard-cell power 57.7%, within
+Sign-off's own power check gives 66.61 mW for the whole ``full_load`` run. Idle
+standard-cell power is 9.0% of full load and partial-load standard-cell power 58.0%, within
 the specification's 15% and 60%. At idle only the acknowledgment timers, the power-mode
 shadow, the ring node's core side and the clock tree above the root gates are clocked.
 Idle macro power is 0.0% of full load, within its 5%.
@@ -523,7 +525,7 @@ buffer contents are lost.
      - replay buffers
 
 Frame buffer macros are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and replay buffer macros
-``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist of run rel-09 with
+``RM_IHPSG13_1P_512x64_c2_bm_bist``. The BIST passes on the final netlist of run rel-10 with
 SDF delays at the typical, slow and fast corners (``make bist-sim``), and a stuck bit in
 macro 11 fails that macro alone (``make bist-sim-bad``, run record bist-01).
 
@@ -532,8 +534,8 @@ Extracted timing
 
 ``make timing-report`` times the final database in each mode at each corner with OpenSTA,
 one session each, reading the flow's extraction (scaled to 1.12 and 0.88 of the capacitance
-at slow and fast) before the mode's SDC. On the rel-09 layout sign-off gives the figures
-below. The worst paths are in run record timing-09.
+at slow and fast) before the mode's SDC. On the rel-10 layout sign-off gives the figures
+below. The worst paths are in run record timing-10.
 
 .. list-table::
    :header-rows: 1
@@ -546,30 +548,32 @@ below. The worst paths are in run record timing-09.
      - Hold at typical
      - Hold at fast
    * - func
-     - +0.312 ns
-     - +2.478 ns
-     - +3.083 ns
-     - +0.189 ns
-     - +0.120 ns
-     - +0.061 ns
+     - +0.064 ns
+     - +2.450 ns
+     - +3.065 ns
+     - +0.218 ns
+     - +0.130 ns
+     - +0.046 ns
    * - shift
-     - +2.098 ns
-     - +4.139 ns
-     - +4.373 ns
-     - +0.189 ns
-     - +0.120 ns
-     - +0.061 ns
+     - +2.148 ns
+     - +4.336 ns
+     - +4.504 ns
+     - +0.218 ns
+     - +0.130 ns
+     - +0.046 ns
    * - bist
-     - +0.312 ns
-     - +2.478 ns
-     - +3.083 ns
-     - +0.189 ns
-     - +0.120 ns
-     - +0.061 ns
+     - +0.064 ns
+     - +2.450 ns
+     - +3.065 ns
+     - +0.218 ns
+     - +0.130 ns
+     - +0.046 ns
 
-Setup and hold are met in every mode at every corner. The post-route ECO repairs hold to
-0.10 ns on the extraction after the last reroute of the routing stage, and its own reroutes
-left 0.041 ns at fast. In shift the smallest setup margin is 2.092 ns.
+Setup and hold are met in every mode at every corner. The setup margin at slow is small
+(0.064 ns, on one path of the emulator transmitter's scheduler), so a top-level flow that
+adds load or moves the block's clock must time it again. The routing stage repairs hold to
+0.10 ns on its extraction, and the post-route ECO acts below 0.02 ns; on rel-10 it repaired
+no hold, and 0.046 ns is left at fast. In shift the smallest setup margin is 2.148 ns.
 
 The port budgets pick the register that stands for the mean clock arrival when the SDC is
 read. A timing session must therefore read the parasitics before the SDC (run record
@@ -613,10 +617,10 @@ from the same database.
 Open items
 ==========
 
-The block is not signed off. Sign-off of the rel-09 layout (run full-09) ends SIGNOFF OPEN:
-27 checks pass and only ``electrical`` is open.
-The views are preliminary until sign-off passes. Timing, DRC, LVS, antennas, IR drop and the
-power shares pass, and the mutants pass at 26 of 30. These items are open:
+Sign-off of the rel-10 layout ends SIGNOFF PASS with 28 checks passed: timing, the
+electrical rules, DRC, LVS, antennas, IR drop, power, the bench, coverage and the mutants
+(26 of 30). The requirements also ask every project check to pass, and one target of the
+plan is missed, so the block is not signed off. This item is open:
 
 .. list-table::
    :header-rows: 1
@@ -624,14 +628,10 @@ power shares pass, and the mutants pass at 26 of 30. These items are open:
 
    * - Item
      - Figure
-   * - electrical
-     - six tied inputs of ``u_fb_e2h_tc0.u_lo`` (``B_WEN``, ``B_DIN[5]`` to ``B_DIN[9]``) read
-       0.443 ns of slew at fast against the macro's 0.38 ns, and 0.493 ns at typical against
-       0.476 ns. They are constant in every mode, so no timing depends on them.
-   * - clock insertion
-     - 3.087 ns at slow against 3.0 ns (2.509 to 3.087 ns). Typical and fast pass.
    * - clock slew
-     - 48 clock-tree pins over 150 ps at slow (worst 285 ps), 17 at typical and 9 at fast.
+     - 50 clock-tree pins over 150 ps at slow (worst 264 ps), 20 at typical and 8 at fast
+       (``make clock-check``). Sign-off's own clock check, whose limit is 150 ps of clock-pin
+       slew at typical, passes.
 
-The clock misses do not cost timing at the block's ports beyond what the port budgets state,
-since those count from the mean arrival of 2.753 ns at slow.
+The slow clock pins cost no timing beyond what the extracted timing above includes, since
+every figure there is read on the routed tree.

@@ -816,6 +816,61 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - place-10
+     - 5e840c2 on rel-09's floorplan
+     - placement with tie cells grouped by their loads' pins: farthest tied load 62 um from its tie cell (1,242 um before), 1,190 tiehi and 90 tielo cells; identical to rel-10's placement
+     - +0.292
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 49.5%
+   * - rel-10a
+     - 5e840c2
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder: core_clk 2.483 to 2.967 ns at global route; ECO round 0 setup +0.023 ns, hold +0.025 ns, no round run; the final stage stopped on the routing stage's one short (``_02094_`` against VSS on Metal5)
+     - +0.023
+     - 0
+     - +0.025 (fast)
+     - 
+     - 1
+     - 
+     - 
+     - 
+   * - cts-10a
+     - 5e840c2 with a padding window of 0.45 ns, from rel-10's placement
+     - routed through the ECO at 6 threads: 1,020 pads at global route (2,132 in rel-10); final core_clk 2.309 to 3.031 ns at slow, skew 0.722 ns, 65, 24 and 15 clock pins over 150 ps; not taken
+     - +0.252
+     - 0
+     - +0.044 (fast)
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - ci-13
+     - 6836a98
+     - clean clone, empty HOME, ``.ci/run`` at the lowest priority beside rel-10's sign-off, 34 min, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel-10
+     - 5e840c2, from the ECO on 6836a98
+     - rel-10a's folder continued at 6836a98: the ECO routed the short's net and 2,830 misread nets again in round 0 and was clean after two rounds; core_clk 2.398 to 2.950 ns at slow, skew 0.552 ns, 50 clock pins over 150 ps (worst 264 ps); sign-off SIGNOFF PASS, 28 checks pass; every project check passes except ``clock-check`` (clock-pin slew)
+     - +0.064
+     - 0
+     - +0.046 (fast)
+     - 
+     - 0
+     - 62,407
+     - 1.426
+     - 53.8%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -844,3 +899,4 @@ Records
 - ``route-08.rst``: the post-route ECO stage, the cause of the clock-pin slew, two tries at it, and the clean run rel-08 of commit 27a337c.
 - ``timing-09.rst``: the extracted timing of the rel-09 layout in every mode and corner.
 - ``route-09.rst``: what the extraction reads on a clock net, five tries in the tree stage, the clean run rel-09 of commit 9243282, a slew repair in the ECO that was not kept, the power dump fix and the mutants.
+- ``route-10.rst``: tie cells placed at their loads' pins, the short that the ECO passed over, a wider padding window, and the clean run rel-10, whose sign-off passes.

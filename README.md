@@ -13,47 +13,42 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 
 ## Status
 
-**Not signed off.** The figures below come from run rel-09, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 9243282 with an empty build folder and an
-empty HOME, which built the layout and ran sign-off and every project check, and from run
-full-09, `signoff run --record` on that layout from commit e4cbad5, whose bench sticks
-read-data bits in models of the two macros and whose pending list carries rel-09's misses.
-Run full-09 ended SIGNOFF OPEN: 27 checks pass, the mutants among them, and only `electrical` is open. Its record is in `runs/signoff.csv`. What changed and why is in
-`runs/route-09.rst`.
+**Sign-off passes; the project's clock-pin slew target is still open.** The figures below
+come from run rel-10: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+5e840c2 with an empty build folder and an empty HOME, continued in the same folder at commit
+6836a98, which changed only the post-route ECO and the pending list. That run built the
+layout, ran sign-off and every project check. Sign-off ended **SIGNOFF PASS** with 28
+checks passed, and its record is in `runs/signoff.csv`. What changed and why is in
+`runs/route-10.rst`.
 
-Sign-off of rel-09 failed on `electrical` alone. Six inputs of one frame buffer macro, which
-the RTL ties low, read 0.44 ns of slew at fast against the macro's 0.38 ns: their tie cell
-sits 100 um from the pins, and the routing stage's antenna rounds put four diodes on its
-net. A slew repair in the ECO that buffered the net made it worse and was not kept (trial
-eco-09). The fix is a tie cell beside the pins, which is not written yet.
+The electrical miss of rel-09 came from the placement stage, which placed each tie cell at
+the cells' origins of its loads, so a macro's tied pins all read the macro's corner. Tie
+cells now go to their loads' pins, and the worst tied input reads 12 ps of slew at fast,
+against 443 ps before. Clock insertion delay now meets 3.0 ns at slow (2.398 to 2.950 ns)
+and skew meets 0.6 ns at every corner.
 
-Skew now meets 0.6 ns at every corner (0.578 ns at slow), and the worst clock-pin slew fell
-from 485 to 285 ps, but insertion delay at slow (3.087 ns) and the 150 ps clock-pin slew
-(48 pins over at slow) still miss. The tree reads 2.925 ns at the tree stage's global route
-and drifts 0.16 ns later through routing, the repair and the ECO. The mutants pass at 26 of
-30 (control 16 of 20).
-
-Open, each in `signoff/pending`: sign-off's `electrical` on the six tied macro inputs, and
-the project's `make clock-check` on insertion delay at slow and on clock-pin slew at every
-corner.
+The requirements call the block signed off when the sign-off run passes and every project
+check passes. One project check still fails: `make clock-check` finds 50 clock-tree pins
+over 150 ps of slew at slow, 20 at typical and 8 at fast (worst 264 ps). That row stands in
+`signoff/pending` with its tries, so the block is **not signed off** yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.312 ns at slow; hold +0.189 ns at slow, +0.120 ns at typical, +0.061 ns at fast | rel-09 sign-off, `make timing-report` |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | 6 tied macro inputs over the macro's slew limit at fast (0.443 ns, limit 0.38 ns) and typical (0.493 ns, limit 0.476 ns); every other pin within (open) | rel-09 sign-off |
-| DRC and routing | no violation | none; LVS and antennas pass | rel-09 sign-off |
-| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 48 pins over at slow (worst 285 ps), 17 at typical, 9 at fast (miss) | `make clock-check`, rel-09 |
-| clock insertion | 3.0 ns | 2.509 to 3.087 ns at slow (miss), 1.589 to 2.030 ns at typical, 1.083 to 1.423 ns at fast | `make clock-check`, rel-09 |
-| clock skew | 0.6 ns | 0.578 ns at slow, 0.440 ns at typical, 0.340 ns at fast | `make clock-check`, rel-09 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.064 ns at slow; hold +0.218 ns at slow, +0.130 ns at typical, +0.046 ns at fast | rel-10 sign-off, `make timing-report` |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode; worst tied input 12 ps of slew at fast | rel-10 sign-off |
+| DRC and routing | no violation | none; LVS and antennas pass | rel-10 sign-off |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 50 pins over at slow (worst 264 ps), 20 at typical, 8 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-10 |
+| clock insertion | 3.0 ns | 2.398 to 2.950 ns at slow, 1.531 to 1.975 ns at typical, 1.050 to 1.405 ns at fast, with the 5% late derate | `make clock-check`, rel-10 |
+| clock skew | 0.6 ns | 0.552 ns at slow, 0.443 ns at typical, 0.355 ns at fast | `make clock-check`, rel-10 |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 99.0% lines, 96.7% branches; 26 of 30 mutants caught, control 16 of 20 | full-09 sign-off |
-| utilization | 53% | 53.82%: 1.429 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-09 |
-| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-09 |
-| macro read paths | met | worst +0.906 ns setup at slow, +2.176 ns hold at fast | `make macro-paths`, rel-09 |
-| idle and partial-load power | 15% and 60% of full load | idle 8.50 mW = 9.1% and partial 53.77 mW = 57.7% of 93.22 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.63 mW against sign-off's 66.81 mW | `make power`, rel-09 |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.81 mW): 0.478% VDD, 0.376% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 105.60 mW: 0.94% VDD, 0.74% VSS (an estimate, not a separate IR run) | rel-09 sign-off, `make ir-map` |
-| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-09 |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 99.0% lines, 96.7% branches; 26 of 30 mutants caught, control 16 of 20 | rel-10 sign-off |
+| utilization | 53% | 53.77%: 1.426 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-10 |
+| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-10 |
+| macro read paths | met | worst +0.878 ns setup at slow, +2.174 ns hold at fast | `make macro-paths`, rel-10 |
+| idle and partial-load power | 15% and 60% of full load | idle 8.41 mW = 9.0% and partial 53.96 mW = 58.0% of 92.98 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.43 mW against sign-off's 66.61 mW | `make power`, rel-10 |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.61 mW): 0.472% VDD, 0.386% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 105.36 mW: 0.93% VDD, 0.76% VSS (an estimate, not a separate IR run) | rel-10 sign-off, `make ir-map` |
+| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-10 |
 
 ## Release 1.0
 
@@ -67,7 +62,7 @@ corner.
 | open rows | mutants 25 of 30; clock insertion 3.362 ns, skew 0.896 ns and 62 clock-tree pins over 150 ps at slow (`make clock-check`) |
 
 This section is about the tagged commit. The sources on main have moved on since: commit
-9243282 builds the rel-09 layout of the status above, which is not a release.
+6836a98 builds the rel-10 layout of the status above.
 
 The release bars allow nothing open, so version 1.0 is not signed off. The layout meets
 timing, the electrical rules, DRC, LVS, antennas, IR drop and power, and is handed over with
