@@ -452,7 +452,7 @@ of slew, so the upper tree takes more than planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 9 9 9 9 9 25
+   :widths: 28 8 8 8 8 8 8 24
 
    * - Level
      - Budget (ns)
@@ -460,6 +460,7 @@ of slew, so the upper tree takes more than planned.
      - rel-07 (ns)
      - rel-08 (ns)
      - rel-09 (ns)
+     - rel-10 (ns)
      - Cells in rel-07
    * - trunk to the drive point at the centre, or to the bend for a west group
      - 0.75
@@ -467,6 +468,7 @@ of slew, so the upper tree takes more than planned.
      - 0.74
      - 0.52
      - 0.51
+     - 0.72
      - pin and four ``buf_16``
    * - upper tree to the root gate
      - 0.75
@@ -474,6 +476,7 @@ of slew, so the upper tree takes more than planned.
      - 0.86
      - 0.42
      - 0.55
+     - 0.27
      - two pads, group buffer, one pad
    * - root gate and its buffer
      - 0.45
@@ -481,6 +484,7 @@ of slew, so the upper tree takes more than planned.
      - 0.56
      - 0.51
      - 0.61
+     - 0.63
      - ``slgcp_1``, ``buf_8`` split, ``buf_16``
    * - leaf levels
      - 0.5
@@ -488,12 +492,14 @@ of slew, so the upper tree takes more than planned.
      - 0.34
      - 1.43
      - 1.08
+     - 1.00
      - two levels
    * - register-level gate copy and its buffers
      - 0.35
      - 0.34
      - 0.46
      - 0.31
+     - 0.34
      - 0.34
      - ``slgcp_1``, ``buf_8`` split, ``buf_8``
    * - total
@@ -502,6 +508,7 @@ of slew, so the upper tree takes more than planned.
      - 2.96
      - 3.19
      - 3.09
+     - 2.95
      - 0.2 ns below the 3.0 ns limit was planned
 
 Run rel-08 was built from the same sources as rel-07 up to routing, and its tree came out
@@ -516,6 +523,11 @@ limit at every corner. Its latest branch runs through the same root gate, and th
 again hold pads and splits (six cells). The tree read 2.925 ns at global route, 3.020 ns on
 the first extraction and 3.087 ns on the final database, so the 0.2 ns that the budget keeps
 below the limit was taken by the routing and its repairs alone.
+
+In run rel-10 the latest branch is an east one (``u_emu_tx.u_word_fifo``), fed from the
+trunk's last buffer by a group buffer with no pad, and it reads 2.95 ns. The tree read
+2.967 ns at global route and did not drift later through routing and the ECO this time,
+which is one run and not yet a margin.
 
 Skew must stay within 0.6 ns over all ``core_clk`` sinks, macro clock pins included, at
 all corners. Port registers must arrive within 300 ps of the mean (500 ps where the
