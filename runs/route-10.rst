@@ -189,3 +189,7 @@ had 8% less wire after the tie nets shrank, and its ECO repaired no hold. Which 
 the drift away was not measured, so one run does not show that the insertion delay will
 hold in the next. The clock-pin slew is still over at every corner, and the row stays on the
 pending list.
+
+Run release-10 is ``signoff run --release`` on the same layout in rel-10's folder, with the
+figures that rel-10 recorded: SIGNOFF PASS with 29 checks, the record among them. The views
+of ``make views`` pass ``views-check`` there as well. That layout is release 1.1.

@@ -871,6 +871,17 @@ add 1.805 mm2).
      - 62,407
      - 1.426
      - 53.8%
+   * - release-10
+     - 6836a98 on rel-10's layout
+     - ``signoff run --release -j 8`` in rel-10's folder, with rel-10's ``runs/signoff.csv``: SIGNOFF PASS, 29 checks pass (record 17 of 17); ``make views`` and ``views-check`` in rel-10 pass (13 views, 12 port arcs within 5%)
+     - +0.064
+     - 0
+     - +0.046 (fast)
+     - 
+     - 0
+     - 62,407
+     - 1.426
+     - 53.8%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.

@@ -50,23 +50,31 @@ over 150 ps of slew at slow, 20 at typical and 8 at fast (worst 264 ps). That ro
 | static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.61 mW): 0.472% VDD, 0.386% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 105.36 mW: 0.93% VDD, 0.76% VSS (an estimate, not a separate IR run) | rel-10 sign-off, `make ir-map` |
 | BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-10 |
 
+## Release 1.1
+
+| item | value |
+|---|---|
+| version | 1.1, the commit tagged `v1.1` |
+| sources | design, constraint and flow files as in commit 6836a98; later commits add records, this README and the plan's clock budget column |
+| build | run rel-10: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 5e840c2 with an empty build folder and an empty HOME, continued in that folder at 6836a98 from the post-route ECO on; `make views` and `views-check` pass in it |
+| sign-off | run rel-10, `signoff run --record`: SIGNOFF PASS, 28 checks pass |
+| release run | run release-10, `signoff run --release` on the same layout: SIGNOFF PASS, 29 checks pass (the record among them, against rel-10's `runs/signoff.csv`) |
+| open rows | clock-pin slew: 50 clock-tree pins over 150 ps at slow (worst 264 ps), 20 at typical, 8 at fast (`make clock-check`) |
+
+Version 1.1 passes the sign-off command's release bars. The requirements also ask every
+project check to pass, and `make clock-check` fails on clock-pin slew, so the block is
+handed over with that row stated in `signoff/pending` and the integration notes, and is not
+signed off by the requirements' definition.
+
 ## Release 1.0
 
 | item | value |
 |---|---|
 | version | 1.0, the commit tagged `v1.0` |
-| sources | design, constraint and flow files as in commit 3dcf465; later commits add records, the pending list, this README and `make timing-report` |
-| build | run rel-06: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 3dcf465 with an empty build folder and an empty HOME, then `make views` (views-check passes) |
-| sign-off | run full-06, `signoff run --record`: SIGNOFF OPEN, 28 checks pass, the mutants open |
+| sources | design, constraint and flow files as in commit 3dcf465 |
+| build | run rel-06: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 3dcf465, then `make views` |
 | release run | run release-06b, `signoff run --release`: SIGNOFF FAIL, 29 checks pass, failed: mutants (25 of 30 caught, bar 26) |
 | open rows | mutants 25 of 30; clock insertion 3.362 ns, skew 0.896 ns and 62 clock-tree pins over 150 ps at slow (`make clock-check`) |
-
-This section is about the tagged commit. The sources on main have moved on since: commit
-6836a98 builds the rel-10 layout of the status above.
-
-The release bars allow nothing open, so version 1.0 is not signed off. The layout meets
-timing, the electrical rules, DRC, LVS, antennas, IR drop and power, and is handed over with
-the open rows above stated in the tagged commit's `signoff/pending` and integration notes.
 
 ## Using it
 
