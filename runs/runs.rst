@@ -882,6 +882,17 @@ add 1.805 mm2).
      - 62,407
      - 1.426
      - 53.8%
+   * - ci-14
+     - 0e9f3b7
+     - clean clone, empty HOME, ``.ci/run`` in 14 min 30 s, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
