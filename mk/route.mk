@@ -12,7 +12,7 @@ GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 CTS_KEY := $(call flow_hash,flow/soissons_dla/clock.tcl flow/lib/clock.tcl flow/lib/route.tcl)-$(PLACE_KEY)
 GRT_KEY := $(call flow_hash,flow/soissons_dla/route.tcl flow/lib/route.tcl)-$(CTS_KEY)
 ROUTE_KEY := $(call flow_hash,flow/soissons_dla/route_repair.tcl flow/lib/eco.tcl)-$(GRT_KEY)
-ECO_KEY := $(call flow_hash,flow/soissons_dla/eco.tcl flow/soissons_dla/eco_extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/route.tcl)-$(ROUTE_KEY)
+ECO_KEY := $(call flow_hash,flow/soissons_dla/eco.tcl flow/soissons_dla/eco_extract.tcl flow/lib/eco.tcl flow/lib/route.tcl)-$(ROUTE_KEY)
 FINAL_KEY := $(call flow_hash,flow/soissons_dla/final.tcl mk/route.mk)-$(ECO_KEY)
 
 # the clock check on the routed database, and a limit that it must refuse

@@ -1,14 +1,13 @@
 # Post-route ECO of soissons_dla on the routed database, to 5_eco.odb
 #
-# Each round reads five things that the routing stage cannot settle in its own session:
+# Each round reads four things that the routing stage cannot settle in its own session:
 # spacing between two nets that the router's own report leaves out, what that report itself
-# still holds, antennas, clock-pin slew at slow, and hold at both corners on the extraction
-# after the last reroute. Where all five are clean, the round ends the stage. Otherwise a
-# clock net with a pin over its slew floor gets one repeater (flow/lib/clock_slew.tcl), hold is
-# repaired with buffers at the load pins in a round that adds no repeater, antennas with
-# diodes, the signal nets named by a marker of either check lose their wires, and only the new
-# and changed nets are routed again. No clock cell is sized or moved. After the last round the
-# stage does not fail on what is left, which the final stage and sign-off report.
+# still holds, antennas, and hold at both corners on the extraction after the last reroute.
+# Where all four are clean, the round ends the stage. Otherwise hold is repaired with buffers
+# at the load pins, antennas with diodes, the signal nets named by a marker of either check
+# lose their wires, and only the new and changed nets are routed again. No clock cell is
+# added, sized or moved. After the last round the stage does not fail on what is left, which
+# the final stage and sign-off report.
 #
 # Why here: in rel-07 the antenna rounds after the repair rerouted the net of one clock pad,
 # whose 169 sinks then arrived 0.30 ns earlier at slow, and hold on 4 scan paths missed by
@@ -22,7 +21,6 @@ source flow/lib/report.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/eco.tcl
-source flow/lib/clock_slew.tcl
 
 read_corner_views {slow fast}
 read_db $flow_dir/5_route.odb
@@ -40,11 +38,6 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # under 1 ps on rel-07 (make timing-report); the repair aims at 0.10 ns, as the routing stage.
 set hold_floor 0.02
 set hold_margin 0.10
-# The clock-pin slew limit is 150 ps at slow (make clock-check). A round acts on 140 ps, since
-# each reroute moves a clock net's slew by some picoseconds; a net of 80 um or less with a pin
-# over it has a weak driver, not a long wire (see repeat_clock_nets).
-set clock_slew_floor 140.0
-set clock_short 80.0
 set rounds 3
 file copy -force $report_dir/5_route_repair_drc.rpt $report_dir/5_eco_drc.rpt
 
@@ -91,11 +84,10 @@ for {set round 0} {1} {incr round} {
   set hold [sta::worst_slack -min]
   set setup [sta::worst_slack -max]
   set nets [lsort -unique [concat [dict get $markers nets] $router_nets]]
-  set slow_clock [clock_slew_nets $clock_slew_floor]
-  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d markers between two nets, %d on one net, %d in the router's report (%d nets to route again), antennas %s, %d clock nets over %.0f ps" \
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d markers between two nets, %d on one net, %d in the router's report (%d nets to route again), antennas %s" \
     $round $setup $hold [dict get $markers between] [dict get $markers single] $router_markers \
-    [llength $nets] [expr {$antennas ? "left" : "none"}] [llength $slow_clock] $clock_slew_floor]
-  if {$hold >= $hold_floor && ![llength $nets] && !$antennas && !$router_markers && ![llength $slow_clock]} {
+    [llength $nets] [expr {$antennas ? "left" : "none"}]]
+  if {$hold >= $hold_floor && ![llength $nets] && !$antennas && !$router_markers} {
     puts "eco: clean after $round rounds"
     break
   }
@@ -109,11 +101,7 @@ for {set round 0} {1} {incr round} {
   set before [net_signatures]
   set placed [placed_masters]
   global_route -start_incremental
-  # Repeaters move the clock arrivals, and their new nets have no parasitics yet, so hold
-  # waits for the next round's extraction.
-  if {[llength $slow_clock]} {
-    puts "eco round $round: clock repeaters: [repeat_clock_nets $slow_clock $clock_short clock_repeat_$round]"
-  } elseif {$hold < $hold_floor} {
+  if {$hold < $hold_floor} {
     repair_timing -hold -hold_margin $hold_margin
   }
   if {$antennas} {
