@@ -893,6 +893,61 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - eco-11a
+     - 6836a98 on rel-10's ECO database
+     - the 128 core clock nets over 300 um given a rule of 0.8 um on Metal4 and Metal5 and routed again: the router moved their horizontal runs to Metal3; core_clk 2.412 to 3.089 ns at slow, skew 0.676 ns, 66 clock pins over 150 ps (worst 364 ps); not taken
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - eco-11b
+     - 860377f's ECO step on rel-10's routing
+     - 32 clock repeaters at straight halfway points: moved up to 162 um in legalisation, 253 router violations after five passes (shorts on Metal4 beside the replay buffers); not extracted; not taken
+     - 
+     - 
+     - 
+     - 
+     - 253
+     - 
+     - 
+     - 
+   * - eco-11c
+     - as eco-11b, points on rows, off the straps and 30 um from macros
+     - 185 router violations after five passes, still beside the replay buffers; not taken
+     - 
+     - 
+     - 
+     - 
+     - 185
+     - 
+     - 
+     - 
+   * - eco-11d
+     - as eco-11c, points on the net's wire
+     - 24 router violations after five passes; core_clk 2.373 to 3.459 ns at slow, skew 1.086 ns, 11 pins over 150 ps; not taken
+     - -0.323
+     - 
+     - -0.115
+     - 
+     - 24
+     - 
+     - 
+     - 
+   * - eco-11e
+     - as eco-11d, with a detour cost and no repeater above a sink later than 2.85 ns
+     - 20 repeaters, 77 router violations after five passes; core_clk 2.391 to 3.234 ns at slow, skew 0.843 ns, 41 pins over 150 ps (worst 341 ps); not taken
+     - +0.044
+     - 
+     - -0.161
+     - 
+     - 77
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -922,3 +977,4 @@ Records
 - ``timing-09.rst``: the extracted timing of the rel-09 layout in every mode and corner.
 - ``route-09.rst``: what the extraction reads on a clock net, five tries in the tree stage, the clean run rel-09 of commit 9243282, a slew repair in the ECO that was not kept, the power dump fix and the mutants.
 - ``route-10.rst``: tie cells placed at their loads' pins, the short that the ECO passed over, a wider padding window, and the clean run rel-10, whose sign-off passes.
+- ``route-11.rst``: the 50 slow clock pins of rel-10 sorted by cause, a wider rule and four kinds of repeater tried on the routed database, and the clean run rel-11.
