@@ -129,3 +129,35 @@ same content keys as rel-10's, and their databases matched rel-10's (the placeme
 identical byte for byte, and the tree stage read 2.483 to 2.967 ns after 2,132 pads, as in
 rel-10). Once the routing stage had written its database, the run was stopped and continued
 in the same folder at commit b7fccba, whose ECO is rel-10's, before the ECO began.
+
+Up to global routing the logs of rel-10 and rel-11 agree line for line, run times aside. The
+detailed router's track assignment already differs (48,786 vertical wires against 48,658),
+so the two runs route the same tree along other paths, at the same 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel-10
+     - rel-11
+   * - setup after detailed routing, slow
+     - +0.168 ns
+     - +0.236 ns
+   * - antenna rounds in the routing stage
+     - 74, then 5 nets
+     - 68, then 3, then 1
+   * - ECO round 0
+     - setup +0.023 ns, hold +0.025 ns, one short
+     - setup +0.101 ns, hold -0.008 ns, 12 spacing markers between nets
+   * - ECO
+     - clean after 2 rounds
+     - clean after 1 round (21 hold buffers); setup +0.209 ns, hold +0.076 ns
+   * - core_clk at slow (``make clock-check``)
+     - 2.398 to 2.950 ns, skew 0.552 ns
+     - 2.407 to 2.989 ns, skew 0.582 ns
+   * - clock pins over 150 ps, slow, typical, fast
+     - 50, 20, 8 (worst 264 ps)
+     - 51, 19, 11 (worst 365 ps, at the same ``clock_pad_2065/A``)
+
+The slow-pin count barely moves between the two routes, but the worst pin does by 100 ps,
+and the latest sink by 0.04 ns, so rel-10's 2.950 ns is not a margin on the insertion limit.
