@@ -948,6 +948,17 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - ci-15
+     - b7fccba
+     - clean clone, empty HOME, ``.ci/run`` at the lowest priority beside rel-11, 19 min, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
