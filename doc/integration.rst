@@ -632,7 +632,9 @@ plan is missed, so the block is not signed off. This item is open:
    * - clock slew
      - 50 clock-tree pins over 150 ps at slow (worst 264 ps), 20 at typical and 8 at fast
        (``make clock-check``). Sign-off's own clock check, whose limit is 150 ps of clock-pin
-       slew at typical, passes.
+       slew at typical, passes. A second clean run of the same design and flow files
+       (rel-11, routed along other paths) read 51, 19 and 11 pins, worst 365 ps, with
+       insertion 2.407 to 2.989 ns and skew 0.582 ns at slow.
 
 The slow clock pins cost no timing beyond what the extracted timing above includes, since
 every figure there is read on the routed tree.

@@ -161,3 +161,23 @@ so the two runs route the same tree along other paths, at the same 8 threads:
 
 The slow-pin count barely moves between the two routes, but the worst pin does by 100 ps,
 and the latest sink by 0.04 ns, so rel-10's 2.950 ns is not a margin on the insertion limit.
+
+Sign-off of rel-11 ends as rel-10's did:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 230 s
+   PASS  drc          3 of 3 items passed, 3250 s
+   SIGNOFF PASS soissons_dla: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Project checks run on rel-11's final database, beside sign-off, from the same folder:
+``timing-report`` (setup +0.209 ns at slow, hold +0.232, +0.138 and +0.076 ns at slow,
+typical and fast, in every mode), ``design-report`` (53.81%, 98.19% of flops gated),
+``macro-paths`` (+0.864 ns setup, +2.172 ns hold), ``check-floorplan``, ``scan-sim``,
+``reset-x``, ``power`` (idle 9.1% and partial load 58.0% of the cells' full load), ``ir-map``
+(0.473% VDD, 0.386% VSS on sign-off's whole full-load run), ``views`` and ``views-check``
+pass; ``clock-check`` fails on slew alone. ``bist-sim`` passes at slow, typical and fast, and
+``bist-sim-bad`` fails on macro 11 alone, as it must. The other failing-case targets and
+the second pass of the project checks that ``make signoff`` runs after sign-off had not
+ended when this record was written, and are not counted here. The layout picture, the IR
+maps and ``runs/signoff.csv`` in the repository stay rel-10's.

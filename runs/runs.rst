@@ -948,6 +948,17 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - rel-11
+     - 860377f, from the ECO on b7fccba
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, stopped once routing had ended and continued in the same folder at b7fccba (rel-10's ECO); logs as rel-10's up to global route, other paths from track assignment on; ECO clean after 1 round (21 hold buffers); core_clk 2.407 to 2.989 ns at slow, skew 0.582 ns, 51, 19 and 11 clock pins over 150 ps (worst 365 ps); sign-off SIGNOFF PASS, 28 checks pass
+     - +0.209
+     - 0
+     - +0.076 (fast)
+     - 
+     - 0
+     - 62,556
+     - 1.429
+     - 53.8%
    * - ci-15
      - b7fccba
      - clean clone, empty HOME, ``.ci/run`` at the lowest priority beside rel-11, 19 min, rc 0

@@ -32,6 +32,24 @@ check passes. One project check still fails: `make clock-check` finds 50 clock-t
 over 150 ps of slew at slow, 20 at typical and 8 at fast (worst 264 ps). That row stands in
 `signoff/pending` with its tries, so the block is **not signed off** yet.
 
+Those 50 pins were sorted by cause on rel-10's database: 35 are the far loads of long
+upper-tree nets (430 to 910 um, on Metal5 with vertical runs pushed down to Metal4), 9 are on
+pad and split nets to one far load, and 6 are at root gates that drive a large buffer. Five
+more tries on the routed database (a wider rule on Metal4 and Metal5, four kinds of clock
+repeater) were not kept. Two repeater placements left the router with 185 to 253
+violations. The other three were extracted, and each missed both insertion and skew.
+`runs/route-11.rst` gives them.
+The tree's latest sinks lie within 0.05 ns of the 3.0 ns insertion limit, so a repeater level
+on those branches needs room that only the tree stage can make.
+
+A second clean run, rel-11, built the same design and flow files from an empty build folder
+(a clone of commit 860377f, continued at b7fccba before the post-route ECO, whose ECO is
+rel-10's). Its router took other paths from track assignment on. Sign-off ended **SIGNOFF
+PASS** with 28 checks passed, with setup +0.209 ns at slow and hold +0.076 ns at fast. Clock
+insertion was 2.407 to 2.989 ns and skew 0.582 ns at slow. It had 51, 19 and 11 clock pins
+over 150 ps, the worst at 365 ps. The figures in this README, the release and
+`runs/signoff.csv` stay those of rel-10; rel-11 is in `runs/route-11.rst`.
+
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.064 ns at slow; hold +0.218 ns at slow, +0.130 ns at typical, +0.046 ns at fast | rel-10 sign-off, `make timing-report` |
