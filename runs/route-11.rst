@@ -177,7 +177,10 @@ typical and fast, in every mode), ``design-report`` (53.81%, 98.19% of flops gat
 ``reset-x``, ``power`` (idle 9.1% and partial load 58.0% of the cells' full load), ``ir-map``
 (0.473% VDD, 0.386% VSS on sign-off's whole full-load run), ``views`` and ``views-check``
 pass; ``clock-check`` fails on slew alone. ``bist-sim`` passes at slow, typical and fast, and
-``bist-sim-bad`` fails on macro 11 alone, as it must. The other failing-case targets and
-the second pass of the project checks that ``make signoff`` runs after sign-off had not
-ended when this record was written, and are not counted here. The layout picture, the IR
+``bist-sim-bad`` fails on macro 11 alone, as it must. In ``make signoff``'s own pass after
+sign-off, ``scan-sim``, ``reset-x``, ``check-floorplan`` and ``clock-check`` (slew alone)
+read as above, and ``scan-sim-bad``, ``reset-x-bad`` and ``clock-check-bad`` failed on their
+bad inputs, as they must; the rest of that pass (``power`` on, with ``power-bad``,
+``design-report-bad``, ``macro-paths-bad``, ``views-check-bad`` and ``timing-report-bad``)
+had not ended when this record was written, and is not counted here. The layout picture, the IR
 maps and ``runs/signoff.csv`` in the repository stay rel-10's.
