@@ -267,7 +267,12 @@ set leaf_roots [concat [dict values $tap_nets] $root_nets]
 foreach clock {ring_clk tap_tck} {
   lappend leaf_roots [[$block findBTerm $clock] getNet]
 }
-set leaf_nets [lsort -unique [gated_nets $leaf_roots $gate_flops $gate_reach]]
+# By name: a net's handle text holds a heap address, so an order by handle changes between runs.
+set leaf_names [dict create]
+foreach net [gated_nets $leaf_roots $gate_flops $gate_reach] {
+  dict set leaf_names [$net getName] $net
+}
+set leaf_nets [lmap name [lsort [dict keys $leaf_names]] { dict get $leaf_names $name }]
 puts "clock tree: [llength $points] trunk buffers, [dict size $taps] taps, [llength $root_gates] root gates, [llength $leaf_nets] nets to build"
 set levels [dict create]
 set leaf_count 0
