@@ -621,7 +621,7 @@ Open items
 Sign-off of the rel-10 layout ends SIGNOFF PASS with 28 checks passed: timing, the
 electrical rules, DRC, LVS, antennas, IR drop, power, the bench, coverage and the mutants
 (26 of 30). The requirements also ask every project check to pass, and one target of the
-plan is missed, so the block is not signed off. This item is open:
+plan is missed, so the block is not signed off. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +634,13 @@ plan is missed, so the block is not signed off. This item is open:
        (``make clock-check``). Sign-off's own clock check, whose limit is 150 ps of clock-pin
        slew at typical, passes. A second clean run of the same design and flow files
        (rel-11, routed along other paths) read 51, 19 and 11 pins, worst 365 ps, with
-       insertion 2.407 to 2.989 ns and skew 0.582 ns at slow.
+       insertion 2.407 to 2.989 ns and skew 0.582 ns at slow. A third (rel-12, one clean
+       run of commit 21eb798) read 41, 5 and 1 pins, worst 239 ps.
+   * - clock skew
+     - Met on this layout (0.552 ns at slow). rel-12 built another tree from the same files
+       and placement, since the tree stage ordered its leaf nets by database handle, and
+       read 0.642 ns at slow against 0.6 ns. The stage now builds them in name order, and that
+       tree has not been routed yet.
 
 The slow clock pins cost no timing beyond what the extracted timing above includes, since
 every figure there is read on the routed tree.

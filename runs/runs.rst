@@ -970,6 +970,72 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - cts-12a
+     - 21eb798 with a change to the tree stage
+     - tree stage and global route: the slew split takes the group nets and every net with a load over 400 um away; 214 splits; core_clk latest 3.200 ns before the pads, 2.676 to 3.200 ns after 2,086 pads; not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-12b
+     - 21eb798 with a change to the tree stage
+     - tree stage: cts-12a with a trunk of ``sg13g2_inv_16`` and inverting group buffers where needed; latest 2.482 ns at placement (2.616 before), 3.073 ns at global route before the pads; not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-12c
+     - 21eb798 with a change to the tree stage
+     - routed at 6 threads: the inverter trunk, an ``sg13g2_inv_4`` and ``sg13g2_inv_16`` after each root gate, the 400 um split on group and root-gate nets alone; 2.494 to 2.950 ns at global route after 2,140 pads; first extraction 2.439 to 3.071 ns, skew 0.633 ns, 52 pins over 150 ps (worst 241 ps), against rel-12's 44 at that stage; not taken
+     - -0.078 (global route)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - rel-12
+     - 21eb798
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads, in one run; placement as rel-11's, another tree (leaf nets in handle order); ECO clean at round 0; core_clk 2.329 to 2.971 ns at slow, skew 0.642 ns, 41, 5 and 1 clock pins over 150 ps (worst 239 ps); sign-off SIGNOFF PASS, 28 checks pass
+     - +0.455
+     - 0
+     - +0.027 (fast)
+     - 
+     - 0
+     - 62,508
+     - 1.427
+     - 53.8%
+   * - cts-12d
+     - 275385e
+     - tree stage run twice from rel-12's placement at 2 threads, leaf nets in name order: identical logs and 4_cts.odb (md5 4ea142db); 2.488 to 2.921 ns at global route after 2,153 pads; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-16
+     - 275385e
+     - clean clone, empty HOME, ``.ci/run`` at the lowest priority beside rel-12's sign-off, 29 min, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1000,3 +1066,4 @@ Records
 - ``route-09.rst``: what the extraction reads on a clock net, five tries in the tree stage, the clean run rel-09 of commit 9243282, a slew repair in the ECO that was not kept, the power dump fix and the mutants.
 - ``route-10.rst``: tie cells placed at their loads' pins, the short that the ECO passed over, a wider padding window, and the clean run rel-10, whose sign-off passes.
 - ``route-11.rst``: the 50 slow clock pins of rel-10 sorted by cause, a wider rule and four kinds of repeater tried on the routed database, and the clean run rel-11.
+- ``route-12.rst``: the clean run rel-12 of one commit, three tree-stage tries with inverters and repeaters, and why the tree stage did not repeat between runs.

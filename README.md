@@ -9,64 +9,51 @@ Frames cross the die in 4 KB frame buffers, one per class and direction. The blo
 flat level, `soissons_dla`, in IHP SG13G2 at 115 MHz, with 12 SRAM macros, a register ring
 node and memory BIST behind an IEEE 1149.1 TAP.
 
-![routed layout](runs/layout.png)
+![routed layout of release 1.1, run rel-10](runs/layout.png)
 
 ## Status
 
-**Sign-off passes; the project's clock-pin slew target is still open.** The figures below
-come from run rel-10: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-5e840c2 with an empty build folder and an empty HOME, continued in the same folder at commit
-6836a98, which changed only the post-route ECO and the pending list. That run built the
-layout, ran sign-off and every project check. Sign-off ended **SIGNOFF PASS** with 28
-checks passed, and its record is in `runs/signoff.csv`. What changed and why is in
-`runs/route-10.rst`.
-
-The electrical miss of rel-09 came from the placement stage, which placed each tie cell at
-the cells' origins of its loads, so a macro's tied pins all read the macro's corner. Tie
-cells now go to their loads' pins, and the worst tied input reads 12 ps of slew at fast,
-against 443 ps before. Clock insertion delay now meets 3.0 ns at slow (2.398 to 2.950 ns)
-and skew meets 0.6 ns at every corner.
+**Sign-off passes; the project's clock skew and clock-pin slew targets are open.** The
+figures below come from run rel-12: `make signoff SIGNOFF_FLAGS=--record` on a clean clone
+of commit 21eb798, with an empty build folder and an empty HOME, at 8 threads, in one run
+without a stop. Its design, constraint and flow files are those of
+release 1.1. Sign-off ended **SIGNOFF PASS** with 28 checks passed, and its record is
+in `runs/signoff.csv`. What changed and why is in `runs/route-12.rst`.
 
 The requirements call the block signed off when the sign-off run passes and every project
-check passes. One project check still fails: `make clock-check` finds 50 clock-tree pins
-over 150 ps of slew at slow, 20 at typical and 8 at fast (worst 264 ps). That row stands in
-`signoff/pending` with its tries, so the block is **not signed off** yet.
+check passes. `make clock-check` fails on rel-12, so the block is **not signed off** yet:
 
-Those 50 pins were sorted by cause on rel-10's database: 35 are the far loads of long
-upper-tree nets (430 to 910 um, on Metal5 with vertical runs pushed down to Metal4), 9 are on
-pad and split nets to one far load, and 6 are at root gates that drive a large buffer. Five
-more tries on the routed database (a wider rule on Metal4 and Metal5, four kinds of clock
-repeater) were not kept. Two repeater placements left the router with 185 to 253
-violations. The other three were extracted, and each missed both insertion and skew.
-`runs/route-11.rst` gives them.
-The tree's latest sinks lie within 0.05 ns of the 3.0 ns insertion limit, so a repeater level
-on those branches needs room that only the tree stage can make.
+- Clock skew is 0.642 ns at slow, against 0.6 ns. rel-10 and rel-11 met it (0.552 and 0.582
+  ns) with the same files. The tree stage built its leaf trees in the order of the nets'
+  database handles, whose text holds a heap address, so each run built another tree from
+  the same placement. Commit 275385e builds them in name order, and two runs of the stage now
+  write identical databases, but that tree has not been routed yet.
+- 41 clock-tree pins are over 150 ps of slew at slow, 5 at typical and 1 at fast (worst 239
+  ps), against 50, 20 and 8 on rel-10. Most are far loads of long upper-tree nets, 400 to
+  900 um on Metal5 with vertical runs on Metal4 (`runs/route-11.rst`). Three more tries in the
+  tree stage (an inverter trunk, inverter pairs after the root gates, repeaters on the long
+  nets) bought back the delay of one repeater level, but a repeater that still drives 400 um
+  reads as slow as the net did, so none was kept (`runs/route-12.rst`).
 
-A second clean run, rel-11, built the same design and flow files from an empty build folder
-(a clone of commit 860377f, continued at b7fccba before the post-route ECO, whose ECO is
-rel-10's). Its router took other paths from track assignment on. Sign-off ended **SIGNOFF
-PASS** with 28 checks passed, with setup +0.209 ns at slow and hold +0.076 ns at fast. Clock
-insertion was 2.407 to 2.989 ns and skew 0.582 ns at slow. It had 51, 19 and 11 clock pins
-over 150 ps, the worst at 365 ps. The figures in this README, the release and
-`runs/signoff.csv` stay those of rel-10; rel-11 is in `runs/route-11.rst`.
+Both rows stand in `signoff/pending` with their figures, causes and tries.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.064 ns at slow; hold +0.218 ns at slow, +0.130 ns at typical, +0.046 ns at fast | rel-10 sign-off, `make timing-report` |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode; worst tied input 12 ps of slew at fast | rel-10 sign-off |
-| DRC and routing | no violation | none; LVS and antennas pass | rel-10 sign-off |
-| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 50 pins over at slow (worst 264 ps), 20 at typical, 8 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-10 |
-| clock insertion | 3.0 ns | 2.398 to 2.950 ns at slow, 1.531 to 1.975 ns at typical, 1.050 to 1.405 ns at fast, with the 5% late derate | `make clock-check`, rel-10 |
-| clock skew | 0.6 ns | 0.552 ns at slow, 0.443 ns at typical, 0.355 ns at fast | `make clock-check`, rel-10 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.455 ns at slow; hold +0.090 ns at slow, +0.063 ns at typical, +0.027 ns at fast | rel-12 sign-off, `make timing-report` |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode | rel-12 sign-off |
+| DRC and routing | no violation | none; LVS and antennas pass | rel-12 sign-off |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 41 pins over at slow (worst 239 ps), 5 at typical, 1 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-12 |
+| clock insertion | 3.0 ns | 2.329 to 2.971 ns at slow, 1.517 to 1.951 ns at typical, 1.047 to 1.372 ns at fast, with the 5% late derate | `make clock-check`, rel-12 |
+| clock skew | 0.6 ns | 0.642 ns at slow (miss), 0.435 ns at typical, 0.326 ns at fast | `make clock-check`, rel-12 |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 99.0% lines, 96.7% branches; 26 of 30 mutants caught, control 16 of 20 | rel-10 sign-off |
-| utilization | 53% | 53.77%: 1.426 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-10 |
-| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-10 |
-| macro read paths | met | worst +0.878 ns setup at slow, +2.174 ns hold at fast | `make macro-paths`, rel-10 |
-| idle and partial-load power | 15% and 60% of full load | idle 8.41 mW = 9.0% and partial 53.96 mW = 58.0% of 92.98 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.43 mW against sign-off's 66.61 mW | `make power`, rel-10 |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.61 mW): 0.472% VDD, 0.386% VSS (maps `runs/ir_VDD.png`, `runs/ir_VSS.png`); scaled linearly to 1.25 times the steady full load of 105.36 mW: 0.93% VDD, 0.76% VSS (an estimate, not a separate IR run) | rel-10 sign-off, `make ir-map` |
-| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-10 |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 99.0% lines, 96.7% branches; 26 of 30 mutants caught, control 16 of 20 | rel-12 sign-off |
+| utilization | 53% | 53.79%: 1.427 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-12 |
+| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-12 |
+| macro read paths | met | worst +0.909 ns setup at slow, +2.156 ns hold at fast | `make macro-paths`, rel-12 |
+| idle and partial-load power | 15% and 60% of full load | idle 8.46 mW = 9.1% and partial 53.95 mW = 58.0% of 93.04 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.55 mW against sign-off's 66.73 mW | `make power`, rel-12 |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW): 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-12 sign-off, `make ir-map` |
+| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-12 |
 
 ## Release 1.1
 
@@ -83,6 +70,10 @@ Version 1.1 passes the sign-off command's release bars. The requirements also as
 project check to pass, and `make clock-check` fails on clock-pin slew, so the block is
 handed over with that row stated in `signoff/pending` and the integration notes, and is not
 signed off by the requirements' definition.
+
+Run rel-12 rebuilt the sources of version 1.1 in one clean run (the status figures above).
+Its layout is not a release, since it misses the skew target that rel-10 meets, and the
+integration notes keep rel-10's figures.
 
 ## Release 1.0
 
