@@ -6,15 +6,15 @@ Runs rel-10 and rel-11 each passed sign-off, but neither was one run of one comm
 stopped after routing and continued in the same folder at a later commit, rel-10 with a
 changed ECO and rel-11 with rel-10's. Run rel-12 is ``make signoff SIGNOFF_FLAGS=--record``
 on a clean clone of commit 21eb798, with an empty build folder and an empty HOME, at 8
-threads, without a stop. Beside it, three changes to the tree stage were tried on the same placement
-to make room for a repeater level on the long upper-tree nets.
+threads, without a stop. Beside it, three changes to the tree stage were tried on the same
+placement to make room for a repeater level on the long upper-tree nets.
 
 The clean run rel-12
 ====================
 
-Its placement is rel-11's byte for byte. The tree stage built another tree from it (see `Run-to-run differences`_),
-which read 2.455 to 2.957 ns at global route after 2,150 pads (rel-11: 2.483 to 2.967 ns
-after 2,132).
+Its placement is rel-11's byte for byte. The tree stage built another tree from it (see
+`Run-to-run differences`_), which read 2.455 to 2.957 ns at global route after 2,150 pads
+(rel-11: 2.483 to 2.967 ns after 2,132).
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +56,13 @@ after 2,132).
      - 51, 19, 11 (worst 365 ps)
      - 41, 5, 1 (worst 239 ps)
 
-The skew miss comes from the early side. The earliest sink, ``u_emu_tx.u_word_fifo.write_pointer[2]_reg``
-at 2.329 ns, hangs below the root gate ``u_clkrst.u_gate_emu_fetch.u_gate_east_channel_2``
-through two pads and two leaf levels, without a register-level gate. It arrived 0.13 ns
-before the earliest sink at global route (2.455 ns). The latest, ``u_rb_emu_tc0.u_bist.read_data[40]_reg``
-at 2.971 ns, is a register behind a register-level gate below the replay buffer's root gate,
-whose branch crosses 400 um from the root buffer at (2039, 730) um to a split buffer at
-(2206, 949) um.
+The skew miss comes from the early side. The earliest sink,
+``u_emu_tx.u_word_fifo.write_pointer[2]_reg`` at 2.329 ns, hangs below the root gate
+``u_clkrst.u_gate_emu_fetch.u_gate_east_channel_2`` through two pads and two leaf levels,
+without a register-level gate. It arrived 0.13 ns before the earliest sink at global route
+(2.455 ns). The latest, ``u_rb_emu_tc0.u_bist.read_data[40]_reg`` at 2.971 ns, is a register
+behind a register-level gate below the replay buffer's root gate, whose branch runs about 390
+um from the root buffer at (2039, 730) um to a split buffer at (2206, 949) um.
 
 Sign-off of rel-12 ends as rel-10's and rel-11's did, with the drc check the longest:
 
@@ -94,8 +94,9 @@ each into a log of its own, and ``make signoff`` ran them again after sign-off:
    * - ``power``
      - passes; idle 9.1%, partial load 58.0% of 93.04 mW; the whole full-load run 66.55 mW
        against sign-off's 66.73 mW
-   * - ``ir-map``
-     - 0.470% VDD and 0.391% VSS at sign-off's 66.73 mW (maps not committed; those in
+   * - ``scripts/ir_map.py`` on sign-off's IR results, as ``make ir-map`` runs it, into a
+       folder of its own
+     - 0.470% VDD and 0.391% VSS at sign-off's 66.73 mW (maps not committed, and those in
        ``runs/`` stay release 1.1's)
    * - ``views``, ``views-check``
      - pass; 13 views, 12 port arcs within 5% of the routed timing
@@ -183,9 +184,8 @@ What is open
 Clock skew misses on rel-12 at 0.642 ns, where the two earlier builds of the same files met
 it, so the 0.6 ns target has no margin against the spread between trees. Clock-pin slew
 stays open on all three builds. cts-12c shows that an inverter trunk and inverter pairs
-after the root gates pay for about one level (0.13 to 0.17 ns at placement and global route). The slew
-needs a driver every 300 um or so on the long upper-tree nets, which is one or two levels
-more on the latest branches. Some register-level gates drive their flops through two
-``sg13g2_buf_8`` in a row, which is the next place where an inverter pair could take out a
-level. None of
-this has been routed with a repeatable tree yet.
+after the root gates pay for about one level (0.13 to 0.17 ns at placement and global
+route). The slew needs a driver every 300 um or so on the long upper-tree nets, which is one
+or two levels more on the latest branches. Some register-level gates drive their flops
+through two ``sg13g2_buf_8`` in a row, which is the next place where an inverter pair could
+take out a level. None of this has been routed with a repeatable tree yet.
