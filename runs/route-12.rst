@@ -56,7 +56,8 @@ Its placement is rel-11's byte for byte. The tree stage built another tree from 
      - 51, 19, 11 (worst 365 ps)
      - 41, 5, 1 (worst 239 ps)
 
-The skew miss comes from the early side. The earliest sink,
+Sign-off records the skew without the derate as 0.611 ns (its figure ``clock_skew_ns``), so
+the miss does not come from the derate. It comes from the early side. The earliest sink,
 ``u_emu_tx.u_word_fifo.write_pointer[2]_reg`` at 2.329 ns, hangs below the root gate
 ``u_clkrst.u_gate_emu_fetch.u_gate_east_channel_2`` through two pads and two leaf levels,
 without a register-level gate. It arrived 0.13 ns before the earliest sink at global route

@@ -23,8 +23,9 @@ in `runs/signoff.csv`. What changed and why is in `runs/route-12.rst`.
 The requirements call the block signed off when the sign-off run passes and every project
 check passes. `make clock-check` fails on rel-12, so the block is **not signed off** yet:
 
-- Clock skew is 0.642 ns at slow, against 0.6 ns. rel-10 and rel-11 met it (0.552 and 0.582
-  ns) with the same files. The tree stage built its leaf trees in the order of the nets'
+- Clock skew is 0.642 ns at slow with the 5% late derate, against 0.6 ns, and sign-off's own
+  figure without the derate is 0.611 ns. rel-10 and rel-11 met it (0.552 and 0.582 ns) with
+  the same files. The tree stage built its leaf trees in the order of the nets'
   database handles, whose text holds a heap address, so each run built another tree from
   the same placement. Commit 275385e builds them in name order, and two runs of the stage now
   write identical databases, but that tree has not been routed yet.
