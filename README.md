@@ -16,18 +16,17 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 **Sign-off passes; the project's clock skew and clock-pin slew targets are open.** The
 figures below come from run rel-12: `make signoff SIGNOFF_FLAGS=--record` on a clean clone
 of commit 21eb798, with an empty build folder and an empty HOME, at 8 threads, in one run
-without a stop. Its design, constraint and flow files are those of
-release 1.1. Sign-off ended **SIGNOFF PASS** with 28 checks passed, and its record is
-in `runs/signoff.csv`. What changed and why is in `runs/route-12.rst`.
+without a stop. Its design, constraint and flow files are those of release 1.1. Sign-off
+ended **SIGNOFF PASS** with 28 checks passed, and its record is in `runs/signoff.csv`. What changed and why is in `runs/route-12.rst`.
 
 The requirements call the block signed off when the sign-off run passes and every project
 check passes. `make clock-check` fails on rel-12, so the block is **not signed off** yet:
 
 - Clock skew is 0.642 ns at slow with the 5% late derate, against 0.6 ns, and sign-off's own
   figure without the derate is 0.611 ns. rel-10 and rel-11 met it (0.552 and 0.582 ns) with
-  the same files. The tree stage built its leaf trees in the order of the nets'
-  database handles, whose text holds a heap address, so each run built another tree from
-  the same placement. Commit 275385e builds them in name order, and two runs of the stage now
+  the same files. The tree stage built its leaf trees in the order of the nets' database
+  handles, whose text holds a heap address, so each run built another tree from the same
+  placement. Commit 275385e builds them in name order, and two runs of the stage now
   write identical databases, but that tree has not been routed yet.
 - 41 clock-tree pins are over 150 ps of slew at slow, 5 at typical and 1 at fast (worst 239
   ps), against 50, 20 and 8 on rel-10. Most are far loads of long upper-tree nets, 400 to
@@ -53,7 +52,7 @@ Both rows stand in `signoff/pending` with their figures, causes and tries.
 | gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-12 |
 | macro read paths | met | worst +0.909 ns setup at slow, +2.156 ns hold at fast | `make macro-paths`, rel-12 |
 | idle and partial-load power | 15% and 60% of full load | idle 8.46 mW = 9.1% and partial 53.95 mW = 58.0% of 93.04 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.55 mW against sign-off's 66.73 mW | `make power`, rel-12 |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW): 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-12 sign-off, `make ir-map` |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW): 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-12 sign-off, `scripts/ir_map.py` |
 | BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-12 |
 
 ## Release 1.1
