@@ -95,8 +95,7 @@ each into a log of its own, and ``make signoff`` ran them again after sign-off:
    * - ``power``
      - passes; idle 9.1%, partial load 58.0% of 93.04 mW; the whole full-load run 66.55 mW
        against sign-off's 66.73 mW
-   * - ``scripts/ir_map.py`` on sign-off's IR results, as ``make ir-map`` runs it, into a
-       folder of its own
+   * - ``ir-map``
      - 0.470% VDD and 0.391% VSS at sign-off's 66.73 mW (maps not committed, and those in
        ``runs/`` stay release 1.1's)
    * - ``views``, ``views-check``
@@ -107,12 +106,12 @@ each into a log of its own, and ``make signoff`` ran them again after sign-off:
    * - ``clock-check``
      - fails at every mode and corner: skew 0.642 ns at slow, and 41, 5 and 1 pins over 150
        ps at slow, typical and fast
-   * - ``scan-sim-bad``, ``reset-x-bad``
-     - fail on their bad inputs, as they must (in ``make signoff``'s own pass)
 
-In ``make signoff``'s own pass after sign-off, ``scan-sim``, ``reset-x`` and ``clock-check``
-read as above. The rest of that pass had not ended when this record was written, so the
-table rests on the logs taken beside sign-off for those checks.
+``make signoff``'s own pass after sign-off read the same figures, ``make ir-map`` among them,
+and every failing case (``scan-sim-bad``, ``reset-x-bad``, ``clock-check-bad``,
+``power-bad``, ``design-report-bad``, ``macro-paths-bad``, ``views-check-bad``,
+``timing-report-bad`` and ``bist-sim-bad``) failed on its bad input, as it must. The run
+ended after 4 h 53 min with ``make signoff: failed: clock-check``, the only failure.
 
 Tree stage tries
 ================

@@ -1005,7 +1005,7 @@ add 1.805 mm2).
      - 
    * - rel-12
      - 21eb798
-     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads, in one run; placement as rel-11's, another tree (leaf nets in handle order); ECO clean at round 0; core_clk 2.329 to 2.971 ns at slow, skew 0.642 ns, 41, 5 and 1 clock pins over 150 ps (worst 239 ps); sign-off SIGNOFF PASS, 28 checks pass
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads, in one run; placement as rel-11's, another tree (leaf nets in handle order); ECO clean at round 0; core_clk 2.329 to 2.971 ns at slow, skew 0.642 ns, 41, 5 and 1 clock pins over 150 ps (worst 239 ps); sign-off SIGNOFF PASS, 28 checks pass; ``make signoff: failed: clock-check`` after 4 h 53 min, every other project check passing
      - +0.455
      - 0
      - +0.027 (fast)

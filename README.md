@@ -20,7 +20,8 @@ without a stop. Its design, constraint and flow files are those of release 1.1. 
 ended **SIGNOFF PASS** with 28 checks passed, and its record is in `runs/signoff.csv`. What changed and why is in `runs/route-12.rst`.
 
 The requirements call the block signed off when the sign-off run passes and every project
-check passes. `make clock-check` fails on rel-12, so the block is **not signed off** yet:
+check passes. rel-12's `make signoff` ended with `clock-check` as its only failure, so the
+block is **not signed off** yet:
 
 - Clock skew is 0.642 ns at slow with the 5% late derate, against 0.6 ns, and sign-off's own
   figure without the derate is 0.611 ns. rel-10 and rel-11 met it (0.552 and 0.582 ns) with
@@ -52,7 +53,7 @@ Both rows stand in `signoff/pending` with their figures, causes and tries.
 | gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-12 |
 | macro read paths | met | worst +0.909 ns setup at slow, +2.156 ns hold at fast | `make macro-paths`, rel-12 |
 | idle and partial-load power | 15% and 60% of full load | idle 8.46 mW = 9.1% and partial 53.95 mW = 58.0% of 93.04 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.55 mW against sign-off's 66.73 mW | `make power`, rel-12 |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW): 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-12 sign-off, `scripts/ir_map.py` |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW): 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-12 sign-off, `make ir-map` |
 | BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-12 |
 
 ## Release 1.1
