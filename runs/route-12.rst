@@ -175,8 +175,9 @@ leaf trees, and the names and places of every cell after them, can then change f
 run. Commit 275385e builds the leaf trees in name order. Two runs of the tree stage at that
 commit from rel-12's placement, at 2 threads each (cts-12d), wrote identical logs and
 identical databases (md5 ``4ea142db11d8b430239332872090b91c``), with 2.488 to 2.921 ns at
-global route after 2,153 pads. That tree has not been routed, and the rel-12 figures above
-are from commit 21eb798.
+global route after 2,153 pads, and the global-route stage then read setup -0.061 ns (rel-12:
+-0.044 ns). That tree has not been routed in detail, and the rel-12 figures above are from
+commit 21eb798.
 
 What is open
 ============

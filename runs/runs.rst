@@ -1016,7 +1016,7 @@ add 1.805 mm2).
      - 53.8%
    * - cts-12d
      - 275385e
-     - tree stage run twice from rel-12's placement at 2 threads, leaf nets in name order: identical logs and 4_cts.odb (md5 4ea142db); 2.488 to 2.921 ns at global route after 2,153 pads; not routed
+     - tree stage run twice from rel-12's placement at 2 threads, leaf nets in name order: identical logs and 4_cts.odb (md5 4ea142db); 2.488 to 2.921 ns at global route after 2,153 pads; the global-route stage at 4 threads then read setup -0.061 ns, hold +0.030 ns; not routed in detail
      - 
      - 
      - 
