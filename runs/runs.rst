@@ -1036,6 +1036,17 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - ci-17
+     - 2502084
+     - clean clone, empty HOME, ``.ci/run`` on an idle machine, 23 min, rc 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
