@@ -438,7 +438,7 @@ region. Every sink of a root gate thus has the same number of levels, or one mor
 region is wide. Pads on the early branches are chains of ``sg13g2_buf_2`` ending
 in one ``sg13g2_buf_16``, because most of them sit above the root gates and toggle at idle.
 A pad counts 0.13 ns at the slow corner, and each round pads towards the latest arrival
-before any pad, with a window of 0.25 ns. Every clock net that spans more than 150 um gets
+before any pad, with a window of 0.35 ns. Every clock net that spans more than 150 um gets
 the trunk's double width and spacing on Metal5. At minimum width such nets read up to
 1.1 kohm once routed and carried the latest sinks of rel-06.
 
