@@ -635,12 +635,14 @@ plan is missed, so the block is not signed off. These items are open:
        slew at typical, passes. A second clean run of the same design and flow files
        (rel-11, routed along other paths) read 51, 19 and 11 pins, worst 365 ps, with
        insertion 2.407 to 2.989 ns and skew 0.582 ns at slow. A third (rel-12, one clean
-       run of commit 21eb798) read 41, 5 and 1 pins, worst 239 ps.
+       run of commit 21eb798) read 41, 5 and 1 pins, worst 239 ps. The repeatable tree of
+       commit 0c11a4b (rel-13a) read 56, 25 and 14 pins, worst 299 ps.
    * - clock skew
      - Met on this layout (0.552 ns at slow). rel-12 built another tree from the same files
        and placement, since the tree stage ordered its leaf nets by database handle, and
-       read 0.642 ns at slow against 0.6 ns. The stage now builds them in name order, and that
-       tree has not been routed yet.
+       read 0.642 ns at slow against 0.6 ns. The stage now builds them in name order, and its
+       tree (rel-13a, commit 0c11a4b) reads 0.584 ns at slow with the latest sink at 2.999 ns,
+       so both targets hold there with little to spare.
 
 The slow clock pins cost no timing beyond what the extracted timing above includes, since
 every figure there is read on the routed tree.
