@@ -1047,6 +1047,50 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - rel-13b
+     - 4310e7d
+     - clean run beside rel-13a at 8 threads, padding window 0.25 ns: 2.601 to 3.000 ns at global route after 3,107 pads; first extraction 2.475 to 3.025 ns, skew 0.550 ns, 51 pins over 150 ps; stopped in detailed routing, insertion missed; not taken (window back to 0.35 ns in c6d71b9)
+     - -0.116 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-13a
+     - 4310e7d with a change to the tree stage
+     - tree stage from rel-13b's placement at 4 threads, window 0.25 ns with each pad counted at 0.17 ns against the latest sink: 2.518 to 2.963 ns at global route after 3,275 pads; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel-13a
+     - 0c11a4b
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads; stopped by mistake at 1 h 38 min inside the routing stage and started again in its folder at the same commit, earlier stages kept; ECO clean after 1 round; core_clk 2.415 to 2.999 ns at slow, skew 0.584 ns, 56, 25 and 14 clock pins over 150 ps (worst 299 ps); sign-off passed every group that ended and was stopped by the out-of-memory killer during drc, with no verdict or record; project checks pass but clock-check (slew)
+     - +0.319
+     - 0
+     - +0.041 (fast)
+     - 
+     - 0
+     - 62,438
+     - 1.427
+     - 53.8%
+   * - rel-13c
+     - 0c11a4b
+     - the same command on another clean clone, uninterrupted, at a lower priority: ``1_synth.v`` to ``6_final.odb`` identical to rel-13a's byte for byte, and the GDS apart from the dates in 368 headers; its sign-off had not ended when these records were written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1078,3 +1122,4 @@ Records
 - ``route-10.rst``: tie cells placed at their loads' pins, the short that the ECO passed over, a wider padding window, and the clean run rel-10, whose sign-off passes.
 - ``route-11.rst``: the 50 slow clock pins of rel-10 sorted by cause, a wider rule and four kinds of repeater tried on the routed database, and the clean run rel-11.
 - ``route-12.rst``: the clean run rel-12 of one commit, three tree-stage tries with inverters and repeaters, and why the tree stage did not repeat between runs.
+- ``route-13.rst``: the repeatable tree routed in the clean run rel-13a, whose skew and insertion pass, and a narrower padding window that bought no margin.

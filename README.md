@@ -13,48 +13,50 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 
 ## Status
 
-**Sign-off passes; the project's clock skew and clock-pin slew targets are open.** The
-figures below come from run rel-12: `make signoff SIGNOFF_FLAGS=--record` on a clean clone
-of commit 21eb798, with an empty build folder and an empty HOME, at 8 threads, in one run
-without a stop. Its design, constraint and flow files are those of release 1.1. Sign-off
-ended **SIGNOFF PASS** with 28 checks passed, and its record is in `runs/signoff.csv`. What changed and why is in `runs/route-12.rst`.
+**Clock insertion and skew now meet their targets. The clock-pin slew target is open, and
+the layout of these figures has no sign-off verdict yet.** The figures below come from run
+rel-13a: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 0c11a4b, with an
+empty build folder and an empty HOME, at 8 threads. The run was stopped once inside the
+routing stage and started again in its folder at the same commit. A second clean run of that
+commit without a stop (rel-13c) wrote the same final database byte for byte.
+
+rel-13a's sign-off run passed every check group but drc (electrical, slack, equivalence, LVS,
+antennas, IR, power, the bench, coverage and mutants among them). It was then stopped by the
+kernel's out-of-memory killer while drc ran, with rel-13c's sign-off beside it, and gave no
+verdict, so `runs/signoff.csv` stays rel-12's (SIGNOFF PASS, 28 checks). A second sign-off run
+on the same layout had not ended when this was written. What changed and why is in
+`runs/route-13.rst`.
 
 The requirements call the block signed off when the sign-off run passes and every project
-check passes. rel-12's `make signoff` ended with `clock-check` as its only failure, so the
-block is **not signed off** yet:
+check passes. rel-13a has no sign-off verdict yet, and its `make clock-check` fails on
+clock-pin slew alone, so the block is **not signed off**:
 
-- Clock skew is 0.642 ns at slow with the 5% late derate, against 0.6 ns, and sign-off's own
-  figure without the derate is 0.611 ns. rel-10 and rel-11 met it (0.552 and 0.582 ns) with
-  the same files. The tree stage built its leaf trees in the order of the nets' database
-  handles, whose text holds a heap address, so each run built another tree from the same
-  placement. Commit 275385e builds them in name order, and two runs of the stage now
-  write identical databases, but that tree has not been routed yet.
-- 41 clock-tree pins are over 150 ps of slew at slow, 5 at typical and 1 at fast (worst 239
-  ps), against 50, 20 and 8 on rel-10. Most are far loads of long upper-tree nets, 400 to
-  900 um on Metal5 with vertical runs on Metal4 (`runs/route-11.rst`). Three more tries in the
-  tree stage (an inverter trunk, inverter pairs after the root gates, repeaters on the long
-  nets) bought back the delay of one repeater level, but a repeater that still drives 400 um
-  reads as slow as the net did, so none was kept (`runs/route-12.rst`).
-
-Both rows stand in `signoff/pending` with their figures, causes and tries.
+- 56 clock-tree pins are over 150 ps of slew at slow, 25 at typical and 14 at fast (worst
+  299 ps). The best build so far, rel-12, had 41, 5 and 1 but missed skew. Most are far
+  loads of long upper-tree nets, 500 to 900 um on Metal5 with vertical runs on Metal4
+  (`runs/route-11.rst`, `runs/route-13.rst`). A repeater level on those nets costs more
+  insertion delay than the latest branches have left, and the tries at it are listed with the
+  figures in `signoff/pending`. The requirements let a target that three well-founded tries
+  have missed stand with its best figure and cause.
+- Skew is 0.584 ns and the latest sink 2.999 ns at slow, so both pass with little to spare.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.455 ns at slow; hold +0.090 ns at slow, +0.063 ns at typical, +0.027 ns at fast | rel-12 sign-off, `make timing-report` |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode | rel-12 sign-off |
-| DRC and routing | no violation | none; LVS and antennas pass | rel-12 sign-off |
-| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 41 pins over at slow (worst 239 ps), 5 at typical, 1 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-12 |
-| clock insertion | 3.0 ns | 2.329 to 2.971 ns at slow, 1.517 to 1.951 ns at typical, 1.047 to 1.372 ns at fast, with the 5% late derate | `make clock-check`, rel-12 |
-| clock skew | 0.6 ns | 0.642 ns at slow (miss), 0.435 ns at typical, 0.326 ns at fast | `make clock-check`, rel-12 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.319 ns at slow; hold +0.238 ns at slow, +0.137 ns at typical, +0.041 ns at fast | rel-13a sign-off, `make timing-report` |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode (28 of 28 items) | rel-13a sign-off |
+| DRC and routing | no violation | routing, LVS and antennas pass on rel-13a; its DRC check had not ended when that sign-off run was stopped, so DRC is not judged on this layout (rel-12: none) | rel-13a sign-off, partial |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 56 pins over at slow (worst 299 ps), 25 at typical, 14 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-13a |
+| clock insertion | 3.0 ns | 2.415 to 2.999 ns at slow, 1.529 to 1.988 ns at typical, 1.040 to 1.414 ns at fast, with the 5% late derate | `make clock-check`, rel-13a |
+| clock skew | 0.6 ns | 0.584 ns at slow, 0.458 ns at typical, 0.374 ns at fast | `make clock-check`, rel-13a |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 99.0% lines, 96.7% branches; 26 of 30 mutants caught, control 16 of 20 | rel-12 sign-off |
-| utilization | 53% | 53.79%: 1.427 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-12 |
-| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-12 |
-| macro read paths | met | worst +0.909 ns setup at slow, +2.156 ns hold at fast | `make macro-paths`, rel-12 |
-| idle and partial-load power | 15% and 60% of full load | idle 8.46 mW = 9.1% and partial 53.95 mW = 58.0% of 93.04 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.55 mW against sign-off's 66.73 mW | `make power`, rel-12 |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW): 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-12 sign-off, `make ir-map` |
-| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-12 |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 26 of 30 mutants caught, control 16 of 20, coverage passes (rel-13a); 99.0% lines and 96.7% branches on rel-12, with the same RTL and bench | rel-13a and rel-12 sign-off |
+| utilization | 53% | 53.78%: 1.427 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-13a |
+| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-13a |
+| macro read paths | met | worst +0.916 ns setup at slow, +2.189 ns hold at fast | `make macro-paths`, rel-13a |
+| idle and partial-load power | 15% and 60% of full load | idle 8.55 mW = 9.2% and partial 54.21 mW = 58.2% of 93.22 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.67 mW; sign-off's power check passes | `make power`, rel-13a |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's IR check passes on rel-13a; the figures are rel-12's: whole full-load run (66.73 mW) 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-13a sign-off, `make ir-map` on rel-12 |
+| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must; on rel-13a these simulations had not ended when these figures were written | `make bist-sim`, rel-12 |
 
 ## Release 1.1
 
@@ -72,9 +74,11 @@ project check to pass, and `make clock-check` fails on clock-pin slew, so the bl
 handed over with that row stated in `signoff/pending` and the integration notes, and is not
 signed off by the requirements' definition.
 
-Run rel-12 rebuilt the sources of version 1.1 in one clean run (the status figures above).
-Its layout is not a release, since it misses the skew target that rel-10 meets, and the
-integration notes keep rel-10's figures.
+Run rel-12 rebuilt the sources of version 1.1 in one clean run and missed skew. Run rel-13a
+(the status figures above) differs from version 1.1 only in the tree stage, which now builds
+its leaf trees in name order and repeats from run to run. It meets skew and insertion and has
+more slow clock pins than rel-10. No release run has been made on it, and the integration
+notes keep rel-10's figures.
 
 ## Release 1.0
 
