@@ -1082,7 +1082,18 @@ add 1.805 mm2).
      - 53.8%
    * - rel-13c
      - 0c11a4b
-     - the same command on another clean clone, uninterrupted, at a lower priority: ``1_synth.v`` to ``6_final.odb`` identical to rel-13a's byte for byte, and the GDS apart from the dates in 368 headers; its sign-off had not ended when these records were written
+     - the same command on another clean clone, uninterrupted, at a lower priority: ``1_synth.v`` to ``6_final.odb`` identical to rel-13a's byte for byte, and the GDS apart from the dates in 368 headers; its sign-off was stopped unfinished, once rel-13a's had been stopped by the out-of-memory killer beside it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-18
+     - 444bd53
+     - clean clone, empty HOME, ``.ci/run`` at the lowest priority beside rel-13a's sign-off and rel-13c, 30 min, rc 0
      - 
      - 
      - 
