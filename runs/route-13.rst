@@ -163,18 +163,24 @@ six timing-annotated BIST simulations. The run gave no verdict and wrote no reco
 ``runs/signoff.csv`` stays rel-12's. A sign-off run with ``--record`` on the same layout, in an
 output folder of its own, had not ended when these records were written.
 
-Project checks were run from rel-13a's folder while its sign-off ran. ``timing-report``,
-``design-report`` (53.78%, 98.19% of flops gated), ``macro-paths`` (+0.916 ns setup, +2.189 ns
-hold), ``check-floorplan``, ``scan-sim``, ``reset-x`` and ``power`` (idle 9.2%, partial load
-58.2% of 93.22 mW) pass, and ``clock-check`` fails on clock-pin slew alone. ``bist-sim`` had
-not ended, and ``views``, ``views-check``, ``ir-map`` and the failing cases had not run on
-rel-13a when these records were written.
+Project checks were run from rel-13a's folder while its sign-off ran, and ``make signoff``
+ran them again after it. ``timing-report``, ``design-report`` (53.78%, 98.19% of flops
+gated), ``macro-paths`` (+0.916 ns setup, +2.189 ns hold), ``check-floorplan``, ``scan-sim``,
+``reset-x``, ``power`` (idle 9.2%, partial load 58.2% of 93.22 mW), ``views`` and
+``views-check`` pass, and every failing case failed on its bad input as it must.
+``make ir-map`` read 0.479% VDD and 0.384% VSS on sign-off's whole full-load run, about 0.95%
+and 0.76% scaled to 1.25 times the steady full load (an estimate). ``clock-check`` fails on
+clock-pin slew alone. The three BIST simulations and the stuck-bit case were stopped at their
+5,400 s limit (``vvp ended with 137 after 5462 s``). On rel-12 they took about 75 minutes, and
+here they shared the machine with two sign-off runs, so they have no result on this layout.
+``make signoff`` ended with ``failed: signoff clock-check bist-sim bist-sim-bad``.
 
 What is open
 ============
 
-rel-13a has no sign-off verdict and no record yet, and its DRC is not judged. The sign-off
-run started on its layout is the next thing to read.
+rel-13a has no sign-off verdict and no record yet, its DRC is not judged, and its BIST
+simulations have no result. The sign-off run started on its layout is the next thing to read,
+and the BIST simulations need a run with nothing heavy beside them.
 
 Clock-pin slew stays open, now with 56, 25 and 14 pins at slow, typical and fast against
 rel-12's 41, 5 and 1. Skew and insertion pass with almost nothing to spare, and the per-branch

@@ -1071,7 +1071,7 @@ add 1.805 mm2).
      - 
    * - rel-13a
      - 0c11a4b
-     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads; stopped by mistake at 1 h 38 min inside the routing stage and started again in its folder at the same commit, earlier stages kept; ECO clean after 1 round; core_clk 2.415 to 2.999 ns at slow, skew 0.584 ns, 56, 25 and 14 clock pins over 150 ps (worst 299 ps); sign-off passed every group that ended and was stopped by the out-of-memory killer during drc, with no verdict or record; project checks pass but clock-check (slew)
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads; stopped by mistake at 1 h 38 min inside the routing stage and started again in its folder at the same commit, earlier stages kept; ECO clean after 1 round; core_clk 2.415 to 2.999 ns at slow, skew 0.584 ns, 56, 25 and 14 clock pins over 150 ps (worst 299 ps); sign-off passed every group that ended and was stopped by the out-of-memory killer during drc, with no verdict or record; ``make signoff: failed: signoff clock-check bist-sim bist-sim-bad``, the BIST simulations at their 5,400 s limit on the crowded machine; every other project check passes and every failing case fails as it must
      - +0.319
      - 0
      - +0.041 (fast)

@@ -28,8 +28,8 @@ on the same layout had not ended when this was written. What changed and why is 
 `runs/route-13.rst`.
 
 The requirements call the block signed off when the sign-off run passes and every project
-check passes. rel-13a has no sign-off verdict yet, and its `make clock-check` fails on
-clock-pin slew alone, so the block is **not signed off**:
+check passes. rel-13a has no sign-off verdict yet, its `make clock-check` fails on clock-pin
+slew, and its BIST simulations ran out of time, so the block is **not signed off**:
 
 - 56 clock-tree pins are over 150 ps of slew at slow, 25 at typical and 14 at fast (worst
   299 ps). The best build so far, rel-12, had 41, 5 and 1 but missed skew. Most are far
@@ -55,8 +55,8 @@ clock-pin slew alone, so the block is **not signed off**:
 | gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-13a |
 | macro read paths | met | worst +0.916 ns setup at slow, +2.189 ns hold at fast | `make macro-paths`, rel-13a |
 | idle and partial-load power | 15% and 60% of full load | idle 8.55 mW = 9.2% and partial 54.21 mW = 58.2% of 93.22 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.67 mW; sign-off's power check passes | `make power`, rel-13a |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's IR check passes on rel-13a; the figures are rel-12's: whole full-load run (66.73 mW) 0.470% VDD, 0.391% VSS; scaled linearly to 1.25 times the steady full load of 105.41 mW: 0.93% VDD, 0.77% VSS (an estimate, not a separate IR run); the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-13a sign-off, `make ir-map` on rel-12 |
-| BIST on the final netlist | all 12 macros pass | typical, slow and fast pass with SDF delays from the extraction, and the stuck-bit case `bist-sim-bad` fails on macro 11 alone, as it must; on rel-13a these simulations had not ended when these figures were written | `make bist-sim`, rel-12 |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run: 0.479% VDD, 0.384% VSS; scaled linearly to 1.25 times the steady full load of 105.60 mW against the whole run's 66.67 mW: 0.95% VDD, 0.76% VSS (an estimate, not a separate IR run); sign-off's IR check passes; the maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are release 1.1's | rel-13a sign-off, `make ir-map` |
+| BIST on the final netlist | all 12 macros pass | on rel-13a all three corners and the stuck-bit case stopped at the simulation's 5,400 s limit, beside two sign-off runs on an overloaded machine, so the check fails there without a result; on rel-12 typical, slow and fast pass with SDF delays from the extraction, and `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-13a and rel-12 |
 
 ## Release 1.1
 
