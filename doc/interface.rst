@@ -465,7 +465,7 @@ listed are sent as 0 and ignored on receive.
      - Fields and use
    * - 0x0
      - FILLER
-     - none. Allowed only between frames, ignored by receivers.
+     - none. Allowed only between frames, ignored by receivers between frames.
    * - 0x1
      - SOF
      - [11] TC. Starts a data frame.
@@ -592,15 +592,22 @@ frame as below (arithmetic mod 32).
 
 Framing errors are: a reserved control type, SOF inside a frame, EOF or COF outside a
 frame, COF of the other TC, a data symbol outside a frame, more than 144 payload
-symbols and a payload symbol where COF is due after an inserted control frame. An AFC
-or NAC frame with a bad CRC is a CRC error. After a framing error the receiver discards symbols
-until the next SOF, AFC or NAC control symbol, and symbols discarded this way raise no
-further error. An SOF that is itself the error (SOF inside a frame) starts the next
-frame.
+symbols and a payload symbol where COF is due after an inserted control frame. Any other
+break of the frame order is a framing error too, for example FILLER inside a frame, EOF
+right after SOF, or an AFC or NAC before the first payload symbol. An AFC or NAC frame
+with a bad CRC is a CRC error. A bad CRC in an AFC or NAC frame inserted into a data
+frame does not end that data frame.
+
+After a framing error the receiver discards symbols until the next SOF, AFC or NAC
+control symbol, and symbols discarded this way raise no further error. An SOF, AFC or
+NAC symbol that is itself the error (SOF inside a frame, AFC or NAC before the first
+payload symbol) starts its own frame.
 
 A bad CRC or a framing error always requests a NAC. A sequence error requests one only
 if the receiver has accepted a data frame (good CRC and FSN = *e*, either TC) since its
-last NAC. Frames already in flight behind a lost frame then cost one NAC, not one each.
+last NAC, or has sent no NAC since reset. Frames already in flight behind a lost frame
+then cost one NAC, not one each. NAC requests that arrive before the NAC they ask for has
+been sent are answered by that one NAC.
 
 A received NAC, and a bad CRC or framing error seen by the receiver, make an AFC pending
 on both TCs of that side. A lost start-up AFC, or a lost AFC that only returned credits,
@@ -629,7 +636,9 @@ after the frame in progress.
 
 The replay timer of a TC runs while that TC has unacknowledged frames. It restarts at
 each AFC that acknowledges at least one frame, and when it expires. It expires after
-``REPLAY_TIMEOUT`` cycles.
+``REPLAY_TIMEOUT`` cycles. A frame counts as unacknowledged, for the window and the
+replay timer, from the cycle the transmitter takes it from the frame buffer, which can be
+before it leaves the port.
 
 Credits
 -------
@@ -676,7 +685,8 @@ first and preempts like an urgent AFC.
 At a frame boundary the transmitter picks the first of: NAC, urgent AFC (TC1 before
 TC0), due AFC (TC1 before TC0), a data frame (a replay, then a new TC1 frame, then a new
 TC0 frame), and last a pending AFC (TC1 before TC0), which goes only when no data frame is
-ready.
+ready. A data frame is ready once the transmitter holds its first words, so a pending AFC
+can go ahead of a frame that is still being fetched.
 
 Acknowledgment latency
 ----------------------
@@ -780,12 +790,16 @@ unchanged two ``ring_clk`` cycles after it came in. A packet with this node id a
 command that is neither a request nor a response (0x0, 0x3 to 0x8, 0xB to 0xE) is
 answered with ERROR_RESP.
 
-A response is sent when the output is free. A packet that comes in while a response is
-being sent is held in a three-word buffer and forwarded after the response. Forwarded
-packets keep their order.
+A response is sent when the output is free. The output is free at a packet boundary,
+also between packets that follow each other with no gap. A packet that comes in while a
+response is being sent is held in a three-word buffer and forwarded after the response.
+Forwarded packets keep their order. Packets may follow each other with no gap, and a
+response then waits until idle ring cycles have emptied the three-word buffer.
 
 A word with ``ring_in_valid`` low after word 0 or word 1 breaks the packet. A broken
-request for this node is dropped and gets no response. Words of a broken packet for
+request for this node gets no response. One that would be executed is dropped, and one
+that gets ERROR_RESP leaves the node as an ERROR_RESP broken at the same word, which the
+ring master drops like any broken packet. Words of a broken packet for
 another node that have already been forwarded stay on the ring with the same gap, and
 the node they address drops them.
 
@@ -839,7 +853,7 @@ Registers are 16 bits wide and live in the core clock domain.
      - HOST_RX_CRC_ERRORS
      - RC
      - 0
-     - data frames from the host with a bad CRC
+     - frames (data, AFC or NAC) from the host with a bad CRC
    * - 0x0A
      - HOST_RX_SEQ_ERRORS
      - RC
@@ -904,13 +918,15 @@ Registers are 16 bits wide and live in the core clock domain.
 All other addresses are unmapped. An RC register is a 16-bit event counter that wraps
 from 0xFFFF to 0. A read leaves it unchanged, and any write clears it whatever the data.
 A counter goes up by at most one per cycle, so several events of one kind in one
-received word count once. Unused bits of HOST_PM_MODE, EMU_PM_MODE and PM_STATUS read 0.
+received word count once. A frame or NAC is counted in the TX_FRAMES or NAC_SENT counter
+of its side when the transmitter commits it, which can be before it leaves the port
+while ``*_tx_ready`` is low. Unused bits of HOST_PM_MODE, EMU_PM_MODE and PM_STATUS read 0.
 
 TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction after
-reset is IDCODE, and Capture-IR loads 0001.
+reset is IDCODE, and Capture-IR loads 0101.
 
 .. list-table::
    :header-rows: 1
@@ -924,7 +940,7 @@ reset is IDCODE, and Capture-IR loads 0001.
      - 32 bits, 0x1D1A5003
    * - 1000
      - MBIST_CTRL
-     - 1 bit, the run level. Update-DR sets it to the shifted bit. 0 after TAP reset.
+     - 1 bit, the run level. Capture-DR loads the run level, and Update-DR sets it to the shifted bit. 0 after TAP reset.
    * - 1001
      - MBIST_STATUS
      - 16 bits, loaded at Capture-DR (bits below)
@@ -980,8 +996,11 @@ and on the port of each single-port macro, all 12 macros together. A run starts 
 the core has seen the run level low since the core reset ended. Clearing the run level
 stops a run, which then reads aborted if it was not done. While the run level is high
 and the core has not seen it low since its reset, status reads aborted, so a core reset
-during a run reads aborted until the run level is cleared and set again. Status bits
-stay as they are until the next run starts.
+during a run reads aborted until the run level is cleared and set again. A core reset
+clears MBIST_STATUS to 0, or to aborted if the run level is high. Test-Logic-Reset,
+whether reached through ``tap_trst_n`` or through ``tap_tms``, clears the run level and
+stops a running MBIST, which then reads aborted. Status bits stay as they are until the
+next run starts.
 
 A run overwrites all macros, so it is started with both links idle and all frames
 acknowledged, and the frame and replay buffer contents are lost.
@@ -1047,7 +1066,7 @@ asserted. In ``test_mode`` each synchronized reset follows its pin directly.
      - The ring protocol and the ring end of the handshake return to reset. The core end of the handshake is cleared synchronously through two ``core_clk`` flops, and core registers keep their values. A request handed to the core before the reset is carried out at most once and gets no response.
      - 4 ``ring_clk`` periods (160 ns)
    * - ``tap_trst_n``
-     - The TAP goes to Test-Logic-Reset with IDCODE selected, the run level is cleared and a running MBIST stops (status aborted).
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. As in Test-Logic-Reset reached through ``tap_tms``, the run level is cleared and a running MBIST stops, which then reads aborted.
      - 2 ``tap_tck`` periods (200 ns)
 
 After a reset pin is released, inputs sampled by the first two rising edges of that
@@ -1076,9 +1095,9 @@ either order is correct and the bench accepts both.
    * - counter increment and a ring read of that counter
      - free. The read returns the value before or after the increment, and the event is counted.
    * - write to AFC_TIMEOUT or REPLAY_TIMEOUT while a timer runs
-     - the new value applies to the running timer within a few cycles, exact cycle free. A timer already at or past the new value expires at once.
+     - the new value applies to the running timer within a few cycles, exact cycle free. A timer already at or past the new value expires at once. A held timer does not expire. One at or past a lowered REPLAY_TIMEOUT expires when its hold ends, and a new frame may start in that cycle ahead of the replay.
    * - ring request while the previous request is still executing
-     - the new request gets ERROR_RESP and the earlier one completes normally. The order of the two responses is free, and the tags tell them apart.
+     - a request arriving before the previous response starts gets ERROR_RESP, and the earlier one completes normally. One arriving while that response is being sent may get ERROR_RESP or be executed (free). The order of the two responses is free, and the tags tell them apart.
    * - response ready while a packet is being forwarded
      - the response waits for the output to be free
    * - packet arriving while a response is being sent
@@ -1092,7 +1111,7 @@ either order is correct and the bench accepts both.
    * - ``*_pm_req_done`` with no request raised
      - ignored
    * - NAC request, urgent AFC, due AFC, replay and new frames at one frame boundary
-     - NAC, urgent AFC, due or pending AFC, replay, new TC1 frame, new TC0 frame, TC1 first within each AFC level
+     - NAC, urgent AFC, due AFC, replay, new TC1 frame, new TC0 frame, pending AFC, TC1 first within each AFC level
    * - urgent AFC or NAC request in the middle of a data frame
      - inserted after the current payload symbol, followed by COF
    * - NAC received during a replay
@@ -1102,16 +1121,16 @@ either order is correct and the bench accepts both.
    * - NAC received while a data frame is being sent
      - the frame is finished, then the replay starts
    * - AFC acknowledging a frame that the running replay has not yet resent
-     - free. The frame may be skipped or resent, and a resent one is a duplicate at the peer.
+     - free. A replay runs from its trigger, so a frame acknowledged after the trigger may still be resent, and a resent one is a duplicate at the peer.
    * - received AFC and a new frame start of the same TC in one cycle
      - both take effect. Whether the frame's credits are checked against the granted total before or after the AFC is free.
    * - data frame with a good CRC while sequence NACs are suppressed
      - accepted if its FSN = *e*, which ends the suppression; a sequence error is discarded without a NAC
    * - overflow and sequence error on one frame
      - the sequence verdict applies first, so a frame with FSN other than *e* is never an overflow
-   * - hibernate enter indicated on S while a relay towards S is pending
+   * - hibernate enter indicated on S while a relay towards S is pending, or a relay towards S that begins while S is hibernated
      - the relay waits until S has exited hibernate and the marked frames are acknowledged
    * - NAC or replay timer expiry while a power-mode request is raised
      - the replay waits until done, because the timers are held and no data frame starts
    * - MBIST run level set while the core is in reset
-     - no run. After the reset the status reads aborted until the level is cleared and set again.
+     - no run. After the reset the status reads aborted until the level is cleared and set again. A run level that rises less than 6 ``core_clk`` cycles after the release of ``core_rst_n`` may count as set during the reset.
