@@ -591,12 +591,13 @@ frame as below (arithmetic mod 32).
      - the local transmitter replays (see `Transmitter and replay`_)
 
 Framing errors are: a reserved control type, SOF inside a frame, EOF or COF outside a
-frame, COF of the other TC, a data symbol outside a frame, more than 144 payload
-symbols and a payload symbol where COF is due after an inserted control frame. Any other
-break of the frame order is a framing error too, for example FILLER inside a frame, EOF
-right after SOF, or an AFC or NAC before the first payload symbol. An AFC or NAC frame
-with a bad CRC is a CRC error. A bad CRC in an AFC or NAC frame inserted into a data
-frame does not end that data frame.
+frame, COF of the other TC, a data symbol outside a frame, more than 144 payload symbols
+(the error is at the 145th, so the frame's EOF and CRC are discarded) and a payload
+symbol where COF is due after an inserted control frame. Any other break of the frame
+order is a framing error too, for example FILLER inside a frame, EOF right after SOF, or
+an AFC or NAC before the first payload symbol. An AFC or NAC frame with a bad CRC is a
+CRC error. A bad CRC in an AFC or NAC frame inserted into a data frame does not end that
+data frame.
 
 After a framing error the receiver discards symbols until the next SOF, AFC or NAC
 control symbol, and symbols discarded this way raise no further error. An SOF, AFC or
@@ -629,10 +630,13 @@ TC (``REPLAY_FRAMES`` is a top-level parameter fixed at synthesis).
 
 A replay is started by a NAC received with a good CRC or by the expiry of the replay
 timer of either TC. The frame in progress is finished first. The replay then resends
-all unacknowledged frames, those of TC1 first and then those of TC0, each TC oldest
-first, with the original FSN. New frames follow after the replay. Replays consume no
-credits. A NAC received or a replay timer expiring during a replay restarts the replay
-after the frame in progress.
+every unacknowledged frame that had started before the NAC or the expiry, those of TC1
+first and then those of TC0, each TC oldest first, with the original FSN. Frames that
+the transmitter had taken from the frame buffer but not started follow the replay as new
+frames, TC1 before TC0, with the FSN they were given, and other new frames follow them.
+Replays consume no credits. A NAC received or a replay timer expiring during a replay
+restarts the replay after the frame in progress. One that arrives before any frame has
+started since the replay began or last restarted leaves the replay as it is.
 
 The replay timer of a TC runs while that TC has unacknowledged frames. It restarts at
 each AFC that acknowledges at least one frame, and when it expires. It expires after
@@ -878,7 +882,7 @@ Registers are 16 bits wide and live in the core clock domain.
      - HOST_REPLAYS
      - RC
      - 0
-     - replays started or restarted by the host-side transmitter
+     - replays started or restarted by the host-side transmitter, each counted when it resends its first frame
    * - 0x0F
      - HOST_TX_FRAMES
      - RC
@@ -1108,16 +1112,16 @@ either order is correct and the bench accepts both.
      - kept in the holding register and relayed after the pending one, a later indication overwriting it
    * - indications on both sides in the same cycle
      - two independent relays
-   * - ``*_pm_req_done`` with no request raised
+   * - ``*_pm_req_done`` with no request raised, also one sampled by the edge that raises ``*_pm_req_valid``
      - ignored
    * - NAC request, urgent AFC, due AFC, replay and new frames at one frame boundary
      - NAC, urgent AFC, due AFC, replay, new TC1 frame, new TC0 frame, pending AFC, TC1 first within each AFC level
    * - urgent AFC or NAC request in the middle of a data frame
      - inserted after the current payload symbol, followed by COF
    * - NAC received during a replay
-     - the replay restarts after the frame in progress
+     - the replay restarts after the frame in progress. Before any frame has started since the replay began or last restarted, the replay goes on as it is.
    * - replay timer expiry during a replay
-     - the replay restarts after the frame in progress
+     - the replay restarts after the frame in progress, with the same exception
    * - NAC received while a data frame is being sent
      - the frame is finished, then the replay starts
    * - AFC acknowledging a frame that the running replay has not yet resent
@@ -1129,7 +1133,7 @@ either order is correct and the bench accepts both.
    * - overflow and sequence error on one frame
      - the sequence verdict applies first, so a frame with FSN other than *e* is never an overflow
    * - hibernate enter indicated on S while a relay towards S is pending, or a relay towards S that begins while S is hibernated
-     - the relay waits until S has exited hibernate and the marked frames are acknowledged
+     - the relay waits until S has exited hibernate and the marked frames are acknowledged. An enter sampled by the edge that raises ``S_pm_req_valid`` does not withdraw that request, which ends with its done.
    * - NAC or replay timer expiry while a power-mode request is raised
      - the replay waits until done, because the timers are held and no data frame starts
    * - MBIST run level set while the core is in reset

@@ -1168,6 +1168,28 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - probe-15a
+     - 626eb37
+     - global route on a clean clone at 4 threads, with the ring, receiver and power-mode mends; before repair -1.020 ns; not routed (``runs/rtl-15.rst``)
+     - -0.024
+     - -0.028
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - 53.3%
+   * - probe-15b
+     - c553f6c
+     - global route on a clean clone at 8 threads with all eight link, ring and power-mode mends, 24 min 50 s; placement +0.26 ns, before repair -1.461 ns; not routed (``runs/rtl-15.rst``)
+     - +0.016
+     - 0
+     - +0.03
+     - 0
+     - 
+     - 
+     - 
+     - 53.7%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1201,3 +1223,4 @@ Records
 - ``route-12.rst``: the clean run rel-12 of one commit, three tree-stage tries with inverters and repeaters, and why the tree stage did not repeat between runs.
 - ``route-13.rst``: the repeatable tree routed in the clean run rel-13a, whose skew and insertion pass, and a narrower padding window that bought no margin.
 - ``route-14.rst``: the sign-off run that passes on rel-13a's layout, the resistance of the long clock nets (vias about half of it), and the clock nets routed first.
+- ``rtl-15.rst``: the mended link, ring and power-mode RTL, its bench figures and its timing at global route.
