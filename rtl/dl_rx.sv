@@ -118,6 +118,7 @@ module dl_rx
   control_state_t control_state;
   logic           hunt;
   logic           payload_seen;
+  logic [7:0]     payload_length;
   logic           frame_tc;
   logic [4:0]     eof_fsn;
   logic           eof_odd;
@@ -127,6 +128,7 @@ module dl_rx
   control_state_t control_state_next;
   logic           hunt_next;
   logic           payload_seen_next;
+  logic [7:0]     payload_length_next;
   logic           frame_tc_next;
   logic [4:0]     eof_fsn_next;
   logic           eof_odd_next;
@@ -146,6 +148,43 @@ module dl_rx
   logic           end_odd;
   logic           abort_old;
   logic           start_new;
+  logic [3:0]     payload_full;
+
+  // Payload of the open frame comes in runs of data symbols after the start of a word in
+  // DATA_PAYLOAD, an SOF or a COF, and a word holds at most one such run of the frame continued from
+  // the last word. The control flags thus show which lane would take the 145th payload symbol. The
+  // lane chain sees that lane as a reserved control symbol, a framing error it already handles, so
+  // the chain gets no deeper.
+  always_comb begin
+    logic [3:0] payload_room;
+    logic       run_open;
+    logic       count_open;
+    logic [1:0] data_run;
+    logic [3:0] kind;
+
+    for (int i = 0; i < 4; i++)
+      payload_room[i] = payload_length < 8'(MAX_PAYLOAD_SYMBOLS - i);
+
+    run_open            = data_state == DATA_PAYLOAD && control_state == CONTROL_NONE;
+    count_open          = run_open;
+    data_run            = '0;
+    payload_length_next = payload_length;
+    for (int lane = 0; lane < 4; lane++) begin
+      kind               = in_symbol[16*lane+12 +: 4];
+      payload_full[lane] = run_open && !in_control[lane] && !payload_room[data_run];
+      if (in_control[lane]) begin
+        run_open   = kind == SYM_COF;
+        count_open = kind == SYM_COF || kind == SYM_SOF;
+        data_run   = '0;
+        if (kind == SYM_SOF)
+          payload_length_next = '0;
+      end else begin
+        data_run = data_run + 2'd1;
+        if (count_open)
+          payload_length_next = payload_length_next + 8'd1;
+      end
+    end
+  end
 
   always_comb begin
     logic [15:0] symbol;
@@ -189,7 +228,7 @@ module dl_rx
     for (int lane = 0; lane < 4; lane++) begin
       symbol     = in_symbol[16*lane +: 16];
       kind       = symbol[15:12];
-      is_data    = !in_control[lane];
+      is_data    = !in_control[lane] && !payload_full[lane];
       is_filler  = in_control[lane] && kind == SYM_FILLER;
       is_sof     = in_control[lane] && kind == SYM_SOF;
       is_eof     = in_control[lane] && (kind == SYM_EOF_EVEN || kind == SYM_EOF_ODD);
@@ -322,21 +361,23 @@ module dl_rx
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      data_state    <= DATA_IDLE;
-      control_state <= CONTROL_NONE;
-      hunt          <= 1'b0;
-      payload_seen  <= 1'b0;
-      frame_tc      <= 1'b0;
-      eof_fsn       <= '0;
-      eof_odd       <= 1'b0;
+      data_state     <= DATA_IDLE;
+      control_state  <= CONTROL_NONE;
+      hunt           <= 1'b0;
+      payload_seen   <= 1'b0;
+      payload_length <= '0;
+      frame_tc       <= 1'b0;
+      eof_fsn        <= '0;
+      eof_odd        <= 1'b0;
     end else if (in_valid) begin
-      data_state    <= data_state_next;
-      control_state <= control_state_next;
-      hunt          <= hunt_next;
-      payload_seen  <= payload_seen_next;
-      frame_tc      <= frame_tc_next;
-      eof_fsn       <= eof_fsn_next;
-      eof_odd       <= eof_odd_next;
+      data_state     <= data_state_next;
+      control_state  <= control_state_next;
+      hunt           <= hunt_next;
+      payload_seen   <= payload_seen_next;
+      payload_length <= payload_length_next;
+      frame_tc       <= frame_tc_next;
+      eof_fsn        <= eof_fsn_next;
+      eof_odd        <= eof_odd_next;
     end
 
   // control frame CRC at every lane, over the last two symbols of the previous word and this word
@@ -460,14 +501,12 @@ module dl_rx
   logic [1:0]  pack_fill;
   logic [47:0] pack_buffer;
   logic [7:0]  pack_count;
-  logic        pack_long;
 
   logic        pack_tc_next;
   logic [5:0]  pack_index_next;
   logic [1:0]  pack_fill_next;
   logic [47:0] pack_buffer_next;
   logic [7:0]  pack_count_next;
-  logic        pack_long_next;
 
   logic        write_a_valid;
   logic [5:0]  write_a_index;
@@ -478,9 +517,7 @@ module dl_rx
   logic        write_tc;
   logic        write_new;
   logic [7:0]  frame_count;
-  logic        frame_long;
   logic [7:0]  end_count;
-  logic        end_long;
 
   always_comb begin
     logic [3:0]   payload;
@@ -493,7 +530,6 @@ module dl_rx
     logic [1:0]   fill;
     logic [5:0]   index;
     logic [7:0]   count;
-    logic         long_frame;
     logic [47:0]  buffer;
     logic [111:0] joined;
     logic [2:0]   total;
@@ -501,7 +537,6 @@ module dl_rx
     logic [5:0]   index_after;
     logic         flush;
     logic [63:0]  remainder;
-    logic [8:0]   count_sum;
     logic [47:0]  held_mask;
 
     payload       = lane_payload_done | lane_payload_open;
@@ -518,7 +553,6 @@ module dl_rx
     fill       = owner_new ? 2'd0 : pack_fill;
     index      = owner_new ? 6'd0 : pack_index;
     count      = owner_new ? 8'd0 : pack_count;
-    long_frame = owner_new ? 1'b0 : pack_long;
     held_mask  = {{16{fill == 2'd3}}, {16{fill >= 2'd2}}, {16{fill >= 2'd1}}};
     buffer     = pack_buffer & held_mask;
     write_tc   = owner_new ? lane_new_tc : pack_tc;
@@ -535,21 +569,18 @@ module dl_rx
     flush       = owner_ends && total[1:0] != 2'd0;
     remainder   = full ? {16'd0, joined[111:64]} : joined[63:0];
 
-    count_sum   = {1'b0, count} + {6'd0, payload_count};
-    frame_long  = long_frame || count_sum > 9'(MAX_PAYLOAD_SYMBOLS);
-    frame_count = count_sum[8] ? 8'hFF : count_sum[7:0];
+    frame_count = count + {5'd0, payload_count};
 
     // a full word goes first, the frame's last partial word after it
-    write_a_valid = lane_valid && !frame_long && (full || flush);
+    write_a_valid = lane_valid && (full || flush);
     write_a_index = index;
     write_a_data  = full ? joined[63:0] : remainder;
-    write_b_valid = lane_valid && !frame_long && full && flush;
+    write_b_valid = lane_valid && full && flush;
     write_b_index = index_after;
     write_b_data  = remainder;
     end_count     = frame_count;
-    end_long      = frame_long;
     if (old_flush) begin
-      write_a_valid = lane_valid && !pack_long;
+      write_a_valid = lane_valid;
       write_a_index = pack_index;
       write_a_data  = {16'd0, pack_buffer & {{16{pack_fill == 2'd3}}, {16{pack_fill >= 2'd2}}, 16'hFFFF}};
       write_tc      = pack_tc;
@@ -557,7 +588,6 @@ module dl_rx
     end
     if (owner_new && old_ends) begin
       end_count = pack_count;
-      end_long  = pack_long;
     end
 
     pack_index_next  = index_after;
@@ -565,14 +595,12 @@ module dl_rx
     pack_buffer_next = remainder[47:0];
     pack_tc_next     = owner_new ? lane_new_tc : pack_tc;
     pack_count_next  = frame_count;
-    pack_long_next   = frame_long;
 
     // a frame that has ended or was dropped leaves a fresh context for the next one
     if (owner_ends || (!owner_new && (lane_start_new || lane_abort_old))) begin
       pack_index_next  = '0;
       pack_fill_next   = '0;
       pack_count_next  = '0;
-      pack_long_next   = 1'b0;
       pack_tc_next     = lane_new_tc;
     end
   end
@@ -583,13 +611,11 @@ module dl_rx
       pack_index <= '0;
       pack_fill  <= '0;
       pack_count <= '0;
-      pack_long  <= 1'b0;
     end else if (lane_valid) begin
       pack_tc    <= pack_tc_next;
       pack_index <= pack_index_next;
       pack_fill  <= pack_fill_next;
       pack_count <= pack_count_next;
-      pack_long  <= pack_long_next;
     end
 
   always_ff @(posedge clk)
@@ -662,7 +688,6 @@ module dl_rx
   logic [4:0]  check_end_fsn;
   logic        check_end_odd;
   logic [7:0]  check_end_count;
-  logic        check_end_long;
   logic        check_end_is_new;
   logic [3:0]  check_errors;
   logic [3:0]  check_control_crc_lanes;
@@ -697,7 +722,6 @@ module dl_rx
       check_end_fsn       <= lane_end_fsn;
       check_end_odd       <= lane_end_odd;
       check_end_count     <= end_count;
-      check_end_long      <= end_long;
       check_end_is_new    <= lane_end_is_new;
       check_errors        <= lane_errors | (lane_afc_end & ~lane_afc_ok) | (lane_nac_end & ~lane_nac_ok);
       check_control_crc_lanes <= (lane_afc_end & ~lane_afc_ok) | (lane_nac_end & ~lane_nac_ok);
@@ -750,7 +774,6 @@ module dl_rx
   logic        duplicate;
   logic        sequence_error;
   logic        crc_error;
-  logic        long_error;
   logic [3:0]  slots;
   logic [7:0]  last_symbol;
   logic [3:0]  error_mask;
@@ -789,19 +812,18 @@ module dl_rx
     crc_good         = check_state == CRC_RESIDUE;
     distance         = check_end_fsn - expected_fsn[check_end_tc];
     crc_error        = check_frame_end && !crc_good;
-    long_error       = check_frame_end && crc_good && check_end_long;
     tainted          = (overflow_seen && !check_end_is_new) || blocked;
-    accept           = check_frame_end && crc_good && !check_end_long && distance == 5'd0 && !tainted;
-    verdict_overflow = check_frame_end && crc_good && !check_end_long && distance == 5'd0 && tainted;
-    duplicate        = check_frame_end && crc_good && !check_end_long && distance[4];
-    sequence_error   = check_frame_end && crc_good && !check_end_long && !distance[4] && distance != 5'd0;
+    accept           = check_frame_end && crc_good && distance == 5'd0 && !tainted;
+    verdict_overflow = check_frame_end && crc_good && distance == 5'd0 && tainted;
+    duplicate        = check_frame_end && crc_good && distance[4];
+    sequence_error   = check_frame_end && crc_good && !distance[4] && distance != 5'd0;
     last_symbol      = check_end_count - 8'd1;
     slots            = last_symbol[7:4] + 4'd1;
 
     // A bad CRC or framing error always asks for a NAC. A sequence error asks only while no NAC has
     // gone out since the last accepted frame, to avoid one NAC per frame in flight. A word holds one
     // data frame end at most, so the accept and the sequence error never meet in one word.
-    error_mask   = check_errors | ((crc_error || long_error) ? check_end_lane : 4'd0);
+    error_mask   = check_errors | (crc_error ? check_end_lane : 4'd0);
     accept_mask  = accept ? check_end_lane : 4'd0;
     after_accept = ~(accept_mask | (accept_mask - 4'd1));
     link_error   = check_valid && |error_mask;
@@ -892,7 +914,7 @@ module dl_rx
       ev_frame_ok      <= accept;
       ev_crc_error     <= crc_error || (check_valid && |check_control_crc_lanes);
       ev_seq_error     <= sequence_error;
-      ev_framing_error <= check_valid && (|(check_errors & ~check_control_crc_lanes) || long_error);
+      ev_framing_error <= check_valid && |(check_errors & ~check_control_crc_lanes);
       ev_overflow      <= verdict_overflow;
     end
 
