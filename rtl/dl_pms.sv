@@ -129,6 +129,7 @@ module dl_pms
   logic [SIDES-1:0]         drain_q;
   logic [SIDES-1:0]         request_q;
   logic [SIDES-1:0]         request_next;
+  logic [SIDES-1:0]         raised_q;
 
   for (genvar d = 0; d < SIDES; d++) begin : g_relay
     localparam int TARGET = 1 - d;
@@ -186,8 +187,10 @@ module dl_pms
           end
         end
 
+        // In the first cycle here done_q holds a pulse sampled before pm_req_valid rose. raised_q
+        // masks it, because a done with no request raised is ignored.
         RELAY_REQUEST: begin
-          if (done_q[TARGET]) begin
+          if (done_q[TARGET] && raised_q[d]) begin
             request_next[d] = 1'b0;
             drain_next      = 1'b0;
             state_next      = RELAY_GAP;
@@ -217,6 +220,7 @@ module dl_pms
         settle_count_q[d] <= '0;
         drain_q[d]        <= 1'b0;
         request_q[d]      <= 1'b0;
+        raised_q[d]       <= 1'b0;
       end else begin
         state_q[d]        <= state_next;
         relay_mode_q[d]   <= relay_mode_next;
@@ -225,6 +229,7 @@ module dl_pms
         settle_count_q[d] <= settle_count_next;
         drain_q[d]        <= drain_next;
         request_q[d]      <= request_next[d];
+        raised_q[d]       <= request_q[d];
       end
     end
   end
