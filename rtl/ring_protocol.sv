@@ -154,6 +154,7 @@ module ring_protocol
   logic        answer_error;
   logic [15:0] answer_data;
   logic        start;
+  logic        finish;
 
   ring_handshake u_response_sync (
     .clk     (ring_clk),
@@ -163,11 +164,14 @@ module ring_protocol
     .strobe  (response_strobe)
   );
 
+  // We keep busy and answered set until the last response word has gone, because
+  // the response words are read from the held request and answer, and a request
+  // taken earlier would overwrite them.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       busy     <= 1'b0;
       answered <= 1'b0;
-    end else if (start) begin
+    end else if (finish) begin
       busy     <= 1'b0;
       answered <= 1'b0;
     end else if (execute) begin
@@ -201,6 +205,7 @@ module ring_protocol
                && !(stream_valid && in_index != 2'd0)
                && (!ring_out_valid || out_index == 2'd2);
 
+  assign finish         = sending && send_index == 2'd2;
   assign response_now   = start || sending;
   assign response_index = start ? 2'd0 : send_index;
 
