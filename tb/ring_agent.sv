@@ -88,6 +88,33 @@ module ring_agent (
     send_words(words, taken_edge);
   endtask
 
+  // drives packets with idle cycles ahead of each (0 for back to back), returns the edge of each word 0
+  task automatic send_spaced(ring_packet_t requests[$], int idle[$], output int taken_edges[$]);
+    logic [15:0] words[3];
+    taken_edges.delete();
+    @(posedge ring_clk);
+    foreach (requests[index]) begin
+      repeat (idle[index]) begin
+        #1;
+        in_valid = 0;
+        in_data = '0;
+        @(posedge ring_clk);
+      end
+      taken_edges.push_back(edge_now() + 1);
+      words = '{requests[index].word0, requests[index].word1, requests[index].word2};
+      foreach (words[word]) begin
+        if (trace) $display("%0t ring in  %h", $time + 1, words[word]);
+        #1;
+        in_valid = 1;
+        in_data = words[word];
+        @(posedge ring_clk);
+      end
+    end
+    #1;
+    in_valid = 0;
+    in_data = '0;
+  endtask
+
   // takes the first output packet equal to these words off the queue
   function automatic bit take_packet(logic [15:0] word0, logic [15:0] word1, logic [15:0] word2,
                                      output int edge_index);

@@ -879,6 +879,7 @@ module soissons_dla_tb;
     int replayed;
     int accepted;
     bring_up();
+    check_long_bad_crc();
     ring.write(REG_REPLAY_TIMEOUT, 16'd400);
     host_peer.replay_timeout = 600;
     emu_peer.replay_timeout = 600;
@@ -1365,6 +1366,7 @@ module soissons_dla_tb;
     int sent;
     logic [15:0] value;
     bring_up();
+    check_pm_requests();
     host_peer.afc_timeout = 160;
     emu_peer.afc_timeout = 160;
     feed_min[0] = 1;
@@ -1644,7 +1646,372 @@ module soissons_dla_tb;
     expect_response(tag, RING_ERROR_RESP, REG_SCRATCH, 16'h0000, "core reset during a pending request");
     wait_link_up("after core reset");
     ring.expect_value(REG_SCRATCH, 16'h0000, "SCRATCH after a write cut by a core reset");
+    check_ring_pairs();
     repeat (10) @(posedge ring_clk);
+  endtask
+
+  function automatic string command_name(logic [3:0] command);
+    if (command == RING_READ) return "READ";
+    return "WRITE";
+  endfunction
+
+  // A read and a write of SCRATCH in either order, the second word 0 distance cycles after the first.
+  // The first request meets an idle node. The second gets ERROR_RESP if it would have been forwarded
+  // before the first response starts, is executed if it arrives after that response has left, and may
+  // get either in between. Every response carries its request's tag and address, and the read data or
+  // 0. Returns the first response's latency and the second request's offset from it.
+  task automatic ring_pair(int order, int distance, inout logic [15:0] scratch, inout logic [11:0] serial,
+                           output int latency, output int offset);
+    ring_packet_t request;
+    ring_packet_t requests[$];
+    ring_packet_t responses[2];
+    int idle[$];
+    int taken[$];
+    logic [3:0] tags[2];
+    logic [3:0] commands[2];
+    logic [15:0] data[2];
+    logic [15:0] expected[3];
+    bit found[2];
+    bit executed;
+    string label;
+    latency = -1;
+    offset = 0;
+    for (int index = 0; index < 2; index++) begin
+      tags[index] = ring.next_tag;
+      ring.next_tag++;
+      commands[index] = (index == order) ? RING_READ : RING_WRITE;
+      data[index] = 16'h0000;
+      if (commands[index] == RING_WRITE) begin
+        serial++;
+        data[index] = {4'hC, serial};
+      end
+      request.word0 = {NODE_ID, commands[index], tags[index]};
+      request.word1 = {8'h00, REG_SCRATCH};
+      request.word2 = data[index];
+      requests.push_back(request);
+    end
+    label = $sformatf("%s then %s %0d cycles apart", command_name(commands[0]), command_name(commands[1]), distance);
+    idle = {0, distance - 3};
+    ring.send_spaced(requests, idle, taken);
+    for (int index = 0; index < 2; index++) ring.wait_response(tags[index], 40, found[index], responses[index]);
+    if (found[0]) begin
+      latency = responses[0].edge_index - taken[0];
+      offset = taken[1] - responses[0].edge_index;
+    end
+
+    for (int index = 0; index < 2; index++) begin
+      if (!found[index]) begin
+        fail($sformatf("ring %s: no response to tag %0d", label, tags[index]));
+        continue;
+      end
+      executed = index == 0 || responses[index].word0[7:4] != RING_ERROR_RESP;
+      if (index == 1 && found[0] && executed && offset < -2)
+        fail($sformatf("ring %s: second request executed, its word 0 came %0d cycles before the first response", label,
+                       -offset));
+      if (index == 1 && found[0] && !executed && offset > 2)
+        fail($sformatf("ring %s: ERROR_RESP to the second request, whose word 0 came %0d cycles after the first response",
+                       label, offset));
+      if (!executed)
+        expected[0] = {NODE_ID, RING_ERROR_RESP, tags[index]};
+      else if (commands[index] == RING_READ)
+        expected[0] = {NODE_ID, RING_READ_RESP, tags[index]};
+      else
+        expected[0] = {NODE_ID, RING_WRITE_ACK, tags[index]};
+      expected[1] = {8'h00, REG_SCRATCH};
+      expected[2] = (executed && commands[index] == RING_READ) ? scratch : 16'h0000;
+      if (executed && commands[index] == RING_WRITE) scratch = data[index];
+      if (responses[index].word0 != expected[0] || responses[index].word1 != expected[1] ||
+          responses[index].word2 != expected[2])
+        fail($sformatf("ring %s: response %h %h %h, expected %h %h %h", label, responses[index].word0,
+                       responses[index].word1, responses[index].word2, expected[0], expected[1], expected[2]));
+    end
+    repeat (4) @(posedge ring_clk);
+    #2;
+    if (ring.packets.size() != 0) begin
+      fail($sformatf("ring %s: %0d more packets, first %h %h %h", label, ring.packets.size(), ring.packets[0].word0,
+                     ring.packets[0].word1, ring.packets[0].word2));
+      ring.packets.delete();
+    end
+  endtask
+
+  // Pairs with the second request 3 to 5 cycles behind the first, then pairs with it 2 cycles before to
+  // 4 cycles after the first response. The clock crossing moves a response by a cycle from one request
+  // to the next, so these are aimed with the latency seen last and repeated until each offset from -1
+  // to 3 has come in both orders.
+  task automatic check_ring_pairs();
+    ring_packet_t request;
+    ring_packet_t requests[$];
+    ring_packet_t response;
+    int idle[$];
+    int taken[$];
+    logic [15:0] scratch;
+    logic [11:0] serial;
+    bit covered[2][7];
+    bit found;
+    int latency;
+    int measured;
+    int offset;
+    int attempts;
+    int order;
+    int slot;
+    scratch = 16'h3A5C;
+    serial = 0;
+    ring.write(REG_SCRATCH, scratch);
+    for (int first = 0; first < 2; first++)
+      for (int distance = 3; distance <= 5; distance++) ring_pair(first, distance, scratch, serial, measured, offset);
+
+    // latency of a lone read
+    request.word0 = {NODE_ID, RING_READ, ring.next_tag};
+    request.word1 = {8'h00, REG_SCRATCH};
+    request.word2 = 16'h0000;
+    requests.push_back(request);
+    idle = {0};
+    ring.send_spaced(requests, idle, taken);
+    ring.wait_response(ring.next_tag, 40, found, response);
+    ring.next_tag++;
+    latency = found ? response.edge_index - taken[0] : 9;
+    if (!found) fail("ring: no response to a lone read");
+    else if (response.word0[7:4] != RING_READ_RESP || response.word1 != {8'h00, REG_SCRATCH} ||
+             response.word2 != scratch)
+      fail($sformatf("ring: lone read of SCRATCH answered %h %h %h", response.word0, response.word1, response.word2));
+
+    for (int first = 0; first < 2; first++)
+      for (int index = 0; index < 7; index++) covered[first][index] = 0;
+    for (attempts = 0; attempts < 40; attempts++) begin
+      order = -1;
+      for (int first = 0; first < 2; first++)
+        for (int index = 0; index < 7; index++)
+          if (!covered[first][index] && order < 0) begin
+            order = first;
+            slot = index;
+          end
+      if (order < 0) break;
+      if (latency + slot - 2 < 3) begin
+        covered[order][slot] = 1;
+        continue;
+      end
+      ring_pair(order, latency + slot - 2, scratch, serial, measured, offset);
+      if (measured > 0 && offset >= -1) latency = measured;
+      if (measured > 0 && offset >= -2 && offset <= 4) covered[order][offset + 2] = 1;
+      // a response may wait behind an ERROR_RESP, so an offset of -2 is tried once
+      if (slot == 0) covered[order][0] = 1;
+    end
+    for (int first = 0; first < 2; first++)
+      for (int index = 1; index < 6; index++)
+        if (!covered[first][index])
+          fail($sformatf("ring pairs: in %0d pairs, none %s first with the second request %0d cycles from the first response",
+                         attempts, command_name(first ? RING_WRITE : RING_READ), index - 2));
+    ring.expect_value(REG_SCRATCH, scratch, "SCRATCH after request pairs");
+  endtask
+
+  // Frames of 145 to 200 payload symbols with a bad CRC, from both peers at once, each followed by a
+  // good frame. Each is one framing error and no CRC error, since the receiver discards the rest of the
+  // frame without a further error, and each gets a NAC.
+  task automatic check_long_bad_crc();
+    int lengths[$];
+    logic [15:0] crc_count[2];
+    logic [15:0] framing_count[2];
+    logic [15:0] value;
+    int nacs[2];
+    string label;
+    lengths = {145, 171, 200};
+    foreach (lengths[index]) begin
+      for (int side = 0; side < 2; side++) begin
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), crc_count[side]);
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_FRAMING_ERRORS), framing_count[side]);
+      end
+      nacs[0] = host_peer.nac_received;
+      nacs[1] = emu_peer.nac_received;
+      host_peer.long_frame_symbols = lengths[index];
+      emu_peer.long_frame_symbols = lengths[index];
+      host_peer.framing_inject.push_back(host_peer.FRAMING_LONG_BAD_CRC);
+      emu_peer.framing_inject.push_back(emu_peer.FRAMING_LONG_BAD_CRC);
+      queue_frames(0, 1, 2, 1, 100);
+      queue_frames(1, 1, 2, 1, 100);
+      label = $sformatf("frame of %0d payload symbols with a bad CRC", lengths[index]);
+      drain(3000, label);
+      for (int side = 0; side < 2; side++) begin
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), value);
+        if (value != crc_count[side])
+          fail($sformatf("%s: %s_RX_CRC_ERRORS went up by %0d, expected 0", label, side_name(side),
+                         16'(value - crc_count[side])));
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_FRAMING_ERRORS), value);
+        if (value != 16'(framing_count[side] + 1))
+          fail($sformatf("%s: %s_RX_FRAMING_ERRORS went up by %0d, expected 1", label, side_name(side),
+                         16'(value - framing_count[side])));
+      end
+      if (host_peer.nac_received == nacs[0]) fail($sformatf("%s: no NAC to the host", label));
+      if (emu_peer.nac_received == nacs[1]) fail($sformatf("%s: no NAC to the emulator", label));
+    end
+  endtask
+
+  // power-mode ports and peers by side
+  function automatic logic pm_valid(int side);
+    return side ? emu_pm_req_valid : host_pm_req_valid;
+  endfunction
+
+  function automatic void drive_pm_done(int side, bit value);
+    if (side == 0) host_pm_req_done = value;
+    else emu_pm_req_done = value;
+  endfunction
+
+  function automatic void set_withhold(int side, bit hold);
+    if (side == 0) host_peer.withhold_afc = hold;
+    else emu_peer.withhold_afc = hold;
+  endfunction
+
+  function automatic void set_tx_pause(int side, bit pause);
+    if (side == 0) host_peer.tx_pause = pause;
+    else emu_peer.tx_pause = pause;
+  endfunction
+
+  function automatic int afcs_sent(int side);
+    return side ? emu_peer.afc_sent : host_peer.afc_sent;
+  endfunction
+
+  function automatic int accepted_total(int side, int tc);
+    return side ? emu_peer.rx_accepted_total[tc] : host_peer.rx_accepted_total[tc];
+  endfunction
+
+  // A frame from the other side reaches this side's peer, which holds back its acknowledgment.
+  task automatic hold_frame_ack(int side, string label);
+    int accepted;
+    int waited;
+    set_withhold(side, 1);
+    accepted = accepted_total(side, 0);
+    queue_on(1 - side, new_frame(0, 100));
+    waited = 0;
+    while (accepted_total(side, 0) == accepted && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 300) fail($sformatf("%s: frame did not reach the %s peer", label, side_name(side)));
+  endtask
+
+  // Done pulses every other cycle while a relay towards the side is pending, in both phases, so that
+  // one comes in the cycle that ends with the edge raising pm_req_valid. They are all ignored, and the
+  // request stays raised until the done that follows it. The relay goes at once, or waits for an
+  // acknowledgment that the side's peer gives after 40 cycles.
+  task automatic check_early_done(int side);
+    int count;
+    int cycles;
+    int high;
+    int hits;
+    bit pulse;
+    bit raised;
+    bit behind;
+    logic [7:0] mode;
+    string label;
+    hits = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      behind = trial >= 2;
+      mode = 8'(8'h30 + 4 * side + trial);
+      label = $sformatf("relay %h to the %s side with done pulses in phase %0d", mode, side_name(side), trial % 2);
+      if (behind) label = {label, " behind a frame"};
+      if (behind) hold_frame_ack(side, label);
+      count = pm_request_mode[side].size();
+      pm_indicate(1 - side, mode);
+      cycles = 0;
+      pulse = 0;
+      raised = 0;
+      while (!raised && cycles < 400) begin
+        @(posedge core_clk);
+        #2;
+        if (pm_valid(side) === 1'b1) begin
+          raised = 1;
+        end else begin
+          cycles++;
+          if (behind && cycles == 40) set_withhold(side, 0);
+          pulse = cycles % 2 == trial % 2;
+          drive_pm_done(side, pulse);
+        end
+      end
+      drive_pm_done(side, 0);
+      set_withhold(side, 0);
+      if (!raised) begin
+        fail($sformatf("%s: no request", label));
+      end else begin
+        hits += pulse;
+        high = 0;
+        while (pm_valid(side) === 1'b1 && high < pm_done_delay + 10) begin
+          @(posedge core_clk);
+          #2;
+          high++;
+        end
+        if (high < pm_done_delay)
+          fail($sformatf("%s: pm_req_valid fell %0d cycles after it rose, with no done while it was high", label,
+                         high));
+        if (pm_request_mode[side].size() != count + 1 || pm_request_mode[side][count] != mode)
+          fail($sformatf("%s: %0d requests, the first for mode %h", label, pm_request_mode[side].size() - count,
+                         pm_request_mode[side].size() > count ? pm_request_mode[side][count] : 0));
+      end
+      wait_cycles(20);
+    end
+    if (hits == 0) fail($sformatf("%s side: no done pulse met the edge that raised pm_req_valid", side_name(side)));
+  endtask
+
+  // A relay towards a hibernated side waits for the side's hibernate exit. The enter comes while the
+  // relay waits for the acknowledgment of a marked frame, just after the peer sent it, or before the
+  // relay begins.
+  task automatic check_relay_to_hibernated(int side);
+    int count;
+    int afcs;
+    int waited;
+    int enter_edge;
+    int exit_edge;
+    logic [7:0] mode;
+    string label;
+    for (int order = 0; order < 2; order++) begin
+      mode = 8'(8'h2A + 2 * side + order);
+      label = $sformatf("relay %h to the %s side, hibernate enter ", mode, side_name(side));
+      if (order == 0) label = {label, "while it waits for an acknowledgment"};
+      else label = {label, "before the relay begins"};
+      count = pm_request_mode[side].size();
+      if (order == 0) begin
+        hold_frame_ack(side, label);
+        pm_indicate(1 - side, mode);
+        wait_cycles(40);
+        afcs = afcs_sent(side);
+        set_withhold(side, 0);
+        waited = 0;
+        while (afcs_sent(side) == afcs && waited < 50) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        pm_indicate(side, 8'(8'h40 + side));
+        enter_edge = core_edges;
+      end else begin
+        pm_indicate(side, 8'(8'h44 + side));
+        enter_edge = core_edges;
+        wait_cycles(60);
+        pm_indicate(1 - side, mode);
+      end
+      set_tx_pause(side, 1);
+      wait_cycles(120);
+      ring.expect_value(REG_PM_STATUS, 16'((1 << side) | (side ? 4 : 8)), $sformatf("PM_STATUS, %s", label));
+      pm_indicate(side, 8'(8'h80 + side));
+      exit_edge = core_edges;
+      set_tx_pause(side, 0);
+      wait_pm_request(side, count + 1, 400, label);
+      for (int index = count; index < pm_request_mode[side].size(); index++)
+        if (pm_request_edge[side][index] > enter_edge + 2 && pm_request_edge[side][index] <= exit_edge + 1)
+          fail($sformatf("%s: pm_req_valid rose %0d cycles after the hibernate enter, %0d cycles before the exit",
+                         label, pm_request_edge[side][index] - 1 - enter_edge,
+                         exit_edge + 1 - pm_request_edge[side][index]));
+      if (pm_request_mode[side].size() > count && pm_request_mode[side][count] != mode)
+        fail($sformatf("%s: mode %h relayed", label, pm_request_mode[side][count]));
+      wait_cycles(pm_done_delay + 20);
+    end
+  endtask
+
+  task automatic check_pm_requests();
+    note("done pulses while a relay is pending");
+    check_early_done(0);
+    check_early_done(1);
+    note("relays towards a hibernated side");
+    check_relay_to_hibernated(0);
+    check_relay_to_hibernated(1);
+    drain(2000, "relays towards a hibernated side");
   endtask
 
   // a read right after a reset: the right value, an error response, or no answer while the ring side is in reset

@@ -30,6 +30,7 @@ module unipro_peer #(
   localparam int FRAMING_BAD_AFC_CRC    = 9;
   localparam int FRAMING_BAD_NAC_CRC    = 10;
   localparam int FRAMING_UNKNOWN_INSIDE = 11;
+  localparam int FRAMING_LONG_BAD_CRC   = 12;
 
   // a NAC reaches the far transmitter's decision within this many cycles
   localparam int REPLAY_GRACE = 12;
@@ -73,6 +74,7 @@ module unipro_peer #(
   int tx_corrupt_percent = 0;
   int drop_next[2]       = '{0, 0};
   int framing_inject[$];
+  int long_frame_symbols = MAX_PAYLOAD_SYMBOLS + 1;
   placed_afc_t afc_inject[$];
   bit force_nac          = 0;
   int afc_lose_count     = 0;
@@ -938,6 +940,7 @@ module unipro_peer #(
     dla_symbol_queue_t symbols;
     dla_symbol_queue_t afc;
     int last;
+    int length;
     int tc;
     int fsn;
     tc = random.range(0, 1);
@@ -969,10 +972,17 @@ module unipro_peer #(
       default: begin
         // a data frame with the next FSN, broken so that it is never accepted
         symbols.push_back(sof_symbol(tc));
-        repeat (kind == FRAMING_TOO_LONG ? MAX_PAYLOAD_SYMBOLS + 1 : 6) symbols.push_back(data_symbol(16'(random.next())));
+        if (kind == FRAMING_TOO_LONG) length = MAX_PAYLOAD_SYMBOLS + 1;
+        else if (kind == FRAMING_LONG_BAD_CRC) length = long_frame_symbols;
+        else length = 6;
+        repeat (length) symbols.push_back(data_symbol(16'(random.next())));
         symbols.push_back(eof_symbol(0, fsn));
         symbols.push_back(data_symbol(crc16_symbols(symbols)));
         case (kind)
+          FRAMING_LONG_BAD_CRC: begin
+            last = symbols.size() - 1;
+            symbols[last] = symbols[last] ^ 17'h0_0001;
+          end
           FRAMING_SOF_INSIDE: begin
             // the restarted frame carries a bad CRC, so either reading discards it
             last = symbols.size() - 1;
