@@ -93,6 +93,7 @@ module dl_tx #(
   logic [1:0] scan_pop;
   logic [1:0] scan_busy;
   logic [1:0] scan_lookup;
+  logic [1:0] scan_pending;
 
   // replay tables
   logic [4:0] table_next_fsn [2];
@@ -147,7 +148,9 @@ module dl_tx #(
   logic       replay_restart;
   logic       replay_go;
   logic       replay_tc;
+  logic [1:0] drain_ok;
   logic [1:0] new_ok;
+  logic       tc1_coming;
   logic       new_go;
   logic       new_tc;
   logic [4:0] credits_needed [2];
@@ -200,6 +203,7 @@ module dl_tx #(
     .frame_words        (scan_words[0]),
     .frame_last_symbols (scan_last_symbols[0]),
     .frame_odd          (scan_odd[0]),
+    .pending            (scan_pending[0]),
     .lookup             (scan_lookup[0]),
     .busy               (scan_busy[0])
   );
@@ -216,6 +220,7 @@ module dl_tx #(
     .frame_words        (scan_words[1]),
     .frame_last_symbols (scan_last_symbols[1]),
     .frame_odd          (scan_odd[1]),
+    .pending            (scan_pending[1]),
     .lookup             (scan_lookup[1]),
     .busy               (scan_busy[1])
   );
@@ -304,11 +309,16 @@ module dl_tx #(
 
   always_comb begin
     for (int tc = 0; tc < 2; tc++) begin
-      new_ok[tc] = scan_valid[tc] && credit_ok[tc] && !table_full[tc] && (!pm_drain_q || marked[tc] != 8'd0);
+      drain_ok[tc] = !pm_drain_q || (marked[tc] != 8'd0);
+      new_ok[tc]   = scan_valid[tc] && credit_ok[tc] && !table_full[tc] && drain_ok[tc];
     end
   end
 
-  assign new_go = start_ok && !replay_pending && !(replay_active && table_replay_left != 2'b00) && (new_ok != 2'b00);
+  // A TC0 frame waits while a committed TC1 frame is still being scanned and could go.
+  assign tc1_coming = scan_pending[1] && !scan_valid[1] && !table_full[1] && drain_ok[1];
+
+  assign new_go = start_ok && !replay_pending && !(replay_active && table_replay_left != 2'b00) &&
+                  (new_ok[1] || (new_ok[0] && !tc1_coming));
   assign new_tc = new_ok[1];
 
   assign scan_pop[0]    = new_go && !new_tc;

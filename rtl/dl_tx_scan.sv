@@ -4,7 +4,9 @@
 // buffer read, and queue the size of every complete frame so that the scheduler knows it
 // before the SOF goes out. The store answers one cycle after the slot is issued, so the
 // slot issued while the last entry of the last committed frame is in flight is speculative
-// and is dropped and issued again once the next frame is committed.
+// and is dropped and issued again once the next frame is committed. The queue is kept as
+// full as the slots in flight allow, and pending tells the scheduler that a committed frame
+// is still being scanned while the queue is empty.
 module dl_tx_scan (
   input  logic       clk,
   input  logic       rst_n,
@@ -20,9 +22,12 @@ module dl_tx_scan (
   output logic [1:0] frame_last_symbols,
   output logic       frame_odd,
 
+  output logic       pending,
   output logic       lookup,
   output logic       busy
 );
+
+  localparam int QUEUE_DEPTH = 4;
 
   logic [7:0] unscanned;
   logic [6:0] next_slot;
@@ -46,8 +51,8 @@ module dl_tx_scan (
   assign last_frame  = arrival_end && (unscanned == 8'd1);
   assign kill        = last_frame && issue_valid;
 
-  // two entries may still land after this issue
-  assign queue_room = (queue_count <= 3'd1);
+  // every slot in flight may still end a frame
+  assign queue_room = ({1'b0, queue_count} + 4'(issue_valid) + 4'(arrival_valid)) < 4'(QUEUE_DEPTH);
   assign issue      = (unscanned != 8'd0) && !last_frame && queue_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,7 +92,7 @@ module dl_tx_scan (
 
   dl_tx_fifo #(
     .WIDTH (13),
-    .DEPTH (4)
+    .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -106,7 +111,8 @@ module dl_tx_scan (
   assign frame_odd          = queue_head[0];
 
   // the store answers the slot issued last cycle at the end of this one
-  assign lookup = issue_valid;
-  assign busy   = (unscanned != 8'd0) || issue_valid || arrival_valid || frame_valid;
+  assign lookup  = issue_valid;
+  assign pending = (unscanned != 8'd0);
+  assign busy    = (unscanned != 8'd0) || issue_valid || arrival_valid || frame_valid;
 
 endmodule
