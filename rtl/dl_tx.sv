@@ -5,9 +5,10 @@
 // number there, and reads its payload words from the frame buffer or the replay buffer into
 // a prefetch FIFO. New frames are copied into the replay buffer on the way. The framer then
 // wraps the words into frames, inserts AFC and NAC frames and packs the symbols into words.
-// A NAC or a replay timer expiry turns every prefetched frame not yet started into a stale
-// one. Stale frames are dropped from the FIFOs and the replay, which is fetched behind them,
-// sends every unacknowledged frame, the dropped new frames included, in replay order.
+// A NAC or a replay timer expiry cuts every prefetched frame not yet started out of the
+// FIFOs and sends the walks of both replay tables back to their heads. The frames the framer
+// had started are then resent, TC1 first, and the cut new frames follow as new frames from
+// the replay buffer.
 //
 // The framer runs on clk and the frame path in front of it on clk_fetch, from two root gates, so
 // that a side which only sends acknowledgments keeps its frame path stopped.
@@ -102,29 +103,37 @@ module dl_tx #(
   logic [1:0] table_empty;
   logic [1:0] table_alloc;
   logic [7:0] table_alloc_symbols [2];
-  logic [1:0] table_replay_step;
-  logic [1:0] table_replay_left;
-  logic [4:0] table_replay_fsn [2];
-  logic [7:0] table_replay_symbols [2];
-  logic [1:0] table_replay_odd;
-  logic [8:0] table_replay_base [2];
-  logic       replay_load;
+  logic [1:0] table_start;
+  logic [1:0] table_walk_step;
+  logic [1:0] table_walk_replay;
+  logic [1:0] table_walk_unsent;
+  logic [1:0] table_walk_last;
+  logic [4:0] table_walk_fsn [2];
+  logic [7:0] table_walk_symbols [2];
+  logic [1:0] table_walk_odd;
+  logic [8:0] table_walk_base [2];
+  logic [1:0] table_sent_any;
 
   // fetch state
   logic       fetch_active;
   logic       fetch_tc;
-  logic       fetch_replay;
+  logic       fetch_from_rb;
+  logic       fetch_has_fb;
+  logic [5:0] fetch_rb_left;
   logic [5:0] fetch_words_left;
   logic [1:0] fetch_last_symbols;
   logic [8:0] fetch_rb_addr;
   logic [8:0] read_pointer [2];
-  logic       replay_pending;
-  logic       replay_active;
+
+  // a new frame whose frame buffer read was cut off, with the words still to read there
+  logic [1:0] partial_valid;
+  logic [5:0] partial_left [2];
 
   // read pipeline, stage 3 holds the word arriving from the buffers
   logic       stage_valid [1:3];
+  logic       stage_kept [1:3];
   logic       stage_tc [1:3];
-  logic       stage_replay [1:3];
+  logic       stage_from_rb [1:3];
   logic [8:0] stage_rb_addr [1:3];
   logic [1:0] stage_symbols [1:3];
 
@@ -145,23 +154,28 @@ module dl_tx #(
   logic       issue;
   logic       last_issue;
   logic       start_ok;
-  logic       replay_restart;
+  logic       replay_any;
   logic       replay_go;
   logic       replay_tc;
   logic [1:0] drain_ok;
+  logic [1:0] scan_ok;
   logic [1:0] new_ok;
   logic       tc1_coming;
   logic       new_go;
   logic       new_tc;
+  logic       use_walk;
+  logic       walk_go;
+  logic       walk_tc;
   logic [4:0] credits_needed [2];
   logic [1:0] credit_ok;
   logic       start_tc;
   logic [5:0] start_words;
+  logic [5:0] start_fb_words;
   logic [1:0] start_last_symbols;
   logic       start_odd;
   logic [4:0] start_fsn;
   logic [8:0] start_rb_addr;
-  logic [7:0] replay_symbols;
+  logic [7:0] walk_symbols;
 
   logic [63:0] arriving_word;
   logic [63:0] aligned_word;
@@ -180,15 +194,16 @@ module dl_tx #(
   logic        framer_busy;
   logic        framer_ev_tx_frame;
 
-  // prefetched frames overtaken by a replay request
+  // replay request and the cut of the prefetched frames
   logic        replay_request;
-  logic [3:0]  stale_count;
-  logic [3:0]  stale_next;
-  logic        desc_stale;
-  logic [5:0]  drop_words;
-  logic        drop_word;
-  logic        drop_last;
-  logic        ev_drop_new;
+  logic        replay_effective;
+  logic        restart;
+  logic        cut;
+  logic [5:0]  frame_words_left;
+  logic        word_push;
+  logic [4:0]  queued_words;
+  logic [3:0]  kept_words;
+  logic [5:0]  pass_words;
 
   // boundary scan
   dl_tx_scan u_scan_tc0 (
@@ -239,14 +254,18 @@ module dl_tx #(
     .full           (table_full[0]),
     .ack_valid      (peer_ack_valid[0]),
     .ack_fsn        (peer_ack_fsn_tc0),
-    .replay_load    (replay_load),
-    .replay_step    (table_replay_step[0]),
-    .replay_left    (table_replay_left[0]),
-    .replay_fsn     (table_replay_fsn[0]),
-    .replay_symbols (table_replay_symbols[0]),
-    .replay_odd     (table_replay_odd[0]),
-    .replay_base    (table_replay_base[0]),
+    .start          (table_start[0]),
+    .rewind         (restart),
+    .walk_step      (table_walk_step[0]),
+    .walk_replay    (table_walk_replay[0]),
+    .walk_unsent    (table_walk_unsent[0]),
+    .walk_last      (table_walk_last[0]),
+    .walk_fsn       (table_walk_fsn[0]),
+    .walk_symbols   (table_walk_symbols[0]),
+    .walk_odd       (table_walk_odd[0]),
+    .walk_base      (table_walk_base[0]),
     .outstanding    (outstanding[0]),
+    .sent_any       (table_sent_any[0]),
     .empty          (table_empty[0])
   );
 
@@ -263,39 +282,42 @@ module dl_tx #(
     .full           (table_full[1]),
     .ack_valid      (peer_ack_valid[1]),
     .ack_fsn        (peer_ack_fsn_tc1),
-    .replay_load    (replay_load),
-    .replay_step    (table_replay_step[1]),
-    .replay_left    (table_replay_left[1]),
-    .replay_fsn     (table_replay_fsn[1]),
-    .replay_symbols (table_replay_symbols[1]),
-    .replay_odd     (table_replay_odd[1]),
-    .replay_base    (table_replay_base[1]),
+    .start          (table_start[1]),
+    .rewind         (restart),
+    .walk_step      (table_walk_step[1]),
+    .walk_replay    (table_walk_replay[1]),
+    .walk_unsent    (table_walk_unsent[1]),
+    .walk_last      (table_walk_last[1]),
+    .walk_fsn       (table_walk_fsn[1]),
+    .walk_symbols   (table_walk_symbols[1]),
+    .walk_odd       (table_walk_odd[1]),
+    .walk_base      (table_walk_base[1]),
     .outstanding    (outstanding[1]),
+    .sent_any       (table_sent_any[1]),
     .empty          (table_empty[1])
   );
 
   // read issue for the current frame
   assign word_room   = ({1'b0, word_count} + 5'(stage_valid[1]) + 5'(stage_valid[2]) + 5'(stage_valid[3])) <
                        5'(WORD_FIFO_DEPTH);
-  // A replay read waits for every new word of its class still in flight to be written,
-  // because the replay may start with a frame whose words are still arriving.
+  // A replay buffer read waits for every new word of its class still in flight to be written,
+  // because the frame it reads may be one whose words are still arriving.
   always_comb begin
     rb_conflict = 1'b0;
     for (int s = 1; s <= 3; s++) begin
-      if (fetch_replay && stage_valid[s] && !stage_replay[s] && (stage_tc[s] == fetch_tc)) begin
+      if (fetch_from_rb && stage_valid[s] && !stage_from_rb[s] && (stage_tc[s] == fetch_tc)) begin
         rb_conflict = 1'b1;
       end
     end
   end
-  assign issue       = fetch_active && word_room && !rb_conflict;
+  assign issue       = fetch_active && word_room && !rb_conflict && !cut;
   assign last_issue  = issue && (fetch_words_left == 6'd1);
 
   // next frame choice
-  assign start_ok       = (!fetch_active || last_issue) && (desc_count < 4'(DESC_FIFO_DEPTH)) && !link_hibernated;
-  assign replay_restart = start_ok && replay_pending;
-  assign replay_load    = replay_restart;
-  assign replay_go      = start_ok && !replay_pending && replay_active && (table_replay_left != 2'b00);
-  assign replay_tc      = table_replay_left[1];
+  assign start_ok   = (!fetch_active || last_issue) && (desc_count < 4'(DESC_FIFO_DEPTH)) && !link_hibernated && !restart;
+  assign replay_any = (table_walk_replay != 2'b00);
+  assign replay_go  = start_ok && replay_any;
+  assign replay_tc  = table_walk_replay[1];
 
   // the ACT sees last cycle's frame_start only from the next cycle on
   always_comb begin
@@ -307,25 +329,30 @@ module dl_tx #(
   assign credit_ok[0] = (credit_avail_tc0 >= {7'd0, credits_needed[0]});
   assign credit_ok[1] = (credit_avail_tc1 >= {7'd0, credits_needed[1]});
 
+  // A new frame of a class is a cut one from the replay buffer while the table has one, else
+  // the next one in the frame buffer.
   always_comb begin
     for (int tc = 0; tc < 2; tc++) begin
       drain_ok[tc] = !pm_drain_q || (marked[tc] != 8'd0);
-      new_ok[tc]   = scan_valid[tc] && credit_ok[tc] && !table_full[tc] && drain_ok[tc];
+      scan_ok[tc]  = scan_valid[tc] && credit_ok[tc] && !table_full[tc] && drain_ok[tc];
+      new_ok[tc]   = table_walk_unsent[tc] || scan_ok[tc];
     end
   end
 
   // A TC0 frame waits while a committed TC1 frame is still being scanned and could go.
   assign tc1_coming = scan_pending[1] && !scan_valid[1] && !table_full[1] && drain_ok[1];
 
-  assign new_go = start_ok && !replay_pending && !(replay_active && table_replay_left != 2'b00) &&
-                  (new_ok[1] || (new_ok[0] && !tc1_coming));
-  assign new_tc = new_ok[1];
+  assign new_go   = start_ok && !replay_any && (new_ok[1] || (new_ok[0] && !tc1_coming));
+  assign new_tc   = new_ok[1];
+  assign use_walk = replay_any || table_walk_unsent[new_tc];
+  assign walk_go  = replay_go || (new_go && table_walk_unsent[new_tc]);
+  assign walk_tc  = replay_any ? replay_tc : new_tc;
 
-  assign scan_pop[0]    = new_go && !new_tc;
-  assign scan_pop[1]    = new_go && new_tc;
-  assign table_alloc    = scan_pop;
-  assign table_replay_step[0] = replay_go && !replay_tc;
-  assign table_replay_step[1] = replay_go && replay_tc;
+  assign scan_pop[0] = new_go && !new_tc && !table_walk_unsent[0];
+  assign scan_pop[1] = new_go && new_tc && !table_walk_unsent[1];
+  assign table_alloc = scan_pop;
+  assign table_walk_step[0] = walk_go && !walk_tc;
+  assign table_walk_step[1] = walk_go && walk_tc;
 
   always_comb begin
     for (int tc = 0; tc < 2; tc++) begin
@@ -333,21 +360,25 @@ module dl_tx #(
     end
   end
 
-  assign replay_symbols = table_replay_symbols[replay_tc];
+  assign walk_symbols = table_walk_symbols[walk_tc];
 
+  // A cut new frame from the table resumes its frame buffer read if that was cut off. A replay
+  // never does, because its frame may have ended its read in this cycle.
   always_comb begin
-    if (replay_go) begin
-      start_words        = 6'((replay_symbols + 8'd3) >> 2);
-      start_last_symbols = replay_symbols[1:0] - 2'd1;
-      start_odd          = table_replay_odd[replay_tc];
-      start_fsn          = table_replay_fsn[replay_tc];
-      start_rb_addr      = table_replay_base[replay_tc];
+    if (use_walk) begin
+      start_words        = 6'((walk_symbols + 8'd3) >> 2);
+      start_last_symbols = walk_symbols[1:0] - 2'd1;
+      start_odd          = table_walk_odd[walk_tc];
+      start_fsn          = table_walk_fsn[walk_tc];
+      start_rb_addr      = table_walk_base[walk_tc];
+      start_fb_words     = (!replay_any && table_walk_last[walk_tc] && partial_valid[walk_tc]) ? partial_left[walk_tc] : 6'd0;
     end else begin
       start_words        = scan_words[new_tc];
       start_last_symbols = scan_last_symbols[new_tc];
       start_odd          = scan_odd[new_tc];
       start_fsn          = table_next_fsn[new_tc];
       start_rb_addr      = table_alloc_base[new_tc];
+      start_fb_words     = scan_words[new_tc];
     end
   end
 
@@ -356,29 +387,34 @@ module dl_tx #(
     if (!rst_n) begin
       fetch_active       <= 1'b0;
       fetch_tc           <= 1'b0;
-      fetch_replay       <= 1'b0;
+      fetch_from_rb      <= 1'b0;
+      fetch_has_fb       <= 1'b0;
+      fetch_rb_left      <= '0;
       fetch_words_left   <= '0;
       fetch_last_symbols <= '0;
       fetch_rb_addr      <= '0;
       read_pointer[0]    <= '0;
       read_pointer[1]    <= '0;
-      replay_pending     <= 1'b0;
-      replay_active      <= 1'b0;
+      partial_valid      <= '0;
+      partial_left[0]    <= '0;
+      partial_left[1]    <= '0;
       frame_start        <= '0;
       frame_credits      <= '0;
       credit_return      <= '0;
       fb_rd_en           <= '0;
       fb_rd_addr_q[0]    <= '0;
       fb_rd_addr_q[1]    <= '0;
-      ev_replay          <= 1'b0;
     end else begin
-      replay_pending <= (replay_pending && !replay_restart) || replay_request;
-      ev_replay      <= replay_restart && (table_empty != 2'b11);
-
-      if (replay_restart) begin
-        replay_active <= 1'b1;
-      end else if (replay_active && table_replay_left == 2'b00) begin
-        replay_active <= 1'b0;
+      // A cut stops a read for a frame not yet started. A new frame keeps what it has copied
+      // into the replay buffer and reads the rest from the frame buffer when it is fetched again.
+      if (cut && fetch_active) begin
+        fetch_active <= 1'b0;
+        if (fetch_has_fb) begin
+          partial_valid[fetch_tc] <= 1'b1;
+          if (!fetch_from_rb) begin
+            partial_left[fetch_tc] <= fetch_words_left;
+          end
+        end
       end
 
       // word read
@@ -387,10 +423,17 @@ module dl_tx #(
       if (issue) begin
         fetch_words_left <= fetch_words_left - 6'd1;
         fetch_rb_addr    <= fetch_rb_addr + 9'd1;
+        if (fetch_from_rb) begin
+          fetch_rb_left <= fetch_rb_left - 6'd1;
+          fetch_from_rb <= (fetch_rb_left != 6'd1);
+        end
         if (last_issue) begin
           fetch_active <= 1'b0;
+          if (fetch_has_fb) begin
+            partial_valid[fetch_tc] <= 1'b0;
+          end
         end
-        if (!fetch_replay) begin
+        if (!fetch_from_rb) begin
           fb_rd_en[fetch_tc]      <= 1'b1;
           fb_rd_addr_q[fetch_tc]  <= read_pointer[fetch_tc];
           credit_return[fetch_tc] <= (read_pointer[fetch_tc][1:0] == 2'd3) || last_issue;
@@ -410,7 +453,9 @@ module dl_tx #(
       if (replay_go || new_go) begin
         fetch_active       <= 1'b1;
         fetch_tc           <= start_tc;
-        fetch_replay       <= replay_go;
+        fetch_from_rb      <= (start_fb_words != start_words);
+        fetch_has_fb       <= (start_fb_words != 6'd0);
+        fetch_rb_left      <= start_words - start_fb_words;
         fetch_words_left   <= start_words;
         fetch_last_symbols <= start_last_symbols;
         fetch_rb_addr      <= start_rb_addr;
@@ -425,29 +470,39 @@ module dl_tx #(
     if (!rst_n) begin
       for (int s = 1; s <= 3; s++) begin
         stage_valid[s]   <= 1'b0;
+        stage_kept[s]    <= 1'b0;
         stage_tc[s]      <= 1'b0;
-        stage_replay[s]  <= 1'b0;
+        stage_from_rb[s] <= 1'b0;
         stage_rb_addr[s] <= '0;
         stage_symbols[s] <= '0;
       end
     end else begin
       stage_valid[1]   <= issue;
+      stage_kept[1]    <= 1'b1;
       stage_tc[1]      <= fetch_tc;
-      stage_replay[1]  <= fetch_replay;
+      stage_from_rb[1] <= fetch_from_rb;
       stage_rb_addr[1] <= fetch_rb_addr;
       stage_symbols[1] <= last_issue ? fetch_last_symbols : 2'd3;
       for (int s = 2; s <= 3; s++) begin
         stage_valid[s]   <= stage_valid[s-1];
+        stage_kept[s]    <= stage_kept[s-1];
         stage_tc[s]      <= stage_tc[s-1];
-        stage_replay[s]  <= stage_replay[s-1];
+        stage_from_rb[s] <= stage_from_rb[s-1];
         stage_rb_addr[s] <= stage_rb_addr[s-1];
         stage_symbols[s] <= stage_symbols[s-1];
+      end
+
+      // at a cut only the words of the frame in progress go on into the FIFO
+      if (cut) begin
+        stage_kept[3] <= stage_valid[2] && stage_kept[2] && (pass_words >= 6'd1);
+        stage_kept[2] <= stage_valid[1] && stage_kept[1] &&
+                         (pass_words >= ((stage_valid[2] && stage_kept[2]) ? 6'd2 : 6'd1));
       end
     end
   end
 
   always_comb begin
-    case ({stage_replay[3], stage_tc[3]})
+    case ({stage_from_rb[3], stage_tc[3]})
       2'b00:   arriving_word = fb_rd_data_tc0;
       2'b01:   arriving_word = fb_rd_data_tc1;
       2'b10:   arriving_word = rb_rdata_tc0;
@@ -499,11 +554,11 @@ module dl_tx #(
       rb_addr_q[1] <= '0;
     end else begin
       for (int tc = 0; tc < 2; tc++) begin
-        if (stage_valid[3] && !stage_replay[3] && stage_tc[3] == 1'(tc)) begin
+        if (stage_valid[3] && !stage_from_rb[3] && stage_tc[3] == 1'(tc)) begin
           rb_en[tc]     <= 1'b1;
           rb_we[tc]     <= 1'b1;
           rb_addr_q[tc] <= stage_rb_addr[3];
-        end else if (issue && fetch_replay && fetch_tc == 1'(tc)) begin
+        end else if (issue && fetch_from_rb && fetch_tc == 1'(tc)) begin
           rb_en[tc]     <= 1'b1;
           rb_we[tc]     <= 1'b0;
           rb_addr_q[tc] <= fetch_rb_addr;
@@ -518,7 +573,7 @@ module dl_tx #(
   // write data is guarded by rb_we
   always_ff @(posedge clk_fetch) begin
     for (int tc = 0; tc < 2; tc++) begin
-      if (stage_valid[3] && !stage_replay[3] && stage_tc[3] == 1'(tc)) begin
+      if (stage_valid[3] && !stage_from_rb[3] && stage_tc[3] == 1'(tc)) begin
         rb_wdata_q[tc] <= (tc == 0) ? fb_rd_data_tc0 : fb_rd_data_tc1;
       end
     end
@@ -545,8 +600,9 @@ module dl_tx #(
   assign rb_clk_en    = rb_en | rb_capture;
 
   // prefetch queues
-  assign start_tc       = replay_go ? replay_tc : new_tc;
+  assign start_tc       = walk_tc;
   assign desc_push_data = {start_tc, replay_go, start_fsn, start_words, start_last_symbols, start_odd};
+  assign word_push      = stage_valid[3] && stage_kept[3];
 
   dl_tx_fifo #(
     .WIDTH (16),
@@ -557,6 +613,8 @@ module dl_tx #(
     .push       (replay_go || new_go),
     .push_data  (desc_push_data),
     .pop        (desc_pop),
+    .truncate   (cut),
+    .keep       ('0),
     .head       (desc_head),
     .head_valid (desc_head_valid),
     .count      (desc_count)
@@ -568,55 +626,63 @@ module dl_tx #(
   ) u_word_fifo (
     .clk        (clk_fetch),
     .rst_n      (rst_n),
-    .push       (stage_valid[3]),
+    .push       (word_push),
     .push_data  ({arriving_crc, arriving_word}),
     .pop        (word_pop),
+    .truncate   (cut),
+    .keep       (kept_words),
     .head       (word_head),
     .head_valid (word_head_valid),
     .count      (word_count)
   );
 
-  // stale prefetch, the frames queued when a replay is requested go nowhere but into the replay
-  assign replay_request = nac_received || (replay_req != 2'b00);
-  assign drop_word      = desc_stale && !framer_in_frame && word_head_valid;
-  assign drop_last      = drop_word && (drop_words == desc_head[8:3] - 6'd1);
-  assign desc_pop       = framer_desc_pop || drop_last;
-  assign word_pop       = framer_word_pop || drop_word;
+  assign desc_pop = framer_desc_pop;
+  assign word_pop = framer_word_pop;
 
-  always_comb begin
-    if (replay_request) begin
-      stale_next = desc_count + 4'(replay_go || new_go) - 4'(desc_pop);
-    end else begin
-      stale_next = stale_count - 4'(drop_last);
-    end
-  end
+  // Replay request. The walks go back to the heads in the next cycle, and the prefetched frames
+  // are cut if there are any. A request with no frame sent and unacknowledged finds nothing to
+  // resend.
+  assign replay_request   = nac_received || (replay_req != 2'b00);
+  assign replay_effective = replay_request && (table_sent_any != 2'b00);
 
   always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
-      stale_count <= '0;
-      desc_stale  <= 1'b0;
-      drop_words  <= '0;
-      ev_drop_new <= 1'b0;
+      restart   <= 1'b0;
+      ev_replay <= 1'b0;
     end else begin
-      stale_count <= stale_next;
-      desc_stale  <= (stale_next != 4'd0);
-      ev_drop_new <= drop_last && !desc_head[14];
-      if (drop_last) begin
-        drop_words <= '0;
-      end else if (drop_word) begin
-        drop_words <= drop_words + 6'd1;
-      end
+      restart   <= replay_effective;
+      ev_replay <= replay_effective;
     end
   end
 
-  // a dropped new frame goes out in the replay, so it is counted here
-  assign ev_tx_frame = framer_ev_tx_frame || ev_drop_new;
+  // payload words of the frame in progress still to go to the framer
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_words_left <= '0;
+    end else if (framer_desc_pop) begin
+      frame_words_left <= desc_head[8:3] - 6'd1;
+    end else if (framer_word_pop) begin
+      frame_words_left <= frame_words_left - 6'd1;
+    end
+  end
+
+  // The cut keeps the words of the frame in progress, which come first in the FIFO and the read
+  // stages because its read has ended before that of any frame not yet started.
+  assign cut          = restart && (desc_count != 4'd0);
+  assign queued_words = {1'b0, word_count} + 5'(word_push);
+  assign kept_words   = (frame_words_left < 6'(queued_words)) ? frame_words_left[3:0] : queued_words[3:0];
+  assign pass_words   = frame_words_left - 6'(kept_words);
+
+  assign table_start[0] = framer_desc_pop && !desc_head[14] && !desc_head[15];
+  assign table_start[1] = framer_desc_pop && !desc_head[14] && desc_head[15];
+
+  assign ev_tx_frame = framer_ev_tx_frame;
 
   // framer and packer
   dl_tx_framer u_framer (
     .clk               (clk),
     .rst_n             (rst_n),
-    .desc_valid        (desc_head_valid && !desc_stale),
+    .desc_valid        (desc_head_valid && !restart),
     .desc_tc           (desc_head[15]),
     .desc_replay       (desc_head[14]),
     .desc_fsn          (desc_head[13:9]),
@@ -650,7 +716,7 @@ module dl_tx #(
   );
 
   assign drained = pm_drain_q && marked[0] == 8'd0 && marked[1] == 8'd0 && table_empty == 2'b11 &&
-                   !replay_pending && !replay_active && !fetch_active && desc_count == 4'd0 && framer_idle;
+                   !restart && !fetch_active && desc_count == 4'd0 && framer_idle;
 
   // power mode drain, frames committed before the request are marked and must go first
   always_ff @(posedge clk_fetch or negedge rst_n) begin
@@ -695,11 +761,11 @@ module dl_tx #(
     else
       fetch_busy <= fetch_start || (scan_busy != 2'b00) ||
                     (frames_waiting[0] != 8'd0) || (frames_waiting[1] != 8'd0) ||
-                    replay_pending || replay_active || (table_empty != 2'b11) || (outstanding != 2'b00) ||
+                    restart || (table_empty != 2'b11) || (outstanding != 2'b00) ||
                     fetch_active || stage_valid[1] || stage_valid[2] || stage_valid[3] ||
-                    (word_count != 4'd0) || (desc_count != 4'd0) || desc_stale ||
+                    (word_count != 4'd0) || (desc_count != 4'd0) ||
                     (fb_rd_en != 2'b00) || (fb_capture != 2'b00) || (rb_en != 2'b00) || (rb_capture != 2'b00) ||
-                    (credit_return != 2'b00) || (frame_start != 2'b00) || ev_replay || ev_drop_new ||
+                    (credit_return != 2'b00) || (frame_start != 2'b00) || ev_replay ||
                     (pm_drain_q != pm_drained);
   end
 

@@ -1,7 +1,8 @@
 // Small synchronous FIFO for the transmitter queues
 //
 // The head and the non-empty flag come from registers loaded one edge ahead, so a reader that
-// pops late in the cycle sees neither the read pointer mux nor the count compare.
+// pops late in the cycle sees neither the read pointer mux nor the count compare. A truncation
+// keeps the oldest keep entries, counting the one pushed in that cycle, and then applies the pop.
 module dl_tx_fifo #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 4
@@ -11,6 +12,8 @@ module dl_tx_fifo #(
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
+  input  logic                       truncate,
+  input  logic [$clog2(DEPTH):0]     keep,
   output logic [WIDTH-1:0]           head,
   output logic                       head_valid,
   output logic [$clog2(DEPTH):0]     count
@@ -50,14 +53,20 @@ module dl_tx_fifo #(
       count         <= '0;
       head_valid    <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count      <= count + (PW+1)'(push) - (PW+1)'(pop);
-      head_valid <= push || (count >= (PW+1)'(2)) || (count == (PW+1)'(1) && !pop);
+      if (truncate) begin
+        write_pointer <= read_pointer + PW'(keep);
+        count         <= keep - (PW+1)'(pop);
+        head_valid    <= (keep >= (PW+1)'(2)) || (keep == (PW+1)'(1) && !pop);
+      end else begin
+        if (push) begin
+          write_pointer <= write_pointer + 1'b1;
+        end
+        count      <= count + (PW+1)'(push) - (PW+1)'(pop);
+        head_valid <= push || (count >= (PW+1)'(2)) || (count == (PW+1)'(1) && !pop);
+      end
     end
   end
 

@@ -99,6 +99,8 @@ module dl_tx_scan (
     .push       (arrival_end),
     .push_data  ({credits, words, bnd_rd_entry[2:1], bnd_rd_entry[0]}),
     .pop        (pop),
+    .truncate   (1'b0),
+    .keep       ('0),
     .head       (queue_head),
     .head_valid (queue_valid),
     .count      (queue_count)

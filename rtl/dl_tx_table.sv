@@ -1,10 +1,13 @@
 // Replay descriptor table of one traffic class
 //
 // The table is a ring of REPLAY_FRAMES entries holding the unacknowledged frames oldest
-// first, so their sequence numbers are consecutive from the head. An acknowledgment frees
-// every entry up to its FSN at once. A replay walks from the head and counts the entries it
-// has started. An acknowledgment during the replay takes that count back by the entries it
-// freed, never below the head, so the walk neither skips a frame nor sends a freed one.
+// first, so their sequence numbers are consecutive from the head. An entry is taken when the
+// fetch stage takes a new frame from the frame buffer, and it counts as sent once the framer
+// has started that frame. A walk pointer names the next entry for the fetch stage. A rewind
+// sets it back to the head, so the sent entries go out again as a replay and the unsent ones
+// behind them follow as new frames. An acknowledgment frees every entry up to its FSN at once
+// and takes the sent count and the walk back by the entries it freed, never below the head,
+// so the walk neither skips a frame nor sends a freed one.
 module dl_tx_table #(
   parameter int REPLAY_FRAMES = 12
 ) (
@@ -23,16 +26,22 @@ module dl_tx_table #(
   input  logic       ack_valid,
   input  logic [4:0] ack_fsn,
 
-  // replay walk
-  input  logic       replay_load,
-  input  logic       replay_step,
-  output logic       replay_left,
-  output logic [4:0] replay_fsn,
-  output logic [7:0] replay_symbols,
-  output logic       replay_odd,
-  output logic [8:0] replay_base,
+  // new frame started by the framer
+  input  logic       start,
+
+  // fetch walk
+  input  logic       rewind,
+  input  logic       walk_step,
+  output logic       walk_replay,
+  output logic       walk_unsent,
+  output logic       walk_last,
+  output logic [4:0] walk_fsn,
+  output logic [7:0] walk_symbols,
+  output logic       walk_odd,
+  output logic [8:0] walk_base,
 
   output logic       outstanding,
+  output logic       sent_any,
   output logic       empty
 );
 
@@ -47,9 +56,9 @@ module dl_tx_table #(
   logic [IW-1:0] head;
   logic [IW-1:0] tail;
   logic [IW-1:0] count;
-  logic [IW-1:0] replay_index;
-  logic [IW-1:0] replay_count;
-  logic [IW-1:0] replay_done;
+  logic [IW-1:0] sent;
+  logic [IW-1:0] walked;
+  logic [IW-1:0] walk_index;
 
   logic [4:0]    head_fsn;
   logic [4:0]    ack_span;
@@ -57,10 +66,13 @@ module dl_tx_table #(
   logic [IW:0]   head_sum;
   logic [IW-1:0] head_next;
   logic [IW-1:0] count_next;
-  logic [IW-1:0] done_stepped;
+  logic [IW-1:0] sent_stepped;
+  logic [IW-1:0] sent_next;
+  logic          step;
+  logic [IW-1:0] walked_stepped;
   logic [IW-1:0] index_stepped;
   logic          walk_rebase;
-  logic [IW-1:0] done_next;
+  logic [IW-1:0] walked_next;
 
   // entries freed by the acknowledgment
   assign head_fsn = next_fsn - 5'(count);
@@ -71,35 +83,47 @@ module dl_tx_table #(
   assign head_next  = (head_sum >= (IW+1)'(REPLAY_FRAMES)) ? IW'(head_sum - (IW+1)'(REPLAY_FRAMES)) : head_sum[IW-1:0];
   assign count_next = count + IW'(alloc) - freed;
 
-  // replay walk against the moving head
-  assign done_stepped  = replay_done + IW'(replay_step);
-  assign index_stepped = (replay_step && replay_index == LAST_INDEX) ? '0 : replay_index + IW'(replay_step);
-  assign walk_rebase   = replay_load || (freed >= done_stepped);
-  assign done_next     = walk_rebase ? '0 : done_stepped - freed;
+  // sent entries
+  assign sent_stepped = sent + IW'(start);
+  assign sent_next    = (freed >= sent_stepped) ? '0 : sent_stepped - freed;
+
+  // walk against the moving head, a new entry is taken at the walk pointer
+  assign step           = walk_step || alloc;
+  assign walked_stepped = walked + IW'(step);
+  assign index_stepped  = (step && walk_index == LAST_INDEX) ? '0 : walk_index + IW'(step);
+  assign walk_rebase    = rewind || (freed >= walked_stepped);
+  assign walked_next    = walk_rebase ? '0 : walked_stepped - freed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head         <= '0;
-      tail         <= '0;
-      count        <= '0;
-      next_fsn     <= '0;
-      replay_index <= '0;
-      replay_count <= '0;
-      replay_done  <= '0;
-      outstanding  <= 1'b0;
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      sent        <= '0;
+      walked      <= '0;
+      walk_index  <= '0;
+      next_fsn    <= '0;
+      walk_replay <= 1'b0;
+      walk_unsent <= 1'b0;
+      walk_last   <= 1'b0;
+      outstanding <= 1'b0;
+      sent_any    <= 1'b0;
     end else begin
       count       <= count_next;
-      outstanding <= (count_next != '0);
+      sent        <= sent_next;
+      walked      <= walked_next;
       head        <= head_next;
+      walk_index  <= walk_rebase ? head_next : index_stepped;
+      walk_replay <= (walked_next < sent_next);
+      walk_unsent <= (walked_next >= sent_next) && (walked_next < count_next);
+      walk_last   <= (walked_next + 1'b1 == count_next);
+      outstanding <= (count_next != '0);
+      sent_any    <= (sent_next != '0);
 
       if (alloc) begin
         next_fsn <= next_fsn + 5'd1;
         tail     <= (tail == LAST_INDEX) ? '0 : tail + 1'b1;
       end
-
-      replay_index <= walk_rebase ? head_next : index_stepped;
-      replay_done  <= done_next;
-      replay_count <= count_next - done_next;
     end
   end
 
@@ -112,14 +136,13 @@ module dl_tx_table #(
     end
   end
 
-  assign full        = (count == IW'(REPLAY_FRAMES));
-  assign empty       = (count == '0);
-  assign alloc_base  = {tail, 5'd0} + {3'd0, tail, 2'd0};
+  assign full       = (count == IW'(REPLAY_FRAMES));
+  assign empty      = (count == '0);
+  assign alloc_base = {tail, 5'd0} + {3'd0, tail, 2'd0};
 
-  assign replay_left    = (replay_count != '0);
-  assign replay_fsn     = entry_fsn[replay_index[IX-1:0]];
-  assign replay_symbols = entry_symbols[replay_index[IX-1:0]];
-  assign replay_odd     = entry_odd[replay_index[IX-1:0]];
-  assign replay_base    = {replay_index, 5'd0} + {3'd0, replay_index, 2'd0};
+  assign walk_fsn     = entry_fsn[walk_index[IX-1:0]];
+  assign walk_symbols = entry_symbols[walk_index[IX-1:0]];
+  assign walk_odd     = entry_odd[walk_index[IX-1:0]];
+  assign walk_base    = {walk_index, 5'd0} + {3'd0, walk_index, 2'd0};
 
 endmodule
