@@ -8,7 +8,8 @@
 // A NAC or a replay timer expiry cuts every prefetched frame not yet started out of the
 // FIFOs and sends the walks of both replay tables back to their heads. The frames the framer
 // had started are then resent, TC1 first, and the cut new frames follow as new frames from
-// the replay buffer.
+// the replay buffer. A request counts only once a frame has started since the last one, so
+// that each restart follows a frame in progress.
 //
 // The framer runs on clk and the frame path in front of it on clk_fetch, from two root gates, so
 // that a side which only sends acknowledgments keeps its frame path stopped.
@@ -197,6 +198,8 @@ module dl_tx #(
   // replay request and the cut of the prefetched frames
   logic        replay_request;
   logic        replay_effective;
+  logic        started_since;
+  logic        replay_uncounted;
   logic        restart;
   logic        cut;
   logic [5:0]  frame_words_left;
@@ -640,18 +643,24 @@ module dl_tx #(
   assign word_pop = framer_word_pop;
 
   // Replay request. The walks go back to the heads in the next cycle, and the prefetched frames
-  // are cut if there are any. A request with no frame sent and unacknowledged finds nothing to
-  // resend.
+  // are cut if there are any. A request before any frame has started since the last one would
+  // resend the frames already on their way, so it is dropped, and a request with no frame sent
+  // and unacknowledged finds nothing to resend. A replay is counted when its first frame starts,
+  // so one whose frames are all acknowledged before they go out is not.
   assign replay_request   = nac_received || (replay_req != 2'b00);
-  assign replay_effective = replay_request && (table_sent_any != 2'b00);
+  assign replay_effective = replay_request && started_since && (table_sent_any != 2'b00);
 
   always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
-      restart   <= 1'b0;
-      ev_replay <= 1'b0;
+      started_since    <= 1'b0;
+      replay_uncounted <= 1'b0;
+      restart          <= 1'b0;
+      ev_replay        <= 1'b0;
     end else begin
-      restart   <= replay_effective;
-      ev_replay <= replay_effective;
+      started_since    <= !replay_effective && (started_since || framer_desc_pop);
+      replay_uncounted <= replay_effective || (replay_uncounted && !(framer_desc_pop && desc_head[14]));
+      restart          <= replay_effective;
+      ev_replay        <= framer_desc_pop && desc_head[14] && replay_uncounted;
     end
   end
 
