@@ -2,14 +2,11 @@
 //
 // The fetch stage picks the next data frame at each frame boundary of the read stream (a
 // replay first, then a new TC1 frame, then a new TC0 frame), takes its credits and sequence
-// number there, and reads its payload words from the frame buffer or the replay buffer into
-// a prefetch FIFO. New frames are copied into the replay buffer on the way. The framer then
-// wraps the words into frames, inserts AFC and NAC frames and packs the symbols into words.
-// A NAC or a replay timer expiry cuts every prefetched frame not yet started out of the
-// FIFOs and sends the walks of both replay tables back to their heads. The frames the framer
-// had started are then resent, TC1 first, and the cut new frames follow as new frames from
-// the replay buffer. A request counts only once a frame has started since the last one, so
-// that each restart follows a frame in progress.
+// number there, and reads its payload words into a prefetch FIFO, copying new frames into the
+// replay buffer on the way. The framer then wraps the words into frames, inserts AFC and NAC
+// frames and packs the symbols into words. On a NAC or a replay timer expiry we cut the
+// prefetched frames not yet started, resend the frames already started, TC1 first, and send
+// the cut ones after them as new frames.
 //
 // The framer runs on clk and the frame path in front of it on clk_fetch, from two root gates, so
 // that a side which only sends acknowledgments keeps its frame path stopped.
@@ -164,19 +161,18 @@ module dl_tx #(
   logic       tc1_coming;
   logic       new_go;
   logic       new_tc;
-  logic       use_walk;
   logic       walk_go;
   logic       walk_tc;
   logic [4:0] credits_needed [2];
   logic [1:0] credit_ok;
+  logic [5:0] class_words [2];
+  logic [5:0] class_fb_words [2];
+  logic [5:0] class_rb_words [2];
+  logic [1:0] class_last_symbols [2];
+  logic [1:0] class_odd;
+  logic [4:0] class_fsn [2];
+  logic [8:0] class_rb_addr [2];
   logic       start_tc;
-  logic [5:0] start_words;
-  logic [5:0] start_fb_words;
-  logic [1:0] start_last_symbols;
-  logic       start_odd;
-  logic [4:0] start_fsn;
-  logic [8:0] start_rb_addr;
-  logic [7:0] walk_symbols;
 
   logic [63:0] arriving_word;
   logic [63:0] aligned_word;
@@ -345,11 +341,10 @@ module dl_tx #(
   // A TC0 frame waits while a committed TC1 frame is still being scanned and could go.
   assign tc1_coming = scan_pending[1] && !scan_valid[1] && !table_full[1] && drain_ok[1];
 
-  assign new_go   = start_ok && !replay_any && (new_ok[1] || (new_ok[0] && !tc1_coming));
-  assign new_tc   = new_ok[1];
-  assign use_walk = replay_any || table_walk_unsent[new_tc];
-  assign walk_go  = replay_go || (new_go && table_walk_unsent[new_tc]);
-  assign walk_tc  = replay_any ? replay_tc : new_tc;
+  assign new_go  = start_ok && !replay_any && (new_ok[1] || (new_ok[0] && !tc1_coming));
+  assign new_tc  = new_ok[1];
+  assign walk_go = replay_go || (new_go && table_walk_unsent[new_tc]);
+  assign walk_tc = replay_any ? replay_tc : new_tc;
 
   assign scan_pop[0] = new_go && !new_tc && !table_walk_unsent[0];
   assign scan_pop[1] = new_go && new_tc && !table_walk_unsent[1];
@@ -363,25 +358,27 @@ module dl_tx #(
     end
   end
 
-  assign walk_symbols = table_walk_symbols[walk_tc];
-
-  // A cut new frame from the table resumes its frame buffer read if that was cut off. A replay
-  // never does, because its frame may have ended its read in this cycle.
+  // Next frame of each class, ahead of the choice: from the table walk while it has an entry,
+  // else from the frame buffer. A cut new frame resumes its frame buffer read if that was cut
+  // off. A replay never does, because its frame may have ended its read in this cycle.
   always_comb begin
-    if (use_walk) begin
-      start_words        = 6'((walk_symbols + 8'd3) >> 2);
-      start_last_symbols = walk_symbols[1:0] - 2'd1;
-      start_odd          = table_walk_odd[walk_tc];
-      start_fsn          = table_walk_fsn[walk_tc];
-      start_rb_addr      = table_walk_base[walk_tc];
-      start_fb_words     = (!replay_any && table_walk_last[walk_tc] && partial_valid[walk_tc]) ? partial_left[walk_tc] : 6'd0;
-    end else begin
-      start_words        = scan_words[new_tc];
-      start_last_symbols = scan_last_symbols[new_tc];
-      start_odd          = scan_odd[new_tc];
-      start_fsn          = table_next_fsn[new_tc];
-      start_rb_addr      = table_alloc_base[new_tc];
-      start_fb_words     = scan_words[new_tc];
+    for (int tc = 0; tc < 2; tc++) begin
+      if (table_walk_replay[tc] || table_walk_unsent[tc]) begin
+        class_words[tc]        = 6'((table_walk_symbols[tc] + 8'd3) >> 2);
+        class_last_symbols[tc] = table_walk_symbols[tc][1:0] - 2'd1;
+        class_odd[tc]          = table_walk_odd[tc];
+        class_fsn[tc]          = table_walk_fsn[tc];
+        class_rb_addr[tc]      = table_walk_base[tc];
+        class_fb_words[tc]     = (table_walk_unsent[tc] && table_walk_last[tc] && partial_valid[tc]) ? partial_left[tc] : 6'd0;
+      end else begin
+        class_words[tc]        = scan_words[tc];
+        class_last_symbols[tc] = scan_last_symbols[tc];
+        class_odd[tc]          = scan_odd[tc];
+        class_fsn[tc]          = table_next_fsn[tc];
+        class_rb_addr[tc]      = table_alloc_base[tc];
+        class_fb_words[tc]     = scan_words[tc];
+      end
+      class_rb_words[tc] = class_words[tc] - class_fb_words[tc];
     end
   end
 
@@ -456,12 +453,12 @@ module dl_tx #(
       if (replay_go || new_go) begin
         fetch_active       <= 1'b1;
         fetch_tc           <= start_tc;
-        fetch_from_rb      <= (start_fb_words != start_words);
-        fetch_has_fb       <= (start_fb_words != 6'd0);
-        fetch_rb_left      <= start_words - start_fb_words;
-        fetch_words_left   <= start_words;
-        fetch_last_symbols <= start_last_symbols;
-        fetch_rb_addr      <= start_rb_addr;
+        fetch_from_rb      <= (class_rb_words[start_tc] != 6'd0);
+        fetch_has_fb       <= (class_fb_words[start_tc] != 6'd0);
+        fetch_rb_left      <= class_rb_words[start_tc];
+        fetch_words_left   <= class_words[start_tc];
+        fetch_last_symbols <= class_last_symbols[start_tc];
+        fetch_rb_addr      <= class_rb_addr[start_tc];
       end
     end
   end
@@ -604,7 +601,8 @@ module dl_tx #(
 
   // prefetch queues
   assign start_tc       = walk_tc;
-  assign desc_push_data = {start_tc, replay_go, start_fsn, start_words, start_last_symbols, start_odd};
+  assign desc_push_data = {start_tc, replay_go, class_fsn[start_tc], class_words[start_tc], class_last_symbols[start_tc],
+                           class_odd[start_tc]};
   assign word_push      = stage_valid[3] && stage_kept[3];
 
   dl_tx_fifo #(

@@ -2,12 +2,11 @@
 //
 // The table is a ring of REPLAY_FRAMES entries holding the unacknowledged frames oldest
 // first, so their sequence numbers are consecutive from the head. An entry is taken when the
-// fetch stage takes a new frame from the frame buffer, and it counts as sent once the framer
-// has started that frame. A walk pointer names the next entry for the fetch stage. A rewind
-// sets it back to the head, so the sent entries go out again as a replay and the unsent ones
-// behind them follow as new frames. An acknowledgment frees every entry up to its FSN at once
-// and takes the sent count and the walk back by the entries it freed, never below the head,
-// so the walk neither skips a frame nor sends a freed one.
+// fetch stage takes a new frame and counts as sent once the framer starts it. A walk pointer
+// names the next entry to fetch, and a rewind sets it back to the head, so that the sent
+// entries go out again as a replay and the unsent ones follow as new frames. An acknowledgment
+// frees every entry up to its FSN at once and takes the sent count and the walk back by the
+// entries it freed, never below the head.
 module dl_tx_table #(
   parameter int REPLAY_FRAMES = 12
 ) (
