@@ -64,14 +64,16 @@ module dl_tx_table #(
   logic [IW-1:0] freed;
   logic [IW:0]   head_sum;
   logic [IW-1:0] head_next;
-  logic [IW-1:0] count_next;
-  logic [IW-1:0] sent_stepped;
-  logic [IW-1:0] sent_next;
   logic          step;
-  logic [IW-1:0] walked_stepped;
-  logic [IW-1:0] index_stepped;
-  logic          walk_rebase;
-  logic [IW-1:0] walked_next;
+
+  // next values for each value of the late inputs, indexed by alloc, step and start
+  logic [IW-1:0] count_next [2];
+  logic [IW-1:0] sent_next [2];
+  logic [IW-1:0] walked_next [2];
+  logic [IW-1:0] index_next [2];
+  logic [1:0]    replay_next [2];
+  logic [1:0]    unsent_next [2];
+  logic [1:0]    last_next;
 
   // entries freed by the acknowledgment
   assign head_fsn = next_fsn - 5'(count);
@@ -79,19 +81,37 @@ module dl_tx_table #(
   assign freed    = (ack_valid && (ack_span != 5'd0) && ({1'b0, ack_span} <= {2'b00, count})) ? ack_span[IW-1:0] : '0;
   assign head_sum = {1'b0, head} + {1'b0, freed};
 
-  assign head_next  = (head_sum >= (IW+1)'(REPLAY_FRAMES)) ? IW'(head_sum - (IW+1)'(REPLAY_FRAMES)) : head_sum[IW-1:0];
-  assign count_next = count + IW'(alloc) - freed;
+  assign head_next = (head_sum >= (IW+1)'(REPLAY_FRAMES)) ? IW'(head_sum - (IW+1)'(REPLAY_FRAMES)) : head_sum[IW-1:0];
 
-  // sent entries
-  assign sent_stepped = sent + IW'(start);
-  assign sent_next    = (freed >= sent_stepped) ? '0 : sent_stepped - freed;
+  // The fetch decision and the framer's start come late in the cycle, so every next value is
+  // formed for both values of each and they only select. A new entry is taken at the walk
+  // pointer, and the walk moves against the moving head.
+  assign step = walk_step || alloc;
 
-  // walk against the moving head, a new entry is taken at the walk pointer
-  assign step           = walk_step || alloc;
-  assign walked_stepped = walked + IW'(step);
-  assign index_stepped  = (step && walk_index == LAST_INDEX) ? '0 : walk_index + IW'(step);
-  assign walk_rebase    = rewind || (freed >= walked_stepped);
-  assign walked_next    = walk_rebase ? '0 : walked_stepped - freed;
+  always_comb begin
+    logic [IW-1:0] stepped;
+    for (int n = 0; n < 2; n++) begin
+      count_next[n] = count + IW'(n) - freed;
+      stepped       = sent + IW'(n);
+      sent_next[n]  = (freed >= stepped) ? '0 : stepped - freed;
+      stepped       = walked + IW'(n);
+      if (rewind || (freed >= stepped)) begin
+        walked_next[n] = '0;
+        index_next[n]  = head_next;
+      end else begin
+        walked_next[n] = stepped - freed;
+        index_next[n]  = (n == 1 && walk_index == LAST_INDEX) ? '0 : walk_index + IW'(n);
+      end
+    end
+    // an entry is taken only with the walk at the tail, which leaves nothing to walk
+    for (int n = 0; n < 2; n++) begin
+      for (int m = 0; m < 2; m++) begin
+        replay_next[n][m] = (walked_next[n] < sent_next[m]);
+        unsent_next[n][m] = (walked_next[n] >= sent_next[m]) && (walked_next[n] < count_next[0]);
+      end
+      last_next[n] = (walked_next[n] + 1'b1 == count_next[0]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,16 +128,16 @@ module dl_tx_table #(
       outstanding <= 1'b0;
       sent_any    <= 1'b0;
     end else begin
-      count       <= count_next;
-      sent        <= sent_next;
-      walked      <= walked_next;
+      count       <= count_next[alloc];
+      sent        <= sent_next[start];
+      walked      <= walked_next[step];
       head        <= head_next;
-      walk_index  <= walk_rebase ? head_next : index_stepped;
-      walk_replay <= (walked_next < sent_next);
-      walk_unsent <= (walked_next >= sent_next) && (walked_next < count_next);
-      walk_last   <= (walked_next + 1'b1 == count_next);
-      outstanding <= (count_next != '0);
-      sent_any    <= (sent_next != '0);
+      walk_index  <= index_next[step];
+      walk_replay <= !alloc && replay_next[walk_step][start];
+      walk_unsent <= !alloc && unsent_next[walk_step][start];
+      walk_last   <= !alloc && last_next[walk_step];
+      outstanding <= (count_next[alloc] != '0);
+      sent_any    <= (sent_next[start] != '0);
 
       if (alloc) begin
         next_fsn <= next_fsn + 5'd1;
