@@ -94,18 +94,20 @@ module dl_tx_framer (
   logic [3:0]  spare_control;
 
   // decision
+  // The NAC and the AFC of each class go at most once at one insertion point or frame boundary,
+  // which ends with the first decision that takes neither, so that a steady source of one cannot
+  // hold back the others or the data frame. The flags also keep a class from going again while
+  // its ACT still shows the values just sent.
   logic               go;
-  logic               may_insert;
+  logic               point_end;
+  logic               nac_served;
+  logic [1:0]         afc_served;
+  logic               nac_open;
   logic [1:0]         afc_open;
-  // The inverse of afc_sent in a flop of its own, so that the pulse to the ACT and the decision
-  // here load separate flops. The inverted sense keeps synthesis from merging the two.
-  logic [1:0]         afc_ready;
   logic               urgent_any;
   logic               due_any;
   logic               open_any;
   logic               data_ready;
-  logic               urgent_go;
-  logic               nac_go;
   logic               afc_tc;
   logic [ACTIONS-1:0] action;
 
@@ -202,26 +204,26 @@ module dl_tx_framer (
 
   // decision, inside a frame only NAC, urgent AFC or the next word, at a boundary the full order
   assign go         = (queue_count <= 4'd3) && !link_hibernated;
-  assign may_insert = !in_frame || !cof_needed;
-  assign afc_open   = afc_pending & afc_ready;
+  assign nac_open   = nac_pending && !nac_served;
+  assign afc_open   = afc_pending & ~afc_served;
   assign urgent_any = |(afc_urgent & afc_open);
   assign due_any    = |(afc_due & afc_open);
   assign open_any   = |afc_open;
   assign data_ready = desc_valid && word_valid;
-  assign nac_go     = nac_pending && may_insert;
-  assign urgent_go  = urgent_any && may_insert;
 
-  assign action[ACTION_NAC]      = go && nac_go;
-  assign action[ACTION_AFC]      = go && !nac_go &&
-                                   (urgent_go || (!in_frame && (due_any || (!data_ready && open_any))));
-  assign action[ACTION_START]    = go && !in_frame && !nac_pending && !urgent_any && !due_any && data_ready;
-  assign action[ACTION_CONTINUE] = go && in_frame && !nac_go && !urgent_go && word_valid;
-  assign action[ACTION_CRC]      = go && !in_frame && !nac_pending && !open_any && !data_ready && crc_pending;
+  assign action[ACTION_NAC]      = go && nac_open;
+  assign action[ACTION_AFC]      = go && !nac_open &&
+                                   (urgent_any || (!in_frame && (due_any || (!data_ready && open_any))));
+  assign action[ACTION_START]    = go && !in_frame && !nac_open && !urgent_any && !due_any && data_ready;
+  assign action[ACTION_CONTINUE] = go && in_frame && !nac_open && !urgent_any && word_valid;
+  assign action[ACTION_CRC]      = go && !in_frame && !nac_open && !open_any && !data_ready && crc_pending;
   assign action[ACTION_NONE]     = !(|action[ACTIONS-1:1]);
+
+  assign point_end = go && !action[ACTION_NAC] && !action[ACTION_AFC];
 
   // TC1 first at each level of the order
   always_comb begin
-    if (urgent_go) begin
+    if (urgent_any) begin
       afc_tc = afc_urgent[1] && afc_open[1];
     end else if (due_any) begin
       afc_tc = afc_due[1] && afc_open[1];
@@ -432,14 +434,16 @@ module dl_tx_framer (
       frame_last_symbols <= '0;
       frame_odd          <= 1'b0;
       nac_pending        <= 1'b0;
+      nac_served         <= 1'b0;
       afc_sent           <= '0;
-      afc_ready          <= 2'b11;
+      afc_served         <= '0;
       ev_tx_frame        <= 1'b0;
       ev_nac_sent        <= 1'b0;
     end else begin
       nac_pending <= nac_request || (nac_pending && !action[ACTION_NAC]);
+      nac_served  <= !point_end && (nac_served || action[ACTION_NAC]);
       afc_sent    <= {action[ACTION_AFC] && afc_tc, action[ACTION_AFC] && !afc_tc};
-      afc_ready   <= ~{action[ACTION_AFC] && afc_tc, action[ACTION_AFC] && !afc_tc};
+      afc_served  <= {2{!point_end}} & (afc_served | {action[ACTION_AFC] && afc_tc, action[ACTION_AFC] && !afc_tc});
       ev_tx_frame <= action[ACTION_START] && !desc_replay;
       ev_nac_sent <= action[ACTION_NAC];
 
