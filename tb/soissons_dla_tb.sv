@@ -1026,6 +1026,8 @@ module soissons_dla_tb;
 
     note("AFCs with a bad CRC and good ones in every lane");
     check_placed_afcs(0);
+
+    test_replay_rules();
   endtask
 
   // A frame waits unread while a power-mode request holds the emulator transmitter, and is acknowledged.
@@ -1200,6 +1202,763 @@ module soissons_dla_tb;
       check_credit_due(side, 0);
     end
     record_traffic(0);
+
+    test_class_order();
+  endtask
+
+  // transmitter order monitor
+  // An AFC is taken as pending from the end of the frame that caused it plus the receiver's latency. A
+  // word built before an event can still leave several words later, so the allowances for that count
+  // cycles with tx_ready high.
+  localparam int WATCH_RX_MARGIN         = 8;
+  localparam int WATCH_INSERT_LAG        = 8;
+  localparam int URGENT_AFC_READY_CYCLES = 16;
+  localparam int WATCH_PIPELINE_WORDS    = 6;
+  localparam int WATCH_READY_CYCLES      = 64;
+
+  localparam int WATCH_GROUP   = 0;
+  localparam int WATCH_URGENT  = 1;
+  localparam int WATCH_CLASS   = 2;
+  localparam int WATCH_REPLAY  = 3;
+  localparam int WATCH_NEW     = 4;
+  localparam int WATCH_KINDS   = 5;
+
+  localparam int PARSE_IDLE         = 0;
+  localparam int PARSE_DATA         = 1;
+  localparam int PARSE_DATA_CRC     = 2;
+  localparam int PARSE_CONTROL_DATA = 3;
+  localparam int PARSE_CONTROL_CRC  = 4;
+  localparam int PARSE_RESUME       = 5;
+  localparam int PARSE_DISCARD      = 6;
+
+  bit watch_on = 0;
+  int watch_cycle = 0;
+  int watch_first_cycle;
+  int watch_afc_timeout = AFC_TIMEOUT_RESET;
+  int watch_count[WATCH_KINDS];
+
+  // symbol parsers, receive input and transmit output of each side
+  int          parse_state[4];
+  int          parse_tc[4];
+  logic [15:0] parse_crc[4];
+  int          parse_symbols[4];
+  int          parse_fsn[4];
+  bit          parse_odd[4];
+  int          parse_start[4];
+  logic [3:0]  parse_kind[4];
+  int          parse_control_tc[4];
+  logic [15:0] parse_control_crc[4];
+  logic [15:0] parse_control_value[4];
+  bit          parse_inside[4];
+  int          group_first[4];
+  bit          group_afc[4][2];
+
+  // receiver events per side
+  int watch_expected[2][2];
+  int watch_accept_end[2][2][$];
+  int watch_accept_bytes[2][2][$];
+  int watch_block_acked[2][2];
+  int watch_event_since[2][2];
+  int watch_group_reported[2][2];
+  int watch_urgent_reported[2][2];
+
+  // transmitter state per side
+  int watch_ready_total[2][$];
+  int watch_sof[2][2];
+  int watch_next_fsn[2][2];
+  int watch_fsn_base[2][2];
+  int watch_sent[2][2];
+  int watch_consumed[2][2];
+  int watch_acked[2][2];
+  int watch_ack_cycle[2][2][$];
+  int watch_ack_value[2][2][$];
+  int watch_granted[2][2];
+  int watch_granted_start[2][2];
+  int watch_grant_cycle[2][2][$];
+  int watch_grant_value[2][2][$];
+
+  // power-mode relays toward each side, and the last cycle its timers may have been held
+  int watch_relays[2];
+  bit watch_hibernated[2];
+  bit watch_request[2];
+  int watch_held[2];
+
+  // replay under way, NAC not yet served
+  bit watch_replay[2];
+  bit watch_replay_tc0[2];
+  int watch_replay_next[2][2];
+  int watch_replay_limit[2][2];
+  bit watch_trigger[2];
+  int watch_trigger_cycle[2];
+  int watch_trigger_next[2][2];
+  int watch_trigger_limit[2][2];
+
+  function automatic void watch_fail(int kind, string message);
+    if (watch_count[kind] == 0) fail(message);
+    watch_count[kind]++;
+  endfunction
+
+  function automatic int watch_fsn(int side, int tc, int index);
+    return fsn_add(watch_fsn_base[side][tc], index);
+  endfunction
+
+  // tx_ready cycles after from_cycle
+  function automatic int ready_between(int side, int from_cycle, int to_cycle);
+    int last;
+    int low;
+    int high;
+    last = watch_ready_total[side].size() - 1;
+    if (last < 0 || to_cycle <= from_cycle) return 0;
+    low = from_cycle - watch_first_cycle;
+    high = to_cycle - watch_first_cycle;
+    if (high > last) high = last;
+    if (high < 0) return 0;
+    return watch_ready_total[side][high] - (low < 0 ? 0 : watch_ready_total[side][low > last ? last : low]);
+  endfunction
+
+  // latest cycle with count tx_ready cycles after it up to to_cycle
+  function automatic int ready_back(int side, int to_cycle, int count);
+    int high;
+    int target;
+    high = to_cycle - watch_first_cycle;
+    if (high >= watch_ready_total[side].size()) high = watch_ready_total[side].size() - 1;
+    if (high < 0) return -(1 << 30);
+    target = watch_ready_total[side][high] - count;
+    for (int index = high; index >= 0; index--)
+      if (watch_ready_total[side][index] <= target) return watch_first_cycle + index;
+    return target >= 0 ? watch_first_cycle - 1 : -(1 << 30);
+  endfunction
+
+  function automatic int watch_acked_by(int side, int tc, int cycle);
+    for (int index = watch_ack_cycle[side][tc].size() - 1; index >= 0; index--)
+      if (watch_ack_cycle[side][tc][index] <= cycle) return watch_ack_value[side][tc][index];
+    return -1;
+  endfunction
+
+  function automatic int watch_granted_by(int side, int tc, int cycle);
+    for (int index = watch_grant_cycle[side][tc].size() - 1; index >= 0; index--)
+      if (watch_grant_cycle[side][tc][index] <= cycle) return watch_grant_value[side][tc][index];
+    return watch_granted_start[side][tc];
+  endfunction
+
+  // next frame a replay owes, or -1
+  function automatic int replay_owed(int side, int tc, int cycle, int next, int limit);
+    int lowest;
+    lowest = watch_acked_by(side, tc, cycle) + 1;
+    if (next > lowest) lowest = next;
+    return lowest <= limit ? lowest : -1;
+  endfunction
+
+  // SOF within the allowance of a NAC
+  function automatic bit under_way_at_trigger(int side, int start);
+    return start < watch_trigger_cycle[side] ||
+           ready_between(side, watch_trigger_cycle[side] + WATCH_RX_MARGIN, start) < WATCH_PIPELINE_WORDS;
+  endfunction
+
+  // start on a quiet link
+  task automatic watch_start();
+    for (int side = 0; side < 2; side++) begin
+      watch_ready_total[side].delete();
+      watch_replay[side] = 0;
+      watch_trigger[side] = 0;
+      for (int port = 2 * side; port < 2 * side + 2; port++) parse_state[port] = PARSE_IDLE;
+      for (int tc = 0; tc < 2; tc++) begin
+        watch_expected[side][tc] = side ? emu_peer.next_fsn[tc] : host_peer.next_fsn[tc];
+        watch_next_fsn[side][tc] = side ? emu_peer.far_next_new[tc] : host_peer.far_next_new[tc];
+        watch_fsn_base[side][tc] = watch_next_fsn[side][tc];
+        watch_granted[side][tc] = side ? emu_peer.granted_sent[tc] : host_peer.granted_sent[tc];
+        watch_granted_start[side][tc] = watch_granted[side][tc];
+        watch_consumed[side][tc] = side ? emu_peer.far_consumed[tc] : host_peer.far_consumed[tc];
+        watch_accept_end[side][tc].delete();
+        watch_accept_bytes[side][tc].delete();
+        watch_block_acked[side][tc] = -1;
+        watch_event_since[side][tc] = -1;
+        watch_group_reported[side][tc] = -1;
+        watch_urgent_reported[side][tc] = -1;
+        watch_sof[side][tc] = 0;
+        watch_sent[side][tc] = 0;
+        watch_acked[side][tc] = -1;
+        watch_ack_cycle[side][tc].delete();
+        watch_ack_value[side][tc].delete();
+        watch_grant_cycle[side][tc].delete();
+        watch_grant_value[side][tc].delete();
+      end
+    end
+    for (int side = 0; side < 2; side++) begin
+      watch_relays[side] = 0;
+      watch_hibernated[side] = 0;
+      watch_request[side] = 0;
+      watch_held[side] = -1;
+    end
+    for (int kind = 0; kind < WATCH_KINDS; kind++) watch_count[kind] = 0;
+    watch_first_cycle = watch_cycle + 1;
+    watch_on = 1;
+  endtask
+
+  task automatic watch_stop(string label);
+    string names[WATCH_KINDS] = '{"AFCs left out of an insertion", "urgent AFCs held back",
+                                  "TC0 frames ahead of a waiting TC1 frame", "replays out of order",
+                                  "new frames ahead of a replay"};
+    watch_on = 0;
+    for (int kind = 0; kind < WATCH_KINDS; kind++)
+      if (watch_count[kind] > 1) note($sformatf("%s: %0d %s in all", label, watch_count[kind], names[kind]));
+  endtask
+
+  // receive side
+  function automatic void watch_rx_event(int side, int tc, int cycle);
+    if (watch_event_since[side][tc] < 0) watch_event_since[side][tc] = cycle;
+  endfunction
+
+  function automatic void watch_rx_frame(int side, int tc, int fsn, int bytes, int end_cycle);
+    if (fsn_distance(watch_expected[side][tc], fsn) >= 16) watch_rx_event(side, tc, end_cycle);
+    if (fsn != watch_expected[side][tc]) return;
+    watch_expected[side][tc] = fsn_add(fsn, 1);
+    watch_accept_end[side][tc].push_back(end_cycle);
+    watch_accept_bytes[side][tc].push_back(bytes);
+  endfunction
+
+  function automatic void watch_rx_afc(int side, int tc, int fsn, int credit, int cycle);
+    int distance;
+    int index;
+    distance = fsn_distance(fsn, fsn_add(watch_next_fsn[side][tc], -1));
+    index = watch_sent[side][tc] - 1 - distance;
+    if (distance < 16 && index > watch_acked[side][tc]) begin
+      watch_acked[side][tc] = index;
+      watch_ack_cycle[side][tc].push_back(cycle);
+      watch_ack_value[side][tc].push_back(index);
+    end
+    distance = credit_distance(watch_granted[side][tc] % CREDIT_MODULUS, credit);
+    if (distance != 0 && distance <= BUFFER_CREDITS) begin
+      watch_granted[side][tc] += distance;
+      watch_grant_cycle[side][tc].push_back(cycle);
+      watch_grant_value[side][tc].push_back(watch_granted[side][tc]);
+    end
+  endfunction
+
+  function automatic void watch_rx_nac(int side, int cycle);
+    watch_rx_event(side, 0, cycle);
+    watch_rx_event(side, 1, cycle);
+    if (!watch_trigger[side]) begin
+      watch_trigger[side] = 1;
+      watch_trigger_cycle[side] = cycle;
+      for (int tc = 0; tc < 2; tc++) watch_trigger_next[side][tc] = watch_acked_by(side, tc, cycle) + 1;
+    end
+    for (int tc = 0; tc < 2; tc++) watch_trigger_limit[side][tc] = watch_sent[side][tc] - 1;
+  endfunction
+
+  // transmit side
+  function automatic void watch_tx_afc(int side, int tc, int fsn, int cycle);
+    int count;
+    int index;
+    // Any AFC leaving after the event clears it, even one that may have been formed before.
+    if (watch_event_since[side][tc] >= 0 && cycle >= watch_event_since[side][tc]) watch_event_since[side][tc] = -1;
+    count = watch_accept_end[side][tc].size();
+    index = count - 1 - fsn_distance(fsn, fsn_add(watch_expected[side][tc], -1));
+    if (index >= count - 16 && index > watch_block_acked[side][tc]) watch_block_acked[side][tc] = index;
+  endfunction
+
+  // cycle the AFC is surely urgent, or -1
+  function automatic int urgent_from(int side, int tc, output int since);
+    int index;
+    since = watch_event_since[side][tc];
+    index = watch_block_acked[side][tc] + 1;
+    if (index < watch_accept_end[side][tc].size() && (since < 0 || watch_accept_end[side][tc][index] < since))
+      since = watch_accept_end[side][tc][index];
+    return since < 0 ? -1 : since + watch_afc_timeout + WATCH_RX_MARGIN;
+  endfunction
+
+  // control frames at one insertion point
+  function automatic void watch_tx_group(int side, int first_cycle, bit has_afc[2]);
+    int urgent;
+    int since;
+    for (int tc = 1; tc >= 0; tc--) begin
+      urgent = urgent_from(side, tc, since);
+      if (urgent < 0 || has_afc[tc] || since <= watch_group_reported[side][tc] || since <= watch_held[side]) continue;
+      if (urgent <= first_cycle && ready_between(side, urgent, first_cycle) >= WATCH_INSERT_LAG) begin
+        watch_group_reported[side][tc] = since;
+        watch_fail(WATCH_GROUP, $sformatf(
+          "%s transmitter: TC%0d AFC pending since cycle %0d and urgent since %0d left out of the control frames inserted at cycle %0d before COF",
+          side_name(side), tc, since, urgent, first_cycle));
+      end
+    end
+  endfunction
+
+  // urgent AFC bound
+  function automatic void watch_tx_data_symbol(int side, int cycle);
+    int urgent;
+    int since;
+    for (int tc = 1; tc >= 0; tc--) begin
+      urgent = urgent_from(side, tc, since);
+      if (urgent < 0 || since <= watch_urgent_reported[side][tc] || since <= watch_held[side] || urgent > cycle) continue;
+      if (ready_between(side, urgent, cycle) >= URGENT_AFC_READY_CYCLES) begin
+        watch_urgent_reported[side][tc] = since;
+        watch_fail(WATCH_URGENT, $sformatf(
+          "%s transmitter: TC%0d AFC pending since cycle %0d and urgent since %0d not sent by cycle %0d, %0d cycles with tx_ready high, while data symbols went out",
+          side_name(side), tc, since, urgent, cycle, ready_between(side, urgent, cycle)));
+      end
+    end
+  endfunction
+
+  // new TC0 frame with a TC1 frame ready
+  // A frame that starts within the allowance after a stall may have been chosen before the stall, and a
+  // held transmitter may fetch nothing.
+  function automatic void watch_class_order(int side, int fsn, int start);
+    int index;
+    int accepted;
+    int from;
+    index = watch_sent[side][1];
+    if (watch_relays[side] != 0 || watch_request[side] || index >= watch_accept_end[1 - side][1].size()) return;
+    accepted = watch_accept_end[1 - side][1][index];
+    from = ready_back(side, start, WATCH_PIPELINE_WORDS) - WATCH_READY_CYCLES;
+    if (accepted > from || watch_held[side] > from || watch_acked_by(side, 1, from) < index - REPLAY_FRAMES) return;
+    if (watch_granted_by(side, 1, from) - watch_consumed[side][1] < credits_for_bytes(watch_accept_bytes[1 - side][1][index]))
+      return;
+    watch_fail(WATCH_CLASS, $sformatf(
+      "%s transmitter: new TC0 frame FSN %0d started at cycle %0d ahead of TC1 frame FSN %0d, accepted at cycle %0d",
+      side_name(side), fsn, start, watch_fsn(side, 1, index), accepted));
+  endfunction
+
+  // new frame during a replay
+  function automatic void watch_new_frame(int side, int tc, int fsn, int start);
+    int owed;
+    bit late;
+    late = 0;
+    for (int class_index = 1; class_index >= 0 && !late; class_index--) begin
+      owed = -1;
+      if (watch_replay[side])
+        owed = replay_owed(side, class_index, start, watch_replay_next[side][class_index],
+                           watch_replay_limit[side][class_index]);
+      if (owed < 0 && watch_trigger[side] && !under_way_at_trigger(side, start))
+        owed = replay_owed(side, class_index, start, watch_trigger_next[side][class_index],
+                           watch_trigger_limit[side][class_index]);
+      if (owed >= 0) begin
+        late = 1;
+        watch_fail(WATCH_NEW, $sformatf(
+          "%s transmitter: new TC%0d frame FSN %0d started at cycle %0d while the replay had still to resend TC%0d FSN %0d%s",
+          side_name(side), tc, fsn, start, class_index, watch_fsn(side, class_index, owed),
+          watch_trigger[side] ? $sformatf(" (NAC at cycle %0d)", watch_trigger_cycle[side]) : ""));
+      end
+    end
+    // After a violation the replay is judged as if the frame had not gone.
+    if (late) return;
+    if (tc == 0) watch_class_order(side, fsn, start);
+    if (watch_trigger[side] && under_way_at_trigger(side, start)) begin
+      watch_trigger_limit[side][tc] = watch_sent[side][tc];
+    end else begin
+      watch_trigger[side] = 0;
+    end
+    watch_replay[side] = 0;
+  endfunction
+
+  // replayed frame order
+  function automatic void watch_replayed_frame(int side, int tc, int index, int start);
+    int owed;
+    bit back;
+    back = watch_replay[side] && (index < watch_replay_next[side][tc] || (tc == 1 && watch_replay_tc0[side]));
+    if (watch_trigger[side] && (!watch_replay[side] || back || !under_way_at_trigger(side, start))) begin
+      watch_trigger[side] = 0;
+      watch_replay[side] = 1;
+      watch_replay_tc0[side] = 0;
+      for (int class_index = 0; class_index < 2; class_index++) begin
+        watch_replay_next[side][class_index] = watch_trigger_next[side][class_index];
+        watch_replay_limit[side][class_index] = watch_trigger_limit[side][class_index];
+      end
+    end else if (!watch_replay[side] || back) begin
+      // started or restarted by a replay timer
+      watch_replay[side] = 1;
+      watch_replay_tc0[side] = 0;
+      for (int class_index = 0; class_index < 2; class_index++) begin
+        watch_replay_next[side][class_index] = watch_acked_by(side, class_index, start) + 1;
+        watch_replay_limit[side][class_index] = watch_sent[side][class_index] - 1;
+      end
+    end
+
+    owed = replay_owed(side, 1, start, watch_replay_next[side][1], watch_replay_limit[side][1]);
+    if (tc == 0 && owed >= 0)
+      watch_fail(WATCH_REPLAY, $sformatf("%s transmitter: replay resent TC0 FSN %0d at cycle %0d before TC1 FSN %0d",
+                                         side_name(side), watch_fsn(side, 0, index), start, watch_fsn(side, 1, owed)));
+    owed = replay_owed(side, tc, start, watch_replay_next[side][tc], watch_replay_limit[side][tc]);
+    if (owed >= 0 && index > owed)
+      watch_fail(WATCH_REPLAY, $sformatf("%s transmitter: replay resent TC%0d FSN %0d at cycle %0d, skipping FSN %0d",
+                                         side_name(side), tc, watch_fsn(side, tc, index), start,
+                                         watch_fsn(side, tc, owed)));
+    watch_replay_next[side][tc] = index + 1;
+    if (index > watch_replay_limit[side][tc]) watch_replay_limit[side][tc] = index;
+    if (tc == 0) begin
+      watch_replay_tc0[side] = 1;
+      watch_replay_next[side][1] = watch_replay_limit[side][1] + 1;
+    end
+  endfunction
+
+  function automatic void watch_tx_frame(int side, int tc, int fsn, int bytes, int start);
+    int distance;
+    distance = fsn_distance(fsn, watch_next_fsn[side][tc]);
+    if (distance == 0) begin
+      watch_new_frame(side, tc, fsn, start);
+      watch_sent[side][tc]++;
+      watch_next_fsn[side][tc] = fsn_add(fsn, 1);
+      watch_consumed[side][tc] += credits_for_bytes(bytes);
+    end else if (distance <= 16 && watch_sent[side][tc] - distance >= 0) begin
+      watch_replayed_frame(side, tc, watch_sent[side][tc] - distance, start);
+    end
+  endfunction
+
+  // symbol parser
+  function automatic void parse_symbol(int port, bit control, logic [15:0] value, int cycle);
+    int side;
+    bit transmit;
+    bit good;
+    logic [3:0] kind;
+    side = port / 2;
+    transmit = port % 2;
+    kind = value[15:12];
+    if (control) begin
+      case (kind)
+        TYPE_FILLER: if (parse_state[port] != PARSE_IDLE) parse_state[port] = PARSE_DISCARD;
+        TYPE_SOF: begin
+          parse_state[port] = PARSE_DATA;
+          parse_tc[port] = value[11];
+          parse_crc[port] = crc16_step(16'hFFFF, value);
+          parse_symbols[port] = 0;
+          parse_start[port] = cycle;
+          if (transmit) begin
+            watch_sof[side][value[11]]++;
+            watch_tx_data_symbol(side, cycle);
+          end
+        end
+        TYPE_EOF_EVEN, TYPE_EOF_ODD: begin
+          if (parse_state[port] == PARSE_DATA && parse_symbols[port] > 0) begin
+            parse_crc[port] = crc16_step(parse_crc[port], value);
+            parse_fsn[port] = value[4:0];
+            parse_odd[port] = (kind == TYPE_EOF_ODD);
+            parse_state[port] = PARSE_DATA_CRC;
+          end else begin
+            parse_state[port] = PARSE_DISCARD;
+          end
+        end
+        TYPE_COF: begin
+          if (parse_state[port] == PARSE_RESUME && value[11] == parse_tc[port][0]) begin
+            parse_state[port] = PARSE_DATA;
+            if (transmit) begin
+              watch_tx_group(side, group_first[port], group_afc[port]);
+              watch_tx_data_symbol(side, cycle);
+            end
+          end else begin
+            parse_state[port] = PARSE_DISCARD;
+          end
+        end
+        TYPE_AFC, TYPE_NAC: begin
+          if (parse_state[port] == PARSE_DATA && parse_symbols[port] > 0) begin
+            parse_inside[port] = 1;
+            group_first[port] = cycle;
+            group_afc[port] = '{0, 0};
+          end else if (parse_state[port] == PARSE_RESUME) begin
+            parse_inside[port] = 1;
+          end else if (parse_state[port] == PARSE_IDLE || parse_state[port] == PARSE_DISCARD) begin
+            parse_inside[port] = 0;
+          end else begin
+            parse_state[port] = PARSE_DISCARD;
+            return;
+          end
+          parse_kind[port] = kind;
+          parse_control_tc[port] = value[11];
+          parse_control_crc[port] = crc16_step(16'hFFFF, value);
+          parse_state[port] = (kind == TYPE_AFC) ? PARSE_CONTROL_DATA : PARSE_CONTROL_CRC;
+        end
+        default: parse_state[port] = PARSE_DISCARD;
+      endcase
+      return;
+    end
+
+    case (parse_state[port])
+      PARSE_DATA: begin
+        parse_symbols[port]++;
+        parse_crc[port] = crc16_step(parse_crc[port], value);
+        if (parse_symbols[port] > MAX_PAYLOAD_SYMBOLS) parse_state[port] = PARSE_DISCARD;
+        else if (transmit) watch_tx_data_symbol(side, cycle);
+      end
+      PARSE_DATA_CRC: begin
+        parse_state[port] = PARSE_IDLE;
+        if (value != ~parse_crc[port]) begin
+          if (!transmit) begin
+            watch_rx_event(side, 0, cycle);
+            watch_rx_event(side, 1, cycle);
+          end
+        end else begin
+          if (transmit)
+            watch_tx_frame(side, parse_tc[port], parse_fsn[port], 2 * parse_symbols[port] - int'(parse_odd[port]),
+                           parse_start[port]);
+          else
+            watch_rx_frame(side, parse_tc[port], parse_fsn[port], 2 * parse_symbols[port] - int'(parse_odd[port]),
+                           cycle);
+        end
+      end
+      PARSE_CONTROL_DATA: begin
+        parse_control_value[port] = value;
+        parse_control_crc[port] = crc16_step(parse_control_crc[port], value);
+        parse_state[port] = PARSE_CONTROL_CRC;
+      end
+      PARSE_CONTROL_CRC: begin
+        good = (value == ~parse_control_crc[port]);
+        parse_state[port] = !good ? PARSE_DISCARD : (parse_inside[port] ? PARSE_RESUME : PARSE_IDLE);
+        if (!good && !transmit) begin
+          watch_rx_event(side, 0, cycle);
+          watch_rx_event(side, 1, cycle);
+        end
+        if (good && parse_kind[port] == TYPE_AFC) begin
+          if (transmit) begin
+            if (parse_inside[port]) group_afc[port][parse_control_tc[port]] = 1;
+            watch_tx_afc(side, parse_control_tc[port], parse_control_value[port][15:11], cycle);
+          end else begin
+            watch_rx_afc(side, parse_control_tc[port], parse_control_value[port][15:11],
+                         parse_control_value[port][10:0], cycle);
+          end
+        end else if (good && !transmit) begin
+          watch_rx_nac(side, cycle);
+        end
+      end
+      PARSE_IDLE, PARSE_RESUME: parse_state[port] = PARSE_DISCARD;
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // power-mode relays and hibernation
+  function automatic void watch_power_modes();
+    bit indication[2];
+    logic [7:0] mode[2];
+    bit request[2];
+    indication = '{host_pm_ind_valid === 1'b1, emu_pm_ind_valid === 1'b1};
+    mode = '{host_pm_ind_mode, emu_pm_ind_mode};
+    request = '{host_pm_req_valid === 1'b1, emu_pm_req_valid === 1'b1};
+    for (int side = 0; side < 2; side++) begin
+      if (indication[1 - side] && mode[1 - side][7:6] != 2'b11 && watch_relays[side] < 2) watch_relays[side]++;
+      if (indication[side] && mode[side][7:6] == PM_HIBERNATE_ENTER) watch_hibernated[side] = 1;
+      if (indication[side] && mode[side][7:6] == PM_HIBERNATE_EXIT) watch_hibernated[side] = 0;
+      if (watch_request[side] && !request[side] && watch_relays[side] > 0) watch_relays[side]--;
+      watch_request[side] = request[side];
+      if (request[side] || watch_hibernated[side]) watch_held[side] = watch_cycle;
+    end
+  endfunction
+
+  // A loop bound held in a variable keeps the parser from being copied for every port and lane.
+  int watch_symbols = 16;
+
+  // receive inputs first
+  always @(posedge core_clk) begin
+    logic [63:0] words[4];
+    logic [3:0]  controls[4];
+    bit          taken[4];
+    int          port;
+    watch_cycle++;
+    if (watch_on) begin
+      watch_ready_total[0].push_back((watch_ready_total[0].size() ? watch_ready_total[0][$] : 0) + int'(host_tx_ready === 1'b1));
+      watch_ready_total[1].push_back((watch_ready_total[1].size() ? watch_ready_total[1][$] : 0) + int'(emu_tx_ready === 1'b1));
+      watch_power_modes();
+      words = '{host_rx_symbol, host_tx_symbol, emu_rx_symbol, emu_tx_symbol};
+      controls = '{host_rx_control, host_tx_control, emu_rx_control, emu_tx_control};
+      taken = '{host_rx_valid === 1'b1, host_tx_valid === 1'b1 && host_tx_ready === 1'b1, emu_rx_valid === 1'b1,
+                emu_tx_valid === 1'b1 && emu_tx_ready === 1'b1};
+      for (int slot = 0; slot < watch_symbols; slot++) begin
+        port = slot / 8 + 2 * (slot / 4 % 2);
+        if (taken[port]) parse_symbol(port, controls[port][slot % 4], words[port][16 * (slot % 4) +: 16], watch_cycle);
+      end
+    end
+  end
+
+  task automatic set_afc_timeout(int cycles);
+    watch_afc_timeout = cycles;
+    ring.write(REG_AFC_TIMEOUT, 16'(cycles));
+  endtask
+
+  task automatic wait_until_sof(int side, int tc, int count, int limit, string label);
+    int waited;
+    waited = 0;
+    while (watch_sof[side][tc] < count && waited < limit) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+    end
+    if (watch_sof[side][tc] < count) fail($sformatf("%s: TC%0d frame not sent", label, tc));
+  endtask
+
+  // Maximum TC0 frames leave the side slowly while its peer keeps the TC1 AFC urgent and makes the TC0
+  // AFC urgent now and then, or keeps asking for NACs with bad CRCs.
+  task automatic check_control_groups(int side, int timeout, bit with_nacs);
+    string label;
+    label = $sformatf("%s urgent AFCs at one insertion point", side_name(side));
+    if (with_nacs) label = {label, " with NACs"};
+    note(label);
+    settle(40, 3000, label);
+    set_afc_timeout(timeout);
+    watch_start();
+    if (side == 0) host_peer.ready_percent = 10;
+    else emu_peer.ready_percent = 10;
+    feed_min[1 - side] = MAX_PAYLOAD_BYTES;
+    feed_max[1 - side] = MAX_PAYLOAD_BYTES;
+    feed_tc_mode[1 - side] = 0;
+    feed_enable[1 - side] = 1;
+    feed_min[side] = 1;
+    feed_max[side] = with_nacs ? 16 : 4;
+    feed_tc_mode[side] = 1;
+    feed_enable[side] = 1;
+    if (with_nacs) begin
+      if (side == 0) host_peer.tx_corrupt_percent = 30;
+      else emu_peer.tx_corrupt_percent = 30;
+      wait_cycles(900);
+    end else begin
+      for (int round = 0; round < 3; round++) begin
+        wait_cycles(250);
+        queue_on(side, new_frame(0, 1 + round));
+      end
+      wait_cycles(250);
+    end
+    stop_feeding();
+    host_peer.tx_corrupt_percent = 0;
+    emu_peer.tx_corrupt_percent = 0;
+    host_peer.ready_percent = 100;
+    emu_peer.ready_percent = 100;
+    drain(6000, label);
+    watch_stop(label);
+    set_afc_timeout(AFC_TIMEOUT_RESET);
+  endtask
+
+  // TC1 and TC0 frames in turn wait at a stalled output
+  task automatic check_tc1_ahead(int side);
+    string label;
+    int tc;
+    label = $sformatf("%s waiting TC1 frames ahead of TC0 frames", side_name(side));
+    note(label);
+    settle(40, 3000, label);
+    watch_start();
+    set_ready_hold(side, 1);
+    for (int index = 0; index < 23; index++) begin
+      tc = (index < 20 && index % 2 == 0) ? 1 : 0;
+      queue_on(1 - side, new_frame(tc, tc ? random.range(1, 8) : random.range(1, 152)));
+      wait_cycles(random.range(10, 30));
+    end
+    wait_cycles(150);
+    set_ready_hold(side, 0);
+    drain(3000, label);
+    watch_stop(label);
+  endtask
+
+  // A new TC1 frame arrives while a replay resends a maximum TC0 frame. The output stops near the end
+  // of that frame until a replay timer has expired, so the replay restarts with the new frame taken.
+  task automatic check_replay_restart();
+    string label;
+    int waited;
+    label = "HOST replay timer restart with a new frame taken";
+    note(label);
+    settle(40, 3000, label);
+    ring.write(REG_REPLAY_TIMEOUT, 16'd200);
+    watch_start();
+    host_peer.withhold_afc = 1;
+    queue_on(1, new_frame(0, MAX_PAYLOAD_BYTES));
+    wait_cycles(40);
+    queue_on(1, new_frame(1, 20));
+    wait_until_sof(0, 1, 2, 600, label);
+    queue_on(1, new_frame(1, 20));
+    wait_until_sof(0, 0, 2, 200, label);
+    waited = 0;
+    while (watch_sof[0][0] == 2 && parse_symbols[1] < MAX_PAYLOAD_SYMBOLS - 40 && waited < 400) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+    end
+    host_peer.ready_hold = 1;
+    wait_cycles(260);
+    host_peer.ready_hold = 0;
+    wait_cycles(200);
+    host_peer.withhold_afc = 0;
+    drain(3000, label);
+    watch_stop(label);
+    ring.write(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET);
+  endtask
+
+  // A TC0 frame starts and the output stops. Then an AFC opens the full TC1 window, so a waiting TC1
+  // frame is taken, and a NAC follows.
+  task automatic check_replay_after_frame();
+    string label;
+    int accepted;
+    int waited;
+    label = "EMU NAC after a new frame was taken";
+    note(label);
+    settle(40, 3000, label);
+    watch_start();
+    emu_peer.withhold_afc = 1;
+    accepted = emu_peer.rx_accepted_total[1];
+    queue_frames(0, REPLAY_FRAMES, 1, 2, 2);
+    wait_accepted(1, 1, accepted + REPLAY_FRAMES, 400, label);
+    queue_on(0, new_frame(1, 2));
+    queue_on(0, new_frame(0, 80));
+    wait_until_sof(1, 0, 1, 300, label);
+    emu_peer.ready_hold = 1;
+    wait_cycles(20);
+    emu_peer.withhold_afc = 0;
+    waited = 0;
+    while (emu_peer.rx_acked_total[1] != emu_peer.rx_accepted_total[1] && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    emu_peer.withhold_afc = 1;
+    wait_cycles(20);
+    emu_peer.force_nac = 1;
+    wait_cycles(30);
+    emu_peer.ready_hold = 0;
+    wait_cycles(150);
+    emu_peer.withhold_afc = 0;
+    drain(3000, label);
+    watch_stop(label);
+  endtask
+
+  // replay timeouts of a few cycles
+  task automatic check_short_replay_timeouts();
+    int timeouts[3] = '{1, 2, 6};
+    int delivered;
+    int waited;
+    string label;
+    foreach (timeouts[index]) begin
+      label = $sformatf("REPLAY_TIMEOUT %0d", timeouts[index]);
+      note(label);
+      settle(40, 3000, label);
+      ring.write(REG_REPLAY_TIMEOUT, 16'(timeouts[index]));
+      watch_start();
+      delivered = scoreboard(0).delivered[0] + scoreboard(0).delivered[1] + scoreboard(1).delivered[0] +
+                  scoreboard(1).delivered[1];
+      queue_frames(0, 8, 2, 1, 100);
+      queue_frames(1, 8, 2, 1, 100);
+      waited = 0;
+      while (scoreboard(0).delivered[0] + scoreboard(0).delivered[1] + scoreboard(1).delivered[0] +
+             scoreboard(1).delivered[1] < delivered + 16 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("%s: %0d of 16 frames delivered in %0d cycles", label,
+                       scoreboard(0).delivered[0] + scoreboard(0).delivered[1] + scoreboard(1).delivered[0] +
+                       scoreboard(1).delivered[1] - delivered, waited));
+      ring.write(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET);
+      drain(3000, label);
+      watch_stop(label);
+    end
+  endtask
+
+  // NAC and replay order
+  task automatic test_replay_rules();
+    drain(3000, "before the replay order cases");
+    check_control_groups(1, 50, 1);
+    check_replay_restart();
+    check_replay_after_frame();
+    check_short_replay_timeouts();
+  endtask
+
+  // order between the classes
+  task automatic test_class_order();
+    drain(3000, "before the class order cases");
+    check_control_groups(0, 0, 0);
+    check_tc1_ahead(1);
+    check_tc1_ahead(0);
   endtask
 
   function automatic int peer_credit_left(int side, int tc);
@@ -3023,7 +3782,7 @@ module soissons_dla_tb;
     ring_rst_n = (test_name == "resets");
     tap_trst_n = (test_name == "resets");
     link_rst_n = 0;
-    watchdog_ns = (test_name == "mbist") ? 12_000_000.0 : 400_000.0;
+    watchdog_ns = (test_name == "mbist") ? 12_000_000.0 : 600_000.0;
     fork
       begin
         #(watchdog_ns);
