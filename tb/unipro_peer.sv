@@ -647,7 +647,7 @@ module unipro_peer #(
           if (kind == TYPE_AFC) last_afc_edge = cycle;
           if (rx_state == RX_IDLE || rx_state == RX_DISCARD) begin
             rx_control_inside = 0;
-          end else if (rx_state == RX_DATA && rx_payload.size() > 0) begin
+          end else if ((rx_state == RX_DATA && rx_payload.size() > 0) || rx_state == RX_RESUME) begin
             rx_control_inside = 1;
           end else begin
             framing("AFC or NAC inside a frame where no preemption may be");
