@@ -2,8 +2,9 @@
 //
 // Each direction has its own relay state machine. An indication on the source side raises pm_drain
 // towards the target transmitter, which marks the frames committed so far. Once it reports them sent
-// and acknowledged (pm_drained) we raise the target's pm_req with the same mode byte and hold it until
-// pm_req_done. A further indication for a busy direction waits in a one-entry holding register.
+// and acknowledged (pm_drained) and the target is out of hibernate, we raise the target's pm_req with
+// the same mode byte and hold it until pm_req_done. A further indication for a busy direction waits in
+// a one-entry holding register.
 module dl_pms
   import dla_pkg::*;
 (
@@ -129,6 +130,7 @@ module dl_pms
   logic [SIDES-1:0]         drain_q;
   logic [SIDES-1:0]         request_q;
   logic [SIDES-1:0]         request_next;
+  logic [SIDES-1:0]         raised_q;
 
   for (genvar d = 0; d < SIDES; d++) begin : g_relay
     localparam int TARGET = 1 - d;
@@ -179,15 +181,19 @@ module dl_pms
           end
         end
 
+        // The target must be out of hibernate. We use hibernated_next so that an enter sampled at the
+        // last edge already holds the request back.
         RELAY_DRAIN: begin
-          if (drained_q[TARGET]) begin
+          if (drained_q[TARGET] && !hibernated_next[TARGET]) begin
             request_next[d] = 1'b1;
             state_next      = RELAY_REQUEST;
           end
         end
 
+        // In the first cycle here done_q holds a pulse sampled before pm_req_valid rose. raised_q
+        // masks it, because a done with no request raised is ignored.
         RELAY_REQUEST: begin
-          if (done_q[TARGET]) begin
+          if (done_q[TARGET] && raised_q[d]) begin
             request_next[d] = 1'b0;
             drain_next      = 1'b0;
             state_next      = RELAY_GAP;
@@ -217,6 +223,7 @@ module dl_pms
         settle_count_q[d] <= '0;
         drain_q[d]        <= 1'b0;
         request_q[d]      <= 1'b0;
+        raised_q[d]       <= 1'b0;
       end else begin
         state_q[d]        <= state_next;
         relay_mode_q[d]   <= relay_mode_next;
@@ -225,6 +232,7 @@ module dl_pms
         settle_count_q[d] <= settle_count_next;
         drain_q[d]        <= drain_next;
         request_q[d]      <= request_next[d];
+        raised_q[d]       <= request_q[d];
       end
     end
   end
