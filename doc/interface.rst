@@ -690,7 +690,10 @@ At a frame boundary the transmitter picks the first of: NAC, urgent AFC (TC1 bef
 TC0), due AFC (TC1 before TC0), a data frame (a replay, then a new TC1 frame, then a new
 TC0 frame), and last a pending AFC (TC1 before TC0), which goes only when no data frame is
 ready. A data frame is ready once the transmitter holds its first words, so a pending AFC
-can go ahead of a frame that is still being fetched.
+can go ahead of a frame that is still being fetched. The transmitter takes new frames from
+the frame buffers up to eight frames ahead of the output, choosing among them by this
+order when it takes them, and a frame it has taken keeps its place. While the output is
+stalled, a TC0 frame taken before a TC1 frame was accepted can therefore go first.
 
 Acknowledgment latency
 ----------------------
@@ -735,8 +738,10 @@ no new data frame and no replay, AFC and NAC frames still go, and O's replay and
 timers are held. After done, O resumes.
 
 A hibernate enter indicated on S stops S's transmitter and holds S's timers until a
-hibernate exit is indicated on S. Frames waiting for S's transmitter stay in their
-frame buffers. The hibernate enter is relayed to O like any other indication.
+hibernate exit is indicated on S. At most two words leave ``S_tx_symbol`` after the cycle
+in which the enter is indicated. What the transmitter has built by then, the rest of a
+frame or an AFC or NAC frame, is sent after the exit unchanged. Frames waiting for S's
+transmitter stay in their frame buffers. The hibernate enter is relayed to O like any other indication.
 
 Only one relay per direction is outstanding. An indication that arrives while a relay
 is pending in the same direction is kept in a one-entry holding register and relayed

@@ -13,15 +13,29 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 
 ## Status
 
-**Sign-off passes on a layout built from a clean checkout, and clock insertion and skew meet
-their targets. Clock-pin slew is open, so the block is not signed off by the requirements'
-definition.** The figures below come from run rel-13a: `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of commit 0c11a4b, with an empty build folder and an empty HOME, at 8
-threads. The run was stopped once inside the routing stage and started again in its folder at
-the same commit; a second clean run of that commit without a stop (rel-13c) wrote the same
-final database byte for byte. This commit's design, constraint and flow-stage files are
-those of 0c11a4b; later commits add the clock wire report, the CI target's parallel run and
-records.
+**The RTL of this commit has not been laid out.** It mends eight defects against the
+interface specification, each with a bench case that fails on the RTL before the mend:
+ring responses now carry their own request's tag, address and data; several control
+frames can go at one insertion point, so no AFC class and no AFC behind NACs starves; a
+new TC0 frame no longer goes ahead of committed TC1 frames; a replay resends only frames
+already started, and frames taken but not started follow it as new frames; a replay
+restarts only after a frame has started, so any replay timeout makes progress; a frame
+longer than 144 payload symbols is a framing error whatever its CRC; a power-mode done
+sampled before the request rose is ignored; and no relay is raised towards a hibernated
+side. The bench figures (throughput and acknowledgment latency below) are this commit's.
+A clean run of this RTL to global route (probe-15b, commit c553f6c, `runs/rtl-15.rst`)
+reads setup +0.016 ns after repair with no overflow, as earlier clean runs did at that
+point. It was not routed in detail, so every layout and sign-off figure below belongs to
+run rel-13a, whose RTL is the one before the mends, and the block must be laid out and
+signed off again from this commit.
+
+**On rel-13a, sign-off passes on a layout built from a clean checkout, and clock insertion
+and skew meet their targets. Clock-pin slew is open, so that layout is not signed off by the
+requirements' definition.** Run rel-13a is `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of commit 0c11a4b, with an empty build folder and an empty HOME, at 8 threads. The run
+was stopped once inside the routing stage and started again in its folder at the same
+commit; a second clean run of that commit without a stop (rel-13c) wrote the same final
+database byte for byte. This commit's constraint and flow-stage files are those of 0c11a4b.
 
 Sign-off of rel-13a ends **SIGNOFF PASS** with 28 checks passed (DRC, LVS, antennas,
 electrical rules, slack in every mode and corner, equivalence, IR, power, the bench, coverage
