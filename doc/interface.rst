@@ -684,7 +684,15 @@ For each side and TC the block keeps three conditions.
 An urgent AFC is sent at once, preempting a data frame with COF if one is in progress.
 A due AFC is sent at the next frame boundary. A pending AFC is sent when the
 transmitter has no data frame to start. A NAC requested by the local receiver goes
-first and preempts like an urgent AFC.
+first and preempts like an urgent AFC. At one insertion point or frame boundary the
+transmitter sends the NAC, the TC1 AFC and the TC0 AFC at most once each, in that order,
+and one requested again after it has gone waits for the next point.
+
+"At once" is bounded in cycles with ``*_tx_ready`` high. While the payload of a data
+frame in progress keeps up, an urgent AFC is at ``*_tx_symbol`` with ``*_tx_valid`` high
+after at most 9 such cycles, counted from the first cycle in which it is urgent. A NAC is
+there after at most 11 such cycles, counted from the cycle in which the last word of the
+frame that asks for it is at ``*_rx_symbol``.
 
 At a frame boundary the transmitter picks the first of: NAC, urgent AFC (TC1 before
 TC0), due AFC (TC1 before TC0), a data frame (a replay, then a new TC1 frame, then a new
