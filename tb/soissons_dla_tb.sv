@@ -1216,6 +1216,7 @@ module soissons_dla_tb;
   localparam int URGENT_AFC_READY_CYCLES = 16;
   localparam int WATCH_PIPELINE_WORDS    = 6;
   localparam int WATCH_READY_CYCLES      = 64;
+  localparam int WATCH_PREFETCH_FRAMES   = 8;
 
   localparam int WATCH_GROUP   = 0;
   localparam int WATCH_URGENT  = 1;
@@ -1269,6 +1270,7 @@ module soissons_dla_tb;
   int watch_next_fsn[2][2];
   int watch_fsn_base[2][2];
   int watch_sent[2][2];
+  int watch_starts[2][$];
   int watch_consumed[2][2];
   int watch_acked[2][2];
   int watch_ack_cycle[2][2][$];
@@ -1360,6 +1362,7 @@ module soissons_dla_tb;
   task automatic watch_start();
     for (int side = 0; side < 2; side++) begin
       watch_ready_total[side].delete();
+      watch_starts[side].delete();
       watch_replay[side] = 0;
       watch_trigger[side] = 0;
       for (int port = 2 * side; port < 2 * side + 2; port++) parse_state[port] = PARSE_IDLE;
@@ -1500,16 +1503,34 @@ module soissons_dla_tb;
     end
   endfunction
 
+  // data frames started with the pipeline allowance after cycle
+  function automatic int starts_after(int side, int cycle);
+    int count;
+    count = 0;
+    for (int index = watch_starts[side].size() - 1;
+         index >= 0 && ready_between(side, cycle, watch_starts[side][index]) >= WATCH_PIPELINE_WORDS; index--)
+      count++;
+    return count;
+  endfunction
+
   // new TC0 frame with a TC1 frame ready
   // A frame that starts within the allowance after a stall may have been chosen before the stall, and a
-  // held transmitter may fetch nothing.
+  // held transmitter may fetch nothing. A TC0 frame accepted ahead of the TC1 frame may also have been
+  // taken into the prefetch before the TC1 frame was committed. The transmitter holds at most eight
+  // frames taken and not started (its descriptor FIFO), and they start in the order taken, so such a
+  // TC0 frame is among the first eight to start after the TC1 frame was accepted, counting it.
   function automatic void watch_class_order(int side, int fsn, int start);
     int index;
     int accepted;
     int from;
+    int own;
     index = watch_sent[side][1];
     if (watch_relays[side] != 0 || watch_request[side] || index >= watch_accept_end[1 - side][1].size()) return;
     accepted = watch_accept_end[1 - side][1][index];
+    own = watch_sent[side][0];
+    if (own < watch_accept_end[1 - side][0].size() && watch_accept_end[1 - side][0][own] < accepted &&
+        starts_after(side, accepted) <= WATCH_PREFETCH_FRAMES)
+      return;
     from = ready_back(side, start, WATCH_PIPELINE_WORDS) - WATCH_READY_CYCLES;
     if (accepted > from || watch_held[side] > from || watch_acked_by(side, 1, from) < index - REPLAY_FRAMES) return;
     if (watch_granted_by(side, 1, from) - watch_consumed[side][1] < credits_for_bytes(watch_accept_bytes[1 - side][1][index]))
@@ -1594,6 +1615,7 @@ module soissons_dla_tb;
   function automatic void watch_tx_frame(int side, int tc, int fsn, int bytes, int start);
     int distance;
     distance = fsn_distance(fsn, watch_next_fsn[side][tc]);
+    if (distance <= 16) watch_starts[side].push_back(start);
     if (distance == 0) begin
       watch_new_frame(side, tc, fsn, start);
       watch_sent[side][tc]++;
