@@ -7,10 +7,12 @@ responses that carried fields of the next request, one control frame per inserti
 a TC0 frame fetched ahead of waiting TC1 frames, never-sent frames inside a replay, no
 data frame at a replay timeout of 6 or less, a long frame with a bad CRC counted as a CRC
 error, a power-mode done taken before the request rose, and a relay raised towards a
-hibernated side. Each mend has a bench case that fails on the RTL of commit aed2b93 (the
-commit messages give the failing lines). The bench passes 17 of 17 items on the merged
-RTL before the order check of the credits run (see below), and the two bench figures did
-not move.
+hibernated side. Each mend has a bench case, and run on the RTL of commit aed2b93 every
+case fails but the class order of the credits run. That check allows a TC0 frame that
+starts among the first eight after the waiting TC1 frame was accepted, since the
+transmitter may have taken it into its prefetch before, and the frame that went ahead on
+aed2b93 lies within that allowance. The bench passes 17 of 17 items on the merged RTL
+(commit 900ea54), and the two bench figures did not move.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +68,17 @@ slew, skew, insertion and every sign-off figure of the mended RTL are still unme
 Earlier clean runs read -0.02 to -0.13 ns at the same point and met setup once extracted,
 so the mends leave the timing where it was. The worst path after repair starts at
 ``emu_tx_ready`` and ends in the emulator framer's output buffer, as before.
+
+``make ci`` on a clean clone of commit 900ea54 (run ci-21) ended with rc 2 after
+15 min 26 s. The bench and coverage passed and the control draw of mutants caught 15 of
+20, but the draw over all modules caught 24 of 30 against a bar of 26:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 924 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 3 set aside)
+
+The mends brought new expressions into the draw, and two of the six survivors lie in the
+new receiver and scan logic. The miss stands in ``signoff/pending`` with the case that
+each survivor wants, and run ci-22 repeats the landing checks with that row.
+

@@ -1190,6 +1190,28 @@ add 1.805 mm2).
      - 
      - 
      - 53.7%
+   * - ci-21
+     - 900ea54
+     - clean clone, empty HOME, ``.ci/run`` beside one bench run: 15 min 26 s, rc 2; bench 17 of 17 and coverage pass, mutants 24 of 30 (bar 26), control 15 of 20 (``runs/rtl-15.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-22
+     - 436b447
+     - clean clone, empty HOME, ``.ci/run`` with the mutants miss listed in ``signoff/pending``: 12 min 3 s, rc 0; bench and coverage pass, mutants open at 24 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.

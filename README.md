@@ -14,7 +14,9 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 ## Status
 
 **The RTL of this commit has not been laid out.** It mends eight defects against the
-interface specification, each with a bench case that fails on the RTL before the mend:
+interface specification, and seven of them have a bench case that fails on the RTL before
+the mend (the class-order case passes there, because its check allows frames already held
+in the prefetch):
 ring responses now carry their own request's tag, address and data; several control
 frames can go at one insertion point, so no AFC class and no AFC behind NACs starves; a
 new TC0 frame no longer goes ahead of committed TC1 frames; a replay resends only frames
@@ -66,7 +68,7 @@ simulations on the final netlist among them, and every failing case fails on its
 | clock skew | 0.6 ns | 0.584 ns at slow, 0.458 ns at typical, 0.374 ns at fast | `make clock-check`, rel-13a |
 | throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
 | acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants | 26 of 30 mutants caught, control 16 of 20, coverage passes (rel-13a); 99.0% lines and 96.7% branches on rel-12, with the same RTL and bench | rel-13a and rel-12 sign-off |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control logic | this commit's RTL and bench: coverage passes, 24 of 30 mutants caught (miss, listed in `signoff/pending` with its six survivors), control 15 of 20; on rel-13a's RTL 26 of 30 and 16 of 20 | `make ci` on a clean clone (run ci-21), rel-13a sign-off |
 | utilization | 53% | 53.78%: 1.427 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-13a |
 | gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-13a |
 | macro read paths | met | worst +0.916 ns setup at slow, +2.189 ns hold at fast | `make macro-paths`, rel-13a |
@@ -116,7 +118,7 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (9 min 16 s on an idle machine, run ci-20) |
+| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (12 min 3 s on a clean clone of 436b447, run ci-22) |
 | `make scan-sim`, `make reset-x` | the scan shift simulation through all 16 chains, and the four-state reset check |
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
 | `make clock-wires` | the wire and via resistance of the core clock tree's nets over 300 um, from the driver to the farthest load (a report; `clock-wires-bad` is its failing case) |
