@@ -1,27 +1,33 @@
 -- Transmitter and ACT of one side, one rule per core clock cycle
 --
--- Each cycle the transmitter puts out one beat: a data word, or a whole AFC or NAC frame
--- (preempting a data frame if it must). The ACT registers the peer's AFCs, the credit count
--- and the AFC request. The far end is an abstract peer that checks order and credit, may
--- see any frame as bad, and answers with AFC and NAC frames.
+-- A fetch stage takes the next data frame into a small prefetch queue, a replay first, then
+-- a new frame, TC1 first, and gives a new frame its credits, FSN and table entry there. Each
+-- cycle the output puts out one beat: a data word, or a whole AFC or NAC frame (preempting a
+-- data frame if it must), and a data frame starts from the head of the queue. The ACT
+-- registers the peer's AFCs, the credit count and the AFC request. The far end is an abstract
+-- peer that checks order and credit, may see any frame as bad, and answers with AFC and NAC
+-- frames.
 --
--- Left out: symbol lanes and COF, CRC, the frame buffer and replay buffer datapaths (the
--- prefetch FIFO is taken to have data ready), timer values (expiry is an input), power modes
--- and the receiver's own checks. As written it runs one class at window 2 with frames of
--- one or two words, one credit per word and three credits at the peer, with liveness.
--- Three credits are the least at which an ack can land inside a replayed two-word frame.
--- The make target also runs it with two classes at window 1 and one-word frames for the
--- replay order across classes, without liveness, which would take too long there.
+-- Left out: symbol lanes and COF, CRC, the frame buffer and replay buffer datapaths (every
+-- frame in the queue is taken to have its words ready, and the fetch takes at most one frame
+-- per cycle), timer values (expiry is an input that may fire in any cycle), power modes and
+-- the receiver's own checks. As written it runs one class at window 2 with frames of one or
+-- two words, one credit per word, three credits at the peer and a queue of two frames, with
+-- liveness. Three credits are the least at which an ack can land inside a replayed two-word
+-- frame. The make target also runs it with two classes at window 1 and one-word frames for
+-- the replay order across classes, without liveness, which would take too long there.
 
 const
   NUM_TC: 1;
   WINDOW: 2;
+  PREFETCH: 2;
   FSN_MOD: 4;
   TAG_MOD: 8;
   SLOTS: 3;
   MAX_WORDS: 2;
   CREDIT_MOD: 4;
   INBOUND_DEPTH: 1;
+  PROGRESS_LIMIT: 1;
   CHECK_LIVENESS: true;
 
   -- frame_start and afc_sent leave the transmitter through a register
@@ -31,7 +37,10 @@ const
   -- rule decisions, each false gives the contract as first written
   CREDIT_BYPASS: true;
   AFC_CLEAR_GUARD: true;
-  REPLAY_ADVANCE_AT_START: true;
+  REPLAY_ADVANCE_AT_FETCH: true;
+  ENTRY_AT_FETCH: true;
+  SENT_COUNT: true;
+  RESTART_AFTER_START: true;
 
 type
   tc_t: 0..NUM_TC-1;
@@ -43,6 +52,8 @@ type
   window_t: 0..WINDOW;
   entry_t: 0..WINDOW-1;
   count_t: 0..SLOTS;
+  queue_index_t: 0..PREFETCH-1;
+  queue_count_t: 0..PREFETCH;
 
   frame_t: record
     active: boolean;
@@ -53,9 +64,22 @@ type
     sent: word_index_t;
   end;
 
+  -- a frame taken by the fetch stage and not yet started
+  fetched_t: record
+    replay: boolean;
+    tc: tc_t;
+    tag: tag_t;
+    words: words_t;
+  end;
+
+  -- entries oldest first: the first sent have started, the walk names the next to fetch
   table_t: record
     count: window_t;
+    sent: window_t;
+    walked: window_t;
     words: array [entry_t] of words_t;
+    -- ghosts: gone out once, and owed by a replay
+    started: array [entry_t] of boolean;
     must_replay: array [entry_t] of boolean;
   end;
 
@@ -89,13 +113,12 @@ type
 var
   -- transmitter
   current: frame_t;
+  queue: array [queue_index_t] of fetched_t;
+  queue_count: queue_count_t;
   table: array [tc_t] of table_t;
   next_tag: array [tc_t] of tag_t;
   nac_flag: boolean;
-  replay_flag: boolean;
-  replaying: boolean;
-  replay_tc: tc_t;
-  replay_index: window_t;
+  started_since: boolean;
   start_valid: boolean;
   start_tc: tc_t;
   start_words: words_t;
@@ -109,8 +132,10 @@ var
   inbound_count: 0..INBOUND_DEPTH;
   inbound: array [0..INBOUND_DEPTH-1] of inbound_t;
 
-  -- ghost: a NAC request not yet answered by a NAC leaving
+  -- ghosts: a NAC request not yet answered by a NAC leaving, and free output cycles
+  -- without a frame start while a replay is owed
   nac_owed: boolean;
+  stalled: 0..PROGRESS_LIMIT;
 
 function fsn_of(tag: tag_t): fsn_t;
 begin
@@ -122,12 +147,18 @@ begin
   return (next_tag[tc] + TAG_MOD - table[tc].count) % TAG_MOD;
 end;
 
+-- position of a frame in its table, the count or more once it is freed
+function entry_of(tc: tc_t; tag: tag_t): tag_t;
+begin
+  return (tag + TAG_MOD - oldest_tag(tc)) % TAG_MOD;
+end;
+
 function peer_free(tc: tc_t): credit_t;
 begin
   return (act[tc].granted + CREDIT_MOD - act[tc].consumed) % CREDIT_MOD;
 end;
 
--- credits of a frame started last cycle that the ACT has not counted yet
+-- credits of a frame taken last cycle that the ACT has not counted yet
 function in_flight(tc: tc_t): credit_t;
 begin
   if start_valid & start_tc = tc then
@@ -137,9 +168,45 @@ begin
   end;
 end;
 
+-- entries a rewound walk resends
+function replay_limit(tc: tc_t): window_t;
+begin
+  if SENT_COUNT then
+    return table[tc].sent;
+  else
+    return table[tc].count;
+  end;
+end;
+
 function any_must_replay(tc: tc_t): boolean;
 begin
   return exists i: entry_t do i < table[tc].count & table[tc].must_replay[i] end;
+end;
+
+function replay_owed(): boolean;
+begin
+  return exists tc: tc_t do any_must_replay(tc) end;
+end;
+
+-- new frames of a class in the queue
+function queued_new(tc: tc_t): queue_count_t;
+var n: queue_count_t;
+begin
+  n := 0;
+  for i: queue_index_t do
+    if i < queue_count then
+      if !queue[i].replay & queue[i].tc = tc then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function replay_outstanding(): boolean;
+begin
+  return (current.active & current.replay)
+         | exists i: queue_index_t do i < queue_count & queue[i].replay end;
 end;
 
 -- inbound queue from the peer
@@ -160,55 +227,83 @@ begin
   inbound_count := inbound_count - 1;
 end;
 
--- replay pointer: skip emptied classes, TC1 first
-procedure normalize_replay();
-var done: boolean;
+-- prefetch queue
+procedure push_fetched(replay: boolean; tc: tc_t; tag: tag_t; words: words_t);
 begin
-  done := !replaying;
-  while !done do
-    if replay_index < table[replay_tc].count then
-      done := true;
-    elsif replay_tc > 0 then
-      replay_tc := replay_tc - 1;
-      replay_index := 0;
-    else
-      replaying := false;
-      done := true;
+  queue[queue_count].replay := replay;
+  queue[queue_count].tc := tc;
+  queue[queue_count].tag := tag;
+  queue[queue_count].words := words;
+  queue_count := queue_count + 1;
+end;
+
+procedure pop_fetched();
+begin
+  for i: queue_index_t do
+    if i + 1 < PREFETCH then
+      queue[i] := queue[i+1];
     end;
   end;
-  if !replaying then
-    undefine replay_tc;
-    undefine replay_index;
+  undefine queue[PREFETCH-1];
+  queue_count := queue_count - 1;
+end;
+
+procedure cut_fetched();
+begin
+  undefine queue;
+  queue_count := 0;
+end;
+
+-- new entry at the tail, with the walk at the tail
+procedure take_entry(tc: tc_t; words: words_t);
+begin
+  alias t: table[tc] do
+    assert t.count < WINDOW "replay window exceeded";
+    t.words[t.count] := words;
+    t.started[t.count] := false;
+    t.must_replay[t.count] := false;
+    t.count := t.count + 1;
+    if t.walked + 1 = t.count then
+      t.walked := t.count;
+    end;
   end;
+  next_tag[tc] := (next_tag[tc] + 1) % TAG_MOD;
 end;
 
 -- table freeing on a peer acknowledgment
 procedure free_entries(tc: tc_t; fsn: fsn_t);
 var acked: fsn_t;
 begin
-  acked := (fsn + FSN_MOD + 1 - fsn_of(oldest_tag(tc))) % FSN_MOD;
-  assert acked <= table[tc].count "acknowledgment of a frame not sent";
-  for i: entry_t do
-    if i + acked < table[tc].count then
-      table[tc].words[i] := table[tc].words[i + acked];
-      table[tc].must_replay[i] := table[tc].must_replay[i + acked];
+  alias t: table[tc] do
+    acked := (fsn + FSN_MOD + 1 - fsn_of(oldest_tag(tc))) % FSN_MOD;
+    assert acked <= t.count "acknowledgment of a frame not sent";
+    assert acked <= t.sent "acknowledgment of a frame not started";
+    for i: entry_t do
+      if i + acked < t.count then
+        t.words[i] := t.words[i + acked];
+        t.started[i] := t.started[i + acked];
+        t.must_replay[i] := t.must_replay[i + acked];
+      end;
     end;
-  end;
-  table[tc].count := table[tc].count - acked;
-  for i: entry_t do
-    if i >= table[tc].count then
-      undefine table[tc].words[i];
-      table[tc].must_replay[i] := false;
+    t.count := t.count - acked;
+    for i: entry_t do
+      if i >= t.count then
+        undefine t.words[i];
+        t.started[i] := false;
+        t.must_replay[i] := false;
+      end;
     end;
-  end;
-  if replaying & replay_tc = tc then
-    if replay_index > acked then
-      replay_index := replay_index - acked;
+    if t.sent > acked then
+      t.sent := t.sent - acked;
     else
-      replay_index := 0;
+      t.sent := 0;
+    end;
+    if t.walked > acked then
+      t.walked := t.walked - acked;
+    else
+      t.walked := 0;
     end;
   end;
-  normalize_replay();
 end;
 
 -- peer receives one beat
@@ -235,7 +330,6 @@ begin
   end;
 end;
 
--- begin a replayed or new frame and send its first word
 procedure start_frame(replay: boolean; tc: tc_t; tag: tag_t; words: words_t);
 begin
   current.active := true;
@@ -250,15 +344,59 @@ procedure send_data_word(bad: boolean);
 begin
   peer_takes_word(bad);
   if current.sent + 1 = current.words then
-    if current.replay & !REPLAY_ADVANCE_AT_START & replaying then
-      replay_index := replay_index + 1;
-      normalize_replay();
+    if current.replay & !REPLAY_ADVANCE_AT_FETCH then
+      alias t: table[current.tc] do
+        if t.walked < t.count then
+          t.walked := t.walked + 1;
+        end;
+      end;
     end;
     undefine current;
     current.active := false;
   else
     current.sent := current.sent + 1;
   end;
+end;
+
+-- the head of the queue starts
+procedure start_fetched(bad: boolean);
+var f: fetched_t;
+    index: tag_t;
+begin
+  f := queue[0];
+  pop_fetched();
+  alias t: table[f.tc] do
+    if f.replay then
+      -- a frame freed after it was taken still goes, and the peer takes it as a duplicate
+      index := entry_of(f.tc, f.tag);
+      if index < t.count then
+        assert t.started[index] | !replay_owed()
+          "a never-started frame goes out in a replay ahead of a replayed one";
+        assert t.started[index] "the replay resends a frame that never started";
+        assert t.must_replay[index] "replayed frame was not asked for";
+        assert !(exists tc: tc_t do tc > f.tc & any_must_replay(tc) end)
+          "replay order across classes";
+        assert !(exists i: entry_t do i < index & t.must_replay[i] end)
+          "replay order inside a class";
+        t.must_replay[index] := false;
+        t.started[index] := true;
+      end;
+    else
+      assert !replay_owed() "new frame ahead of a replay";
+      if !ENTRY_AT_FETCH then
+        f.tag := next_tag[f.tc];
+        take_entry(f.tc, f.words);
+      end;
+      index := entry_of(f.tc, f.tag);
+      assert index < t.count "new frame has no table entry";
+      assert !t.started[index] "frame starts as new twice";
+      t.started[index] := true;
+      t.sent := t.sent + 1;
+    end;
+  end;
+  start_frame(f.replay, f.tc, f.tag, f.words);
+  started_since := true;
+  send_data_word(bad);
 end;
 
 -- canonical form, every class shifted to peer expected tag 0 and ACT consumed 0
@@ -273,6 +411,13 @@ begin
     peer[tc].expected := 0;
     if current.active & current.tc = tc then
       current.tag := (current.tag + TAG_MOD - k) % TAG_MOD;
+    end;
+    for i: queue_index_t do
+      if i < queue_count then
+        if queue[i].tc = tc & (queue[i].replay | ENTRY_AT_FETCH) then
+          queue[i].tag := (queue[i].tag + TAG_MOD - k) % TAG_MOD;
+        end;
+      end;
     end;
     if act[tc].ack_valid then
       act[tc].ack_fsn := (act[tc].ack_fsn + TAG_MOD - k) % FSN_MOD;
@@ -295,10 +440,15 @@ startstate "reset"
 begin
   undefine current;
   current.active := false;
+  undefine queue;
+  queue_count := 0;
   for tc: tc_t do
     table[tc].count := 0;
+    table[tc].sent := 0;
+    table[tc].walked := 0;
     undefine table[tc].words;
     for i: entry_t do
+      table[tc].started[i] := false;
       table[tc].must_replay[i] := false;
     end;
     next_tag[tc] := 0;
@@ -320,10 +470,7 @@ begin
     peer[tc].afc_pending := true;
   end;
   nac_flag := false;
-  replay_flag := false;
-  replaying := false;
-  undefine replay_tc;
-  undefine replay_index;
+  started_since := false;
   start_valid := false;
   undefine start_tc;
   undefine start_words;
@@ -333,6 +480,7 @@ begin
   inbound_count := 0;
   undefine inbound;
   nac_owed := false;
+  stalled := 0;
 end;
 
 -- peer side, between clock edges
@@ -377,14 +525,23 @@ end;
 -- One core cycle. Inputs: ready (tx_ready), deliver (the local receiver hands over the
 -- oldest peer frame), event (local receiver verdict: frame_ok of class event - 1, or
 -- nac_request for NUM_TC + 1, 0 none), timer (a replay timer expires), request (0 none, 1 + class urgent AFC,
--- 1 + NUM_TC + class due AFC), committed (0 no frame in the buffers, else its words),
--- bad (the peer sees this frame as bad).
+-- 1 + NUM_TC + class due AFC), committed (0 no new frame in the frame buffers, else its words),
+-- bad (the peer sees this frame as bad). Inputs that would change nothing are left out to
+-- save time: an expiry that is dropped or comes with a NAC, a bad verdict with no last word
+-- out, and a committed frame that the fetch has no room for or passes over for a replay.
 ruleset ready: boolean; deliver: boolean; event: 0..NUM_TC+1; timer: boolean; request: 0..2*NUM_TC; committed: 0..MAX_WORDS; bad: boolean do
   rule "cycle"
     (deliver -> inbound_count > 0)
-    & (timer -> exists tc: tc_t do table[tc].count > 0 end)
-    & (request > 0 -> act[(request - 1) % NUM_TC].pending)
-    & (bad -> ready) & (committed > 0 -> ready)
+    & (timer -> (exists tc: tc_t do table[tc].count > 0 end)
+                & (started_since | !RESTART_AFTER_START)
+                & !(deliver & inbound[0].kind = IN_NAC))
+    & (request > 0 -> ready & act[(request - 1) % NUM_TC].pending)
+    & (bad -> ready & !nac_flag & (request = 0 | request > NUM_TC) & (current.active | queue_count > 0))
+    & (committed > 0 -> (queue_count < PREFETCH | ready)
+                        & (forall tc: tc_t do table[tc].walked >= replay_limit(tc) | act[tc].ack_valid end)
+                        & exists tc: tc_t do
+                            act[tc].started & (table[tc].count < WINDOW | act[tc].ack_valid)
+                          end)
   ==>
   var frame_ok: 0..NUM_TC;
       nac_request: boolean;
@@ -398,11 +555,16 @@ ruleset ready: boolean; deliver: boolean; event: 0..NUM_TC+1; timer: boolean; re
       start_now_words: words_t;
       afc_now: boolean;
       afc_now_tc: tc_t;
+      unsent: array [tc_t] of boolean;
       eligible: array [tc_t] of boolean;
       chosen: boolean;
+      boundary_free: boolean;
+      frame_started: boolean;
+      found: boolean;
+      fetch_tc: tc_t;
       afc_tc: tc_t;
       avail: credit_t;
-      needed: words_t;
+      room: window_t;
       urgent: 0..NUM_TC;
       due: 0..NUM_TC;
   begin
@@ -444,14 +606,24 @@ ruleset ready: boolean; deliver: boolean; event: 0..NUM_TC+1; timer: boolean; re
       end;
     end;
 
-    -- replay requests
+    -- Replay request. The ghost marks every frame started so far, also for a request that is
+    -- dropped, because no frame has started since the restart that marked the same ones.
     if nac_received | timer then
-      replay_flag := true;
       for tc: tc_t do
         for i: entry_t do
-          if i < table[tc].count then
+          if i < table[tc].count & table[tc].started[i] then
             table[tc].must_replay[i] := true;
           end;
+        end;
+      end;
+      if (started_since | !RESTART_AFTER_START)
+         & (exists tc: tc_t do replay_limit(tc) > 0 end) then
+        started_since := false;
+        if ENTRY_AT_FETCH then
+          cut_fetched();
+        end;
+        for tc: tc_t do
+          table[tc].walked := 0;
         end;
       end;
     end;
@@ -463,23 +635,12 @@ ruleset ready: boolean; deliver: boolean; event: 0..NUM_TC+1; timer: boolean; re
     -- one beat out, chosen by priority
     start_now := false;
     afc_now := false;
+    boundary_free := false;
+    frame_started := false;
     undefine start_now_tc;
     undefine start_now_words;
     undefine afc_now_tc;
-    if committed > 0 then
-      needed := committed;
-    else
-      needed := 1;
-    end;
     if ready then
-      for tc: tc_t do
-        avail := act[tc].credit_avail;
-        if CREDIT_BYPASS & START_REGISTERED then
-          avail := (avail + CREDIT_MOD - in_flight(tc)) % CREDIT_MOD;
-        end;
-        eligible[tc] := committed > 0 & act[tc].started & table[tc].count < WINDOW & avail >= needed;
-      end;
-
       chosen := false;
       if nac_flag then
         nac_flag := false;
@@ -501,11 +662,13 @@ ruleset ready: boolean; deliver: boolean; event: 0..NUM_TC+1; timer: boolean; re
         if due < NUM_TC then
           afc_now := true;
           afc_now_tc := due;
-          chosen := true;
-        elsif !replaying & !replay_flag
-              & !(exists tc: tc_t do eligible[tc] end)
-              & (exists tc: tc_t do act[tc].pending end) then
+        elsif queue_count > 0 then
+          boundary_free := true;
+          start_fetched(bad);
+          frame_started := true;
+        elsif exists tc: tc_t do act[tc].pending end then
           -- idle AFC, TC1 first
+          boundary_free := true;
           for tc: tc_t do
             if act[tc].pending then
               afc_tc := tc;
@@ -513,59 +676,78 @@ ruleset ready: boolean; deliver: boolean; event: 0..NUM_TC+1; timer: boolean; re
           end;
           afc_now := true;
           afc_now_tc := afc_tc;
-          chosen := true;
+        else
+          boundary_free := true;
         end;
       end;
+    end;
 
-      if !chosen & replay_flag then
-        replay_flag := false;
-        replaying := true;
-        replay_tc := NUM_TC - 1;
-        replay_index := 0;
-        normalize_replay();
-      end;
+    -- progress of a replay owed
+    if frame_started | !replay_owed() then
+      stalled := 0;
+    elsif boundary_free then
+      assert stalled < PROGRESS_LIMIT "replay makes no progress";
+      stalled := stalled + 1;
+    end;
 
-      if !chosen & replaying then
-        assert table[replay_tc].must_replay[replay_index] "replayed frame was not asked for";
-        assert !(exists tc: tc_t do tc > replay_tc & any_must_replay(tc) end)
-          "replay order across classes";
-        assert !(exists i: entry_t do i < replay_index & table[replay_tc].must_replay[i] end)
-          "replay order inside a class";
-        table[replay_tc].must_replay[replay_index] := false;
-        start_frame(true, replay_tc, (oldest_tag(replay_tc) + replay_index) % TAG_MOD,
-                    table[replay_tc].words[replay_index]);
-        if REPLAY_ADVANCE_AT_START then
-          replay_index := replay_index + 1;
-          normalize_replay();
+    -- fetch: a replay, TC1 first, then a new frame, TC1 first, taken while the queue has room
+    if queue_count < PREFETCH & (REPLAY_ADVANCE_AT_FETCH | !replay_outstanding()) then
+      found := false;
+      for tc: tc_t do
+        if table[tc].walked < replay_limit(tc) then
+          found := true;
+          fetch_tc := tc;
         end;
-        send_data_word(bad);
-        chosen := true;
       end;
-
-      -- new frames, TC1 first, one or two words
-      if !chosen then
+      if found then
+        alias t: table[fetch_tc] do
+          push_fetched(true, fetch_tc, (oldest_tag(fetch_tc) + t.walked) % TAG_MOD, t.words[t.walked]);
+          if REPLAY_ADVANCE_AT_FETCH then
+            t.walked := t.walked + 1;
+          end;
+        end;
+      else
         for tc: tc_t do
-          if eligible[tc] then
-            start_now_tc := tc;
-            start_now := true;
+          unsent[tc] := ENTRY_AT_FETCH & table[tc].walked < table[tc].count;
+          avail := act[tc].credit_avail;
+          if CREDIT_BYPASS & START_REGISTERED then
+            avail := (avail + CREDIT_MOD - in_flight(tc)) % CREDIT_MOD;
+          end;
+          if ENTRY_AT_FETCH then
+            room := WINDOW - table[tc].count;
+          elsif table[tc].count + queued_new(tc) < WINDOW then
+            room := 1;
+          else
+            room := 0;
+          end;
+          eligible[tc] := committed > 0 & act[tc].started & room > 0 & avail >= committed;
+          if unsent[tc] | eligible[tc] then
+            found := true;
+            fetch_tc := tc;
           end;
         end;
-        if start_now then
-          assert !(exists tc: tc_t do any_must_replay(tc) end) "new frame ahead of a replay";
-          alias tc: start_now_tc do
-            avail := (act[tc].granted + CREDIT_MOD - act[tc].consumed) % CREDIT_MOD;
-            avail := (avail + CREDIT_MOD - in_flight(tc)) % CREDIT_MOD;
-            start_now_words := needed;
-            assert avail >= start_now_words "frame started without credit";
-            assert table[tc].count < WINDOW "replay window exceeded";
-            table[tc].words[table[tc].count] := start_now_words;
-            table[tc].must_replay[table[tc].count] := false;
-            table[tc].count := table[tc].count + 1;
-            start_frame(false, tc, next_tag[tc], start_now_words);
-            next_tag[tc] := (next_tag[tc] + 1) % TAG_MOD;
+        if found then
+          alias t: table[fetch_tc] do
+            if unsent[fetch_tc] then
+              -- a frame cut from the queue comes again from the replay buffer with its FSN
+              push_fetched(false, fetch_tc, (oldest_tag(fetch_tc) + t.walked) % TAG_MOD, t.words[t.walked]);
+              t.walked := t.walked + 1;
+            else
+              avail := (act[fetch_tc].granted + CREDIT_MOD - act[fetch_tc].consumed) % CREDIT_MOD;
+              avail := (avail + CREDIT_MOD - in_flight(fetch_tc)) % CREDIT_MOD;
+              assert avail >= committed "frame taken without credit";
+              if ENTRY_AT_FETCH then
+                push_fetched(false, fetch_tc, next_tag[fetch_tc], committed);
+                take_entry(fetch_tc, committed);
+              else
+                push_fetched(false, fetch_tc, 0, committed);
+                undefine queue[queue_count - 1].tag;
+              end;
+              start_now := true;
+              start_now_tc := fetch_tc;
+              start_now_words := committed;
+            end;
           end;
-          send_data_word(bad);
-          chosen := true;
         end;
       end;
     end;
@@ -643,8 +825,23 @@ invariant "credit within the peer buffer"
        & peer[tc].occupied + peer_free(tc) - in_flight(tc) <= SLOTS)
   end;
 
+-- the sent count names exactly the entries that have gone out, which are the oldest
+invariant "sent count matches the started frames"
+  !SENT_COUNT
+  | forall tc: tc_t do
+      table[tc].sent <= table[tc].count
+      & forall i: entry_t do i < table[tc].count -> (table[tc].started[i] = (i < table[tc].sent)) end
+    end;
+
+-- so a request that is dropped marks nothing new, and the timer can skip those cycles
+invariant "started frames stay owed until a frame starts"
+  started_since | !RESTART_AFTER_START
+  | forall tc: tc_t do
+      forall i: entry_t do i < table[tc].count & table[tc].started[i] -> table[tc].must_replay[i] end
+    end;
+
 -- from every state the NAC leaves, the replay finishes and the peer gets every frame
 liveness "link drains"
   !CHECK_LIVENESS
-  | !nac_owed & !replaying & !replay_flag & !current.active
+  | !nac_owed & !current.active & queue_count = 0
   & forall tc: tc_t do table[tc].count = 0 & act[tc].started end;
