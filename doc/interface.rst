@@ -633,7 +633,9 @@ timer of either TC. The frame in progress is finished first. The replay then res
 every unacknowledged frame that had started before the NAC or the expiry, those of TC1
 first and then those of TC0, each TC oldest first, with the original FSN. Frames that
 the transmitter had taken from the frame buffer but not started follow the replay as new
-frames, TC1 before TC0, with the FSN they were given, and other new frames follow them.
+frames, with the FSN they were given. They are taken again by the class order of new
+frames, so each goes ahead of the later frames of its own TC, while a TC1 frame accepted
+after the replay began can go ahead of a TC0 frame taken before it.
 Replays consume no credits. A NAC received or a replay timer expiring during a replay
 restarts the replay after the frame in progress. One that arrives before any frame has
 started since the replay began or last restarted leaves the replay as it is.
@@ -700,8 +702,9 @@ TC0 frame), and last a pending AFC (TC1 before TC0), which goes only when no dat
 ready. A data frame is ready once the transmitter holds its first words, so a pending AFC
 can go ahead of a frame that is still being fetched. The transmitter takes new frames from
 the frame buffers up to eight frames ahead of the output, choosing among them by this
-order when it takes them, and a frame it has taken keeps its place. While the output is
-stalled, a TC0 frame taken before a TC1 frame was accepted can therefore go first.
+order when it takes them, and a frame it has taken keeps its place until a replay
+returns it to be taken again. While the output is stalled, a TC0 frame taken before a TC1
+frame was accepted can therefore go first.
 
 Acknowledgment latency
 ----------------------
