@@ -1213,7 +1213,11 @@ module soissons_dla_tb;
   // cycles with tx_ready high.
   localparam int WATCH_RX_MARGIN         = 8;
   localparam int WATCH_INSERT_LAG        = 8;
-  localparam int URGENT_AFC_READY_CYCLES = 16;
+  localparam int URGENT_AFC_READY_CYCLES = 9;
+  localparam int NAC_READY_CYCLES        = 11;
+  // An idle transmitter must have the AFC of a frame at tx_symbol by cycle 8 after the frame's last
+  // word, so the AFC is pending by cycle 7 at the latest.
+  localparam int WATCH_PENDING_CYCLES    = 7;
   localparam int WATCH_PIPELINE_WORDS    = 6;
   localparam int WATCH_READY_CYCLES      = 64;
   localparam int WATCH_PREFETCH_FRAMES   = 8;
@@ -1223,7 +1227,8 @@ module soissons_dla_tb;
   localparam int WATCH_CLASS   = 2;
   localparam int WATCH_REPLAY  = 3;
   localparam int WATCH_NEW     = 4;
-  localparam int WATCH_KINDS   = 5;
+  localparam int WATCH_NAC     = 5;
+  localparam int WATCH_KINDS   = 6;
 
   localparam int PARSE_IDLE         = 0;
   localparam int PARSE_DATA         = 1;
@@ -1263,9 +1268,12 @@ module soissons_dla_tb;
   int watch_event_since[2][2];
   int watch_group_reported[2][2];
   int watch_urgent_reported[2][2];
+  int watch_nac_asked[2];
 
   // transmitter state per side
   int watch_ready_total[2][$];
+  int watch_steady_total[2][$];
+  int watch_last_afc[2][2];
   int watch_sof[2][2];
   int watch_next_fsn[2][2];
   int watch_fsn_base[2][2];
@@ -1285,6 +1293,13 @@ module soissons_dla_tb;
   bit watch_hibernated[2];
   bit watch_request[2];
   int watch_held[2];
+  int watch_stopped[2];
+
+  // worst urgent AFC and NAC delays seen, in steady cycles
+  int watch_urgent_worst;
+  int watch_urgent_seen;
+  int watch_nac_worst;
+  int watch_nac_seen;
 
   // replay under way, NAC not yet served
   bit watch_replay[2];
@@ -1317,6 +1332,21 @@ module soissons_dla_tb;
     if (high > last) high = last;
     if (high < 0) return 0;
     return watch_ready_total[side][high] - (low < 0 ? 0 : watch_ready_total[side][low > last ? last : low]);
+  endfunction
+
+  // cycles from from_cycle to to_cycle with tx_ready high, leaving out those where a data frame in
+  // progress has no word at the output
+  function automatic int steady_from(int side, int from_cycle, int to_cycle);
+    int last;
+    int low;
+    int high;
+    last = watch_steady_total[side].size() - 1;
+    if (last < 0 || to_cycle < from_cycle) return 0;
+    low = from_cycle - 1 - watch_first_cycle;
+    high = to_cycle - watch_first_cycle;
+    if (high > last) high = last;
+    if (high < 0) return 0;
+    return watch_steady_total[side][high] - (low < 0 ? 0 : watch_steady_total[side][low > last ? last : low]);
   endfunction
 
   // latest cycle with count tx_ready cycles after it up to to_cycle
@@ -1362,7 +1392,9 @@ module soissons_dla_tb;
   task automatic watch_start();
     for (int side = 0; side < 2; side++) begin
       watch_ready_total[side].delete();
+      watch_steady_total[side].delete();
       watch_starts[side].delete();
+      watch_nac_asked[side] = -1;
       watch_replay[side] = 0;
       watch_trigger[side] = 0;
       for (int port = 2 * side; port < 2 * side + 2; port++) parse_state[port] = PARSE_IDLE;
@@ -1379,6 +1411,7 @@ module soissons_dla_tb;
         watch_event_since[side][tc] = -1;
         watch_group_reported[side][tc] = -1;
         watch_urgent_reported[side][tc] = -1;
+        watch_last_afc[side][tc] = -1;
         watch_sof[side][tc] = 0;
         watch_sent[side][tc] = 0;
         watch_acked[side][tc] = -1;
@@ -1393,8 +1426,13 @@ module soissons_dla_tb;
       watch_hibernated[side] = 0;
       watch_request[side] = 0;
       watch_held[side] = -1;
+      watch_stopped[side] = -1;
     end
     for (int kind = 0; kind < WATCH_KINDS; kind++) watch_count[kind] = 0;
+    watch_urgent_worst = -1;
+    watch_urgent_seen = 0;
+    watch_nac_worst = -1;
+    watch_nac_seen = 0;
     watch_first_cycle = watch_cycle + 1;
     watch_on = 1;
   endtask
@@ -1402,10 +1440,14 @@ module soissons_dla_tb;
   task automatic watch_stop(string label);
     string names[WATCH_KINDS] = '{"AFCs left out of an insertion", "urgent AFCs held back",
                                   "TC0 frames ahead of a waiting TC1 frame", "replays out of order",
-                                  "new frames ahead of a replay"};
+                                  "new frames ahead of a replay", "NACs held back"};
     watch_on = 0;
     for (int kind = 0; kind < WATCH_KINDS; kind++)
       if (watch_count[kind] > 1) note($sformatf("%s: %0d %s in all", label, watch_count[kind], names[kind]));
+    if (watch_urgent_seen + watch_nac_seen > 0)
+      note($sformatf("%s: %0d urgent AFCs, worst after %0d of %0d cycles, and %0d NACs, worst after %0d of %0d cycles",
+                     label, watch_urgent_seen, watch_urgent_worst, URGENT_AFC_READY_CYCLES, watch_nac_seen,
+                     watch_nac_worst, NAC_READY_CYCLES));
   endtask
 
   // receive side
@@ -1487,19 +1529,76 @@ module soissons_dla_tb;
     end
   endfunction
 
-  // urgent AFC bound
-  function automatic void watch_tx_data_symbol(int side, int cycle);
+  // first cycle the AFC is surely urgent, or -1
+  // An AFC that left after the frame but did not acknowledge it restarted the timer.
+  function automatic int urgent_start(int side, int tc, output int since);
+    int index;
+    int pending;
+    since = watch_event_since[side][tc];
+    index = watch_block_acked[side][tc] + 1;
+    if (index < watch_accept_end[side][tc].size() && (since < 0 || watch_accept_end[side][tc][index] < since))
+      since = watch_accept_end[side][tc][index];
+    if (since < 0) return -1;
+    pending = since + WATCH_PENDING_CYCLES;
+    if (watch_last_afc[side][tc] > pending) pending = watch_last_afc[side][tc];
+    return pending + watch_afc_timeout;
+  endfunction
+
+  // urgent AFC at tx_symbol, with the steady cycles it waited
+  function automatic void watch_tx_afc_symbol(int side, int tc, int cycle);
     int urgent;
     int since;
+    int waited;
+    urgent = urgent_start(side, tc, since);
+    watch_last_afc[side][tc] = cycle;
+    if (urgent < 0 || urgent > cycle || since <= watch_urgent_reported[side][tc] || since <= watch_held[side]) return;
+    waited = steady_from(side, urgent, cycle - 1);
+    watch_urgent_seen++;
+    if (waited > watch_urgent_worst) watch_urgent_worst = waited;
+  endfunction
+
+  function automatic void watch_tx_nac_symbol(int side, int cycle);
+    int waited;
+    if (watch_nac_asked[side] < 0) return;
+    if (watch_stopped[side] < watch_nac_asked[side]) begin
+      waited = steady_from(side, watch_nac_asked[side], cycle - 1);
+      watch_nac_seen++;
+      if (waited > watch_nac_worst) watch_nac_worst = waited;
+    end
+    watch_nac_asked[side] = -1;
+  endfunction
+
+  // NAC asked for by a received frame
+  // One NAC answers every request made before it.
+  function automatic void watch_nac_request(int side, int cycle);
+    if (watch_nac_asked[side] < 0) watch_nac_asked[side] = cycle;
+  endfunction
+
+  // "at once" bounds, checked every cycle once the output words of the cycle are parsed
+  function automatic void watch_bounds(int side, int cycle);
+    int urgent;
+    int since;
+    int port;
+    port = 2 * side + 1;
     for (int tc = 1; tc >= 0; tc--) begin
-      urgent = urgent_from(side, tc, since);
-      if (urgent < 0 || since <= watch_urgent_reported[side][tc] || since <= watch_held[side] || urgent > cycle) continue;
-      if (ready_between(side, urgent, cycle) >= URGENT_AFC_READY_CYCLES) begin
+      urgent = urgent_start(side, tc, since);
+      if (urgent < 0 || urgent > cycle || since <= watch_urgent_reported[side][tc] || since <= watch_held[side]) continue;
+      if (parse_kind[port] == TYPE_AFC && parse_control_tc[port] == tc &&
+          (parse_state[port] == PARSE_CONTROL_DATA || parse_state[port] == PARSE_CONTROL_CRC))
+        continue;
+      if (steady_from(side, urgent, cycle) > URGENT_AFC_READY_CYCLES) begin
         watch_urgent_reported[side][tc] = since;
         watch_fail(WATCH_URGENT, $sformatf(
-          "%s transmitter: TC%0d AFC pending since cycle %0d and urgent since %0d not sent by cycle %0d, %0d cycles with tx_ready high, while data symbols went out",
-          side_name(side), tc, since, urgent, cycle, ready_between(side, urgent, cycle)));
+          "%s transmitter: TC%0d AFC pending since cycle %0d and urgent from %0d not at tx_symbol after %0d cycles with tx_ready high",
+          side_name(side), tc, since, urgent, steady_from(side, urgent, cycle)));
       end
+    end
+    if (watch_nac_asked[side] >= 0 && watch_stopped[side] >= watch_nac_asked[side]) watch_nac_asked[side] = -1;
+    if (watch_nac_asked[side] >= 0 && steady_from(side, watch_nac_asked[side], cycle) > NAC_READY_CYCLES) begin
+      watch_fail(WATCH_NAC, $sformatf(
+        "%s transmitter: NAC asked for by the frame ending at cycle %0d not at tx_symbol after %0d cycles with tx_ready high",
+        side_name(side), watch_nac_asked[side], steady_from(side, watch_nac_asked[side], cycle)));
+      watch_nac_asked[side] = -1;
     end
   endfunction
 
@@ -1639,15 +1738,14 @@ module soissons_dla_tb;
       case (kind)
         TYPE_FILLER: if (parse_state[port] != PARSE_IDLE) parse_state[port] = PARSE_DISCARD;
         TYPE_SOF: begin
+          if (!transmit && parse_state[port] != PARSE_IDLE && parse_state[port] != PARSE_DISCARD)
+            watch_nac_request(side, cycle);
           parse_state[port] = PARSE_DATA;
           parse_tc[port] = value[11];
           parse_crc[port] = crc16_step(16'hFFFF, value);
           parse_symbols[port] = 0;
           parse_start[port] = cycle;
-          if (transmit) begin
-            watch_sof[side][value[11]]++;
-            watch_tx_data_symbol(side, cycle);
-          end
+          if (transmit) watch_sof[side][value[11]]++;
         end
         TYPE_EOF_EVEN, TYPE_EOF_ODD: begin
           if (parse_state[port] == PARSE_DATA && parse_symbols[port] > 0) begin
@@ -1662,10 +1760,7 @@ module soissons_dla_tb;
         TYPE_COF: begin
           if (parse_state[port] == PARSE_RESUME && value[11] == parse_tc[port][0]) begin
             parse_state[port] = PARSE_DATA;
-            if (transmit) begin
-              watch_tx_group(side, group_first[port], group_afc[port]);
-              watch_tx_data_symbol(side, cycle);
-            end
+            if (transmit) watch_tx_group(side, group_first[port], group_afc[port]);
           end else begin
             parse_state[port] = PARSE_DISCARD;
           end
@@ -1687,6 +1782,8 @@ module soissons_dla_tb;
           parse_control_tc[port] = value[11];
           parse_control_crc[port] = crc16_step(16'hFFFF, value);
           parse_state[port] = (kind == TYPE_AFC) ? PARSE_CONTROL_DATA : PARSE_CONTROL_CRC;
+          if (transmit && kind == TYPE_AFC) watch_tx_afc_symbol(side, value[11], cycle);
+          if (transmit && kind == TYPE_NAC) watch_tx_nac_symbol(side, cycle);
         end
         default: parse_state[port] = PARSE_DISCARD;
       endcase
@@ -1698,7 +1795,6 @@ module soissons_dla_tb;
         parse_symbols[port]++;
         parse_crc[port] = crc16_step(parse_crc[port], value);
         if (parse_symbols[port] > MAX_PAYLOAD_SYMBOLS) parse_state[port] = PARSE_DISCARD;
-        else if (transmit) watch_tx_data_symbol(side, cycle);
       end
       PARSE_DATA_CRC: begin
         parse_state[port] = PARSE_IDLE;
@@ -1706,6 +1802,7 @@ module soissons_dla_tb;
           if (!transmit) begin
             watch_rx_event(side, 0, cycle);
             watch_rx_event(side, 1, cycle);
+            watch_nac_request(side, cycle);
           end
         end else begin
           if (transmit)
@@ -1761,6 +1858,7 @@ module soissons_dla_tb;
       if (watch_request[side] && !request[side] && watch_relays[side] > 0) watch_relays[side]--;
       watch_request[side] = request[side];
       if (request[side] || watch_hibernated[side]) watch_held[side] = watch_cycle;
+      if (watch_hibernated[side]) watch_stopped[side] = watch_cycle;
     end
   endfunction
 
@@ -1773,10 +1871,24 @@ module soissons_dla_tb;
     logic [3:0]  controls[4];
     bit          taken[4];
     int          port;
+    int          state_before;
+    bit          ready[2];
+    bit          valid[2];
+    bit          stalled;
     watch_cycle++;
     if (watch_on) begin
-      watch_ready_total[0].push_back((watch_ready_total[0].size() ? watch_ready_total[0][$] : 0) + int'(host_tx_ready === 1'b1));
-      watch_ready_total[1].push_back((watch_ready_total[1].size() ? watch_ready_total[1][$] : 0) + int'(emu_tx_ready === 1'b1));
+      ready = '{host_tx_ready === 1'b1, emu_tx_ready === 1'b1};
+      valid = '{host_tx_valid === 1'b1, emu_tx_valid === 1'b1};
+      for (int side = 0; side < 2; side++) begin
+        port = 2 * side + 1;
+        stalled = !valid[side] && (parse_state[port] == PARSE_DATA || parse_state[port] == PARSE_RESUME ||
+                                   (parse_inside[port] && (parse_state[port] == PARSE_CONTROL_DATA ||
+                                                           parse_state[port] == PARSE_CONTROL_CRC)));
+        watch_ready_total[side].push_back((watch_ready_total[side].size() ? watch_ready_total[side][$] : 0) +
+                                          int'(ready[side]));
+        watch_steady_total[side].push_back((watch_steady_total[side].size() ? watch_steady_total[side][$] : 0) +
+                                           int'(ready[side] && !stalled));
+      end
       watch_power_modes();
       words = '{host_rx_symbol, host_tx_symbol, emu_rx_symbol, emu_tx_symbol};
       controls = '{host_rx_control, host_tx_control, emu_rx_control, emu_tx_control};
@@ -1784,8 +1896,15 @@ module soissons_dla_tb;
                 emu_tx_valid === 1'b1 && emu_tx_ready === 1'b1};
       for (int slot = 0; slot < watch_symbols; slot++) begin
         port = slot / 8 + 2 * (slot / 4 % 2);
-        if (taken[port]) parse_symbol(port, controls[port][slot % 4], words[port][16 * (slot % 4) +: 16], watch_cycle);
+        if (!taken[port]) continue;
+        state_before = parse_state[port];
+        parse_symbol(port, controls[port][slot % 4], words[port][16 * (slot % 4) +: 16], watch_cycle);
+        // a framing error on receive asks for a NAC
+        if (port % 2 == 0 && state_before != PARSE_DISCARD && parse_state[port] == PARSE_DISCARD)
+          watch_nac_request(port / 2, watch_cycle);
       end
+      watch_bounds(0, watch_cycle);
+      watch_bounds(1, watch_cycle);
     end
   end
 
@@ -1807,16 +1926,17 @@ module soissons_dla_tb;
 
   // Maximum TC0 frames leave the side slowly while its peer keeps the TC1 AFC urgent and makes the TC0
   // AFC urgent now and then, or keeps asking for NACs with bad CRCs.
-  task automatic check_control_groups(int side, int timeout, bit with_nacs);
+  task automatic check_control_groups(int side, int timeout, bit with_nacs, int ready = 10);
     string label;
     label = $sformatf("%s urgent AFCs at one insertion point", side_name(side));
     if (with_nacs) label = {label, " with NACs"};
+    if (ready != 10) label = {label, $sformatf(", tx_ready %0d%%", ready)};
     note(label);
     settle(40, 3000, label);
     set_afc_timeout(timeout);
     watch_start();
-    if (side == 0) host_peer.ready_percent = 10;
-    else emu_peer.ready_percent = 10;
+    if (side == 0) host_peer.ready_percent = ready;
+    else emu_peer.ready_percent = ready;
     feed_min[1 - side] = MAX_PAYLOAD_BYTES;
     feed_max[1 - side] = MAX_PAYLOAD_BYTES;
     feed_tc_mode[1 - side] = 0;
@@ -1971,6 +2091,7 @@ module soissons_dla_tb;
   task automatic test_replay_rules();
     drain(3000, "before the replay order cases");
     check_control_groups(1, 50, 1);
+    check_control_groups(0, 50, 1, 75);
     check_replay_restart();
     check_replay_after_frame();
     check_short_replay_timeouts();
@@ -1980,6 +2101,8 @@ module soissons_dla_tb;
   task automatic test_class_order();
     drain(3000, "before the class order cases");
     check_control_groups(0, 0, 0);
+    check_control_groups(1, 0, 1, 75);
+    check_control_groups(0, 0, 1);
     check_tc1_ahead(1);
     check_tc1_ahead(0);
   endtask
