@@ -1221,6 +1221,7 @@ module soissons_dla_tb;
   localparam int WATCH_PIPELINE_WORDS    = 6;
   localparam int WATCH_READY_CYCLES      = 64;
   localparam int WATCH_PREFETCH_FRAMES   = 8;
+  localparam int WATCH_HELD_SYMBOLS      = 50;
 
   localparam int WATCH_GROUP   = 0;
   localparam int WATCH_URGENT  = 1;
@@ -1257,6 +1258,7 @@ module soissons_dla_tb;
   logic [15:0] parse_control_crc[4];
   logic [15:0] parse_control_value[4];
   bit          parse_inside[4];
+  int          parse_sof_payload[4];
   int          group_first[4];
   bit          group_afc[4][2];
 
@@ -1274,6 +1276,10 @@ module soissons_dla_tb;
   int watch_ready_total[2][$];
   int watch_steady_total[2][$];
   int watch_last_afc[2][2];
+  int watch_payload[2];
+  int watch_payload_total[2][$];
+  int watch_replay_seen[2];
+  int watch_held_worst;
   int watch_sof[2][2];
   int watch_next_fsn[2][2];
   int watch_fsn_base[2][2];
@@ -1393,6 +1399,9 @@ module soissons_dla_tb;
     for (int side = 0; side < 2; side++) begin
       watch_ready_total[side].delete();
       watch_steady_total[side].delete();
+      watch_payload_total[side].delete();
+      watch_payload[side] = 0;
+      watch_replay_seen[side] = -1;
       watch_starts[side].delete();
       watch_nac_asked[side] = -1;
       watch_replay[side] = 0;
@@ -1433,6 +1442,7 @@ module soissons_dla_tb;
     watch_urgent_seen = 0;
     watch_nac_worst = -1;
     watch_nac_seen = 0;
+    watch_held_worst = -1;
     watch_first_cycle = watch_cycle + 1;
     watch_on = 1;
   endtask
@@ -1448,6 +1458,9 @@ module soissons_dla_tb;
       note($sformatf("%s: %0d urgent AFCs, worst after %0d of %0d cycles, and %0d NACs, worst after %0d of %0d cycles",
                      label, watch_urgent_seen, watch_urgent_worst, URGENT_AFC_READY_CYCLES, watch_nac_seen,
                      watch_nac_worst, NAC_READY_CYCLES));
+    if (watch_held_worst >= 0)
+      note($sformatf("%s: TC0 frames ahead of a waiting TC1 frame after at most %0d of %0d payload symbols", label,
+                     watch_held_worst, WATCH_HELD_SYMBOLS));
   endtask
 
   // receive side
@@ -1612,31 +1625,49 @@ module soissons_dla_tb;
     return count;
   endfunction
 
+  // payload symbols at tx_symbol after cycle and ahead of the SOF of the frame in progress
+  function automatic int payload_after(int side, int cycle);
+    int index;
+    index = cycle + 1 - watch_first_cycle;
+    if (index < 0) index = 0;
+    if (index >= watch_payload_total[side].size()) return 0;
+    return parse_sof_payload[2 * side + 1] - watch_payload_total[side][index];
+  endfunction
+
   // new TC0 frame with a TC1 frame ready
   // A frame that starts within the allowance after a stall may have been chosen before the stall, and a
   // held transmitter may fetch nothing. A TC0 frame accepted ahead of the TC1 frame may also have been
-  // taken into the prefetch before the TC1 frame was committed. The transmitter holds at most eight
-  // frames taken and not started (its descriptor FIFO), and they start in the order taken, so such a
-  // TC0 frame is among the first eight to start after the TC1 frame was accepted, counting it.
+  // taken into the prefetch before the TC1 frame was accepted, which is by cycle 7 after its last word.
+  // The transmitter holds at most eight frames taken and not started (its descriptor FIFO), and they
+  // start in the order taken, so such a TC0 frame is among the first eight to start after the TC1 frame
+  // was accepted, counting it. When it takes a frame, what it holds of the frames ahead is at most 8
+  // words in its read stages and word FIFO and 18 symbols in its packer and output, so at most 50
+  // payload symbols leave after the acceptance and before the SOF. A replay cuts the frames taken and
+  // takes them again, so after one only the frame count applies.
   function automatic void watch_class_order(int side, int fsn, int start);
     int index;
     int accepted;
     int from;
     int own;
+    int held;
     index = watch_sent[side][1];
     if (watch_relays[side] != 0 || watch_request[side] || index >= watch_accept_end[1 - side][1].size()) return;
     accepted = watch_accept_end[1 - side][1][index];
     own = watch_sent[side][0];
+    held = payload_after(side, accepted + WATCH_PENDING_CYCLES);
     if (own < watch_accept_end[1 - side][0].size() && watch_accept_end[1 - side][0][own] < accepted &&
-        starts_after(side, accepted) <= WATCH_PREFETCH_FRAMES)
+        starts_after(side, accepted) <= WATCH_PREFETCH_FRAMES &&
+        (watch_replay_seen[side] >= accepted || held <= WATCH_HELD_SYMBOLS)) begin
+      if (watch_replay_seen[side] < accepted && held > watch_held_worst) watch_held_worst = held;
       return;
+    end
     from = ready_back(side, start, WATCH_PIPELINE_WORDS) - WATCH_READY_CYCLES;
     if (accepted > from || watch_held[side] > from || watch_acked_by(side, 1, from) < index - REPLAY_FRAMES) return;
     if (watch_granted_by(side, 1, from) - watch_consumed[side][1] < credits_for_bytes(watch_accept_bytes[1 - side][1][index]))
       return;
     watch_fail(WATCH_CLASS, $sformatf(
-      "%s transmitter: new TC0 frame FSN %0d started at cycle %0d ahead of TC1 frame FSN %0d, accepted at cycle %0d",
-      side_name(side), fsn, start, watch_fsn(side, 1, index), accepted));
+      "%s transmitter: new TC0 frame FSN %0d started at cycle %0d ahead of TC1 frame FSN %0d, accepted at cycle %0d, after %0d payload symbols",
+      side_name(side), fsn, start, watch_fsn(side, 1, index), accepted, held));
   endfunction
 
   // new frame during a replay
@@ -1721,6 +1752,7 @@ module soissons_dla_tb;
       watch_next_fsn[side][tc] = fsn_add(fsn, 1);
       watch_consumed[side][tc] += credits_for_bytes(bytes);
     end else if (distance <= 16 && watch_sent[side][tc] - distance >= 0) begin
+      watch_replay_seen[side] = start;
       watch_replayed_frame(side, tc, watch_sent[side][tc] - distance, start);
     end
   endfunction
@@ -1745,7 +1777,10 @@ module soissons_dla_tb;
           parse_crc[port] = crc16_step(16'hFFFF, value);
           parse_symbols[port] = 0;
           parse_start[port] = cycle;
-          if (transmit) watch_sof[side][value[11]]++;
+          if (transmit) begin
+            watch_sof[side][value[11]]++;
+            parse_sof_payload[port] = watch_payload[side];
+          end
         end
         TYPE_EOF_EVEN, TYPE_EOF_ODD: begin
           if (parse_state[port] == PARSE_DATA && parse_symbols[port] > 0) begin
@@ -1795,6 +1830,7 @@ module soissons_dla_tb;
         parse_symbols[port]++;
         parse_crc[port] = crc16_step(parse_crc[port], value);
         if (parse_symbols[port] > MAX_PAYLOAD_SYMBOLS) parse_state[port] = PARSE_DISCARD;
+        else if (transmit) watch_payload[side]++;
       end
       PARSE_DATA_CRC: begin
         parse_state[port] = PARSE_IDLE;
@@ -1888,6 +1924,7 @@ module soissons_dla_tb;
                                           int'(ready[side]));
         watch_steady_total[side].push_back((watch_steady_total[side].size() ? watch_steady_total[side][$] : 0) +
                                            int'(ready[side] && !stalled));
+        watch_payload_total[side].push_back(watch_payload[side]);
       end
       watch_power_modes();
       words = '{host_rx_symbol, host_tx_symbol, emu_rx_symbol, emu_tx_symbol};
