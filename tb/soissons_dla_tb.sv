@@ -2308,6 +2308,9 @@ module soissons_dla_tb;
     logic [15:0] value;
     bring_up();
     check_pm_requests();
+    note("hibernate enter during a frame");
+    check_hibernate_stop(0);
+    check_hibernate_stop(1);
     host_peer.afc_timeout = 160;
     emu_peer.afc_timeout = 160;
     feed_min[0] = 1;
@@ -2943,6 +2946,154 @@ module soissons_dla_tb;
         fail($sformatf("%s: mode %h relayed", label, pm_request_mode[side][count]));
       wait_cycles(pm_done_delay + 20);
     end
+  endtask
+
+  // transmit words of one side by edge while recorded, with the edges of its hibernate enter and exit
+  bit          stop_record = 0;
+  int          stop_side;
+  int          stop_edge;
+  int          stop_enter_edge;
+  int          stop_exit_edge;
+  int          stop_word_edge[$];
+  logic [63:0] stop_word_symbol[$];
+  logic [3:0]  stop_word_control[$];
+
+  always @(posedge core_clk) begin
+    logic       indication;
+    logic [7:0] mode;
+    if (stop_record) begin
+      stop_edge++;
+      indication = stop_side ? emu_pm_ind_valid : host_pm_ind_valid;
+      mode = stop_side ? emu_pm_ind_mode : host_pm_ind_mode;
+      if (indication === 1'b1 && mode[7:6] == PM_HIBERNATE_ENTER) stop_enter_edge = stop_edge;
+      if (indication === 1'b1 && mode[7:6] == PM_HIBERNATE_EXIT) stop_exit_edge = stop_edge;
+      if (stop_side ? (emu_tx_valid === 1'b1 && emu_tx_ready === 1'b1) : (host_tx_valid === 1'b1 && host_tx_ready === 1'b1)) begin
+        stop_word_edge.push_back(stop_edge);
+        stop_word_symbol.push_back(stop_side ? emu_tx_symbol : host_tx_symbol);
+        stop_word_control.push_back(stop_side ? emu_tx_control : host_tx_control);
+      end
+    end
+  end
+
+  function automatic int far_nacs_sent(int side);
+    return side ? emu_peer.nac_sent : host_peer.nac_sent;
+  endfunction
+
+  // A hibernate enter is indicated on a side while its transmitter sends a maximum frame to a peer that
+  // takes every word. With a bad frame from that peer some cycles ahead, the NAC and the urgent AFCs it
+  // brings are inserted near the stop. After the exit the frame must go on where it stopped and be
+  // accepted at once, with no NAC from the peer and no replay. in_control tells whether the stop fell in
+  // an AFC or NAC frame.
+  task automatic hibernate_stop(int side, int delay, bit with_nac, output bit in_control, output int words);
+    string label;
+    int accepted;
+    int replayed;
+    int nacs;
+    int count;
+    int waited;
+    int end_edge;
+    int left;
+    bit in_data;
+    logic [3:0] kind;
+    if (with_nac) label = $sformatf("%s hibernate enter %0d cycles after a bad frame", side_name(side), delay);
+    else label = $sformatf("%s hibernate enter during a maximum frame", side_name(side));
+    in_control = 0;
+    words = 0;
+    settle(40, 3000, label);
+    accepted = accepted_total(side, 0);
+    replayed = side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames;
+    nacs = far_nacs_sent(side);
+    count = pm_request_mode[1 - side].size();
+    queue_on(1 - side, new_frame(0, MAX_PAYLOAD_BYTES));
+    waited = 0;
+    while ((side ? emu_peer.payload_in() : host_peer.payload_in()) < 24 && waited < 400) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+    end
+    if (waited >= 400) fail($sformatf("%s: the maximum frame did not start", label));
+    if (with_nac) begin
+      end_edge = peer_end_edge(side);
+      corrupt_next_frame(side);
+      queue_on(side, new_frame(1, 2));
+      waited = 0;
+      while (peer_end_edge(side) == end_edge && waited < 50) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(delay);
+    end
+
+    stop_side = side;
+    stop_edge = 0;
+    stop_enter_edge = -1;
+    stop_exit_edge = -1;
+    stop_word_edge.delete();
+    stop_word_symbol.delete();
+    stop_word_control.delete();
+    stop_record = 1;
+    pm_indicate(side, 8'(8'h48 + side));
+    set_tx_pause(side, 1);
+    wait_cycles(60);
+    pm_indicate(side, 8'(8'h88 + side));
+    set_tx_pause(side, 0);
+    wait_cycles(4);
+    stop_record = 0;
+
+    // words after the enter's cycle, and the frame the stop fell in
+    // Recording began inside the maximum frame.
+    left = 0;
+    in_data = 1;
+    foreach (stop_word_edge[index]) begin
+      if (stop_word_edge[index] > stop_exit_edge) break;
+      if (stop_word_edge[index] > stop_enter_edge) words++;
+      for (int lane = 0; lane < 4; lane++) begin
+        kind = stop_word_symbol[index][16 * lane + 12 +: 4];
+        if (!stop_word_control[index][lane]) begin
+          if (left > 0) left--;
+        end else begin
+          left = (kind == TYPE_AFC) ? 2 : (kind == TYPE_NAC) ? 1 : 0;
+          if (kind == TYPE_SOF) in_data = 1;
+          if (kind == TYPE_EOF_EVEN || kind == TYPE_EOF_ODD) in_data = 0;
+        end
+      end
+    end
+    in_control = left > 0;
+    if (stop_enter_edge < 0 || stop_exit_edge < 0) fail($sformatf("%s: enter or exit not seen", label));
+    if (words > 2) fail($sformatf("%s: %0d words left tx_symbol after the enter, at most 2 may", label, words));
+    if (!in_data) fail($sformatf("%s: the stop fell outside the maximum frame", label));
+
+    waited = 0;
+    while (accepted_total(side, 0) == accepted && waited < 600) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (accepted_total(side, 0) == accepted) fail($sformatf("%s: the frame was not accepted after the exit", label));
+    if ((side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames) != replayed)
+      fail($sformatf("%s: the frame was replayed", label));
+    if (far_nacs_sent(side) != nacs) fail($sformatf("%s: the peer asked for a NAC", label));
+    wait_pm_request(1 - side, count + 2, 1000, label);
+    drain(3000, label);
+  endtask
+
+  // Bad frames at every delay up to the NAC bound put the stop before, in and after the control frames.
+  task automatic check_hibernate_stop(int side);
+    bit in_control;
+    int reached;
+    int words;
+    int worst;
+    hibernate_stop(side, 0, 0, in_control, worst);
+    set_afc_timeout(0);
+    reached = 0;
+    for (int delay = 0; delay <= NAC_READY_CYCLES; delay++) begin
+      hibernate_stop(side, delay, 1, in_control, words);
+      reached += in_control;
+      if (words > worst) worst = words;
+    end
+    set_afc_timeout(AFC_TIMEOUT_RESET);
+    if (reached == 0) fail($sformatf("%s hibernate enter: no stop fell in an AFC or NAC frame", side_name(side)));
+    note($sformatf("%s hibernate enter: at most %0d words after the enter, %0d of %0d stops in an AFC or NAC frame",
+                   side_name(side), worst, reached, NAC_READY_CYCLES + 1));
   endtask
 
   task automatic check_pm_requests();

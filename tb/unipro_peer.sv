@@ -352,6 +352,11 @@ module unipro_peer #(
     afc_inject.push_back(item);
   endfunction
 
+  // payload symbols of the data frame coming in, -1 outside one
+  function automatic int payload_in();
+    return rx_state == RX_DATA ? rx_payload.size() : -1;
+  endfunction
+
   function automatic int unacknowledged();
     return unacked[0].size() + unacked[1].size();
   endfunction
