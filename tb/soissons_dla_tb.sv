@@ -1213,17 +1213,23 @@ module soissons_dla_tb;
   // cycles with tx_ready high.
   localparam int WATCH_RX_MARGIN         = 8;
   localparam int WATCH_INSERT_LAG        = 8;
-  localparam int URGENT_AFC_READY_CYCLES = 16;
+  localparam int URGENT_AFC_READY_CYCLES = 9;
+  localparam int NAC_READY_CYCLES        = 11;
+  // An idle transmitter must have the AFC of a frame at tx_symbol by cycle 8 after the frame's last
+  // word, so the AFC is pending by cycle 7 at the latest.
+  localparam int WATCH_PENDING_CYCLES    = 7;
   localparam int WATCH_PIPELINE_WORDS    = 6;
   localparam int WATCH_READY_CYCLES      = 64;
   localparam int WATCH_PREFETCH_FRAMES   = 8;
+  localparam int WATCH_HELD_SYMBOLS      = 50;
 
   localparam int WATCH_GROUP   = 0;
   localparam int WATCH_URGENT  = 1;
   localparam int WATCH_CLASS   = 2;
   localparam int WATCH_REPLAY  = 3;
   localparam int WATCH_NEW     = 4;
-  localparam int WATCH_KINDS   = 5;
+  localparam int WATCH_NAC     = 5;
+  localparam int WATCH_KINDS   = 6;
 
   localparam int PARSE_IDLE         = 0;
   localparam int PARSE_DATA         = 1;
@@ -1252,6 +1258,7 @@ module soissons_dla_tb;
   logic [15:0] parse_control_crc[4];
   logic [15:0] parse_control_value[4];
   bit          parse_inside[4];
+  int          parse_sof_payload[4];
   int          group_first[4];
   bit          group_afc[4][2];
 
@@ -1263,9 +1270,16 @@ module soissons_dla_tb;
   int watch_event_since[2][2];
   int watch_group_reported[2][2];
   int watch_urgent_reported[2][2];
+  int watch_nac_asked[2];
 
   // transmitter state per side
   int watch_ready_total[2][$];
+  int watch_steady_total[2][$];
+  int watch_last_afc[2][2];
+  int watch_payload[2];
+  int watch_payload_total[2][$];
+  int watch_replay_seen[2];
+  int watch_held_worst;
   int watch_sof[2][2];
   int watch_next_fsn[2][2];
   int watch_fsn_base[2][2];
@@ -1285,6 +1299,13 @@ module soissons_dla_tb;
   bit watch_hibernated[2];
   bit watch_request[2];
   int watch_held[2];
+  int watch_stopped[2];
+
+  // worst urgent AFC and NAC delays seen, in steady cycles
+  int watch_urgent_worst;
+  int watch_urgent_seen;
+  int watch_nac_worst;
+  int watch_nac_seen;
 
   // replay under way, NAC not yet served
   bit watch_replay[2];
@@ -1317,6 +1338,21 @@ module soissons_dla_tb;
     if (high > last) high = last;
     if (high < 0) return 0;
     return watch_ready_total[side][high] - (low < 0 ? 0 : watch_ready_total[side][low > last ? last : low]);
+  endfunction
+
+  // cycles from from_cycle to to_cycle with tx_ready high, leaving out those where a data frame in
+  // progress has no word at the output
+  function automatic int steady_from(int side, int from_cycle, int to_cycle);
+    int last;
+    int low;
+    int high;
+    last = watch_steady_total[side].size() - 1;
+    if (last < 0 || to_cycle < from_cycle) return 0;
+    low = from_cycle - 1 - watch_first_cycle;
+    high = to_cycle - watch_first_cycle;
+    if (high > last) high = last;
+    if (high < 0) return 0;
+    return watch_steady_total[side][high] - (low < 0 ? 0 : watch_steady_total[side][low > last ? last : low]);
   endfunction
 
   // latest cycle with count tx_ready cycles after it up to to_cycle
@@ -1362,7 +1398,12 @@ module soissons_dla_tb;
   task automatic watch_start();
     for (int side = 0; side < 2; side++) begin
       watch_ready_total[side].delete();
+      watch_steady_total[side].delete();
+      watch_payload_total[side].delete();
+      watch_payload[side] = 0;
+      watch_replay_seen[side] = -1;
       watch_starts[side].delete();
+      watch_nac_asked[side] = -1;
       watch_replay[side] = 0;
       watch_trigger[side] = 0;
       for (int port = 2 * side; port < 2 * side + 2; port++) parse_state[port] = PARSE_IDLE;
@@ -1379,6 +1420,7 @@ module soissons_dla_tb;
         watch_event_since[side][tc] = -1;
         watch_group_reported[side][tc] = -1;
         watch_urgent_reported[side][tc] = -1;
+        watch_last_afc[side][tc] = -1;
         watch_sof[side][tc] = 0;
         watch_sent[side][tc] = 0;
         watch_acked[side][tc] = -1;
@@ -1393,8 +1435,14 @@ module soissons_dla_tb;
       watch_hibernated[side] = 0;
       watch_request[side] = 0;
       watch_held[side] = -1;
+      watch_stopped[side] = -1;
     end
     for (int kind = 0; kind < WATCH_KINDS; kind++) watch_count[kind] = 0;
+    watch_urgent_worst = -1;
+    watch_urgent_seen = 0;
+    watch_nac_worst = -1;
+    watch_nac_seen = 0;
+    watch_held_worst = -1;
     watch_first_cycle = watch_cycle + 1;
     watch_on = 1;
   endtask
@@ -1402,10 +1450,17 @@ module soissons_dla_tb;
   task automatic watch_stop(string label);
     string names[WATCH_KINDS] = '{"AFCs left out of an insertion", "urgent AFCs held back",
                                   "TC0 frames ahead of a waiting TC1 frame", "replays out of order",
-                                  "new frames ahead of a replay"};
+                                  "new frames ahead of a replay", "NACs held back"};
     watch_on = 0;
     for (int kind = 0; kind < WATCH_KINDS; kind++)
       if (watch_count[kind] > 1) note($sformatf("%s: %0d %s in all", label, watch_count[kind], names[kind]));
+    if (watch_urgent_seen + watch_nac_seen > 0)
+      note($sformatf("%s: %0d urgent AFCs, worst after %0d of %0d cycles, and %0d NACs, worst after %0d of %0d cycles",
+                     label, watch_urgent_seen, watch_urgent_worst, URGENT_AFC_READY_CYCLES, watch_nac_seen,
+                     watch_nac_worst, NAC_READY_CYCLES));
+    if (watch_held_worst >= 0)
+      note($sformatf("%s: TC0 frames ahead of a waiting TC1 frame after at most %0d of %0d payload symbols", label,
+                     watch_held_worst, WATCH_HELD_SYMBOLS));
   endtask
 
   // receive side
@@ -1487,19 +1542,76 @@ module soissons_dla_tb;
     end
   endfunction
 
-  // urgent AFC bound
-  function automatic void watch_tx_data_symbol(int side, int cycle);
+  // first cycle the AFC is surely urgent, or -1
+  // An AFC that left after the frame but did not acknowledge it restarted the timer.
+  function automatic int urgent_start(int side, int tc, output int since);
+    int index;
+    int pending;
+    since = watch_event_since[side][tc];
+    index = watch_block_acked[side][tc] + 1;
+    if (index < watch_accept_end[side][tc].size() && (since < 0 || watch_accept_end[side][tc][index] < since))
+      since = watch_accept_end[side][tc][index];
+    if (since < 0) return -1;
+    pending = since + WATCH_PENDING_CYCLES;
+    if (watch_last_afc[side][tc] > pending) pending = watch_last_afc[side][tc];
+    return pending + watch_afc_timeout;
+  endfunction
+
+  // urgent AFC at tx_symbol, with the steady cycles it waited
+  function automatic void watch_tx_afc_symbol(int side, int tc, int cycle);
     int urgent;
     int since;
+    int waited;
+    urgent = urgent_start(side, tc, since);
+    watch_last_afc[side][tc] = cycle;
+    if (urgent < 0 || urgent > cycle || since <= watch_urgent_reported[side][tc] || since <= watch_held[side]) return;
+    waited = steady_from(side, urgent, cycle - 1);
+    watch_urgent_seen++;
+    if (waited > watch_urgent_worst) watch_urgent_worst = waited;
+  endfunction
+
+  function automatic void watch_tx_nac_symbol(int side, int cycle);
+    int waited;
+    if (watch_nac_asked[side] < 0) return;
+    if (watch_stopped[side] < watch_nac_asked[side]) begin
+      waited = steady_from(side, watch_nac_asked[side], cycle - 1);
+      watch_nac_seen++;
+      if (waited > watch_nac_worst) watch_nac_worst = waited;
+    end
+    watch_nac_asked[side] = -1;
+  endfunction
+
+  // NAC asked for by a received frame
+  // One NAC answers every request made before it.
+  function automatic void watch_nac_request(int side, int cycle);
+    if (watch_nac_asked[side] < 0) watch_nac_asked[side] = cycle;
+  endfunction
+
+  // "at once" bounds, checked every cycle once the output words of the cycle are parsed
+  function automatic void watch_bounds(int side, int cycle);
+    int urgent;
+    int since;
+    int port;
+    port = 2 * side + 1;
     for (int tc = 1; tc >= 0; tc--) begin
-      urgent = urgent_from(side, tc, since);
-      if (urgent < 0 || since <= watch_urgent_reported[side][tc] || since <= watch_held[side] || urgent > cycle) continue;
-      if (ready_between(side, urgent, cycle) >= URGENT_AFC_READY_CYCLES) begin
+      urgent = urgent_start(side, tc, since);
+      if (urgent < 0 || urgent > cycle || since <= watch_urgent_reported[side][tc] || since <= watch_held[side]) continue;
+      if (parse_kind[port] == TYPE_AFC && parse_control_tc[port] == tc &&
+          (parse_state[port] == PARSE_CONTROL_DATA || parse_state[port] == PARSE_CONTROL_CRC))
+        continue;
+      if (steady_from(side, urgent, cycle) > URGENT_AFC_READY_CYCLES) begin
         watch_urgent_reported[side][tc] = since;
         watch_fail(WATCH_URGENT, $sformatf(
-          "%s transmitter: TC%0d AFC pending since cycle %0d and urgent since %0d not sent by cycle %0d, %0d cycles with tx_ready high, while data symbols went out",
-          side_name(side), tc, since, urgent, cycle, ready_between(side, urgent, cycle)));
+          "%s transmitter: TC%0d AFC pending since cycle %0d and urgent from %0d not at tx_symbol after %0d cycles with tx_ready high",
+          side_name(side), tc, since, urgent, steady_from(side, urgent, cycle)));
       end
+    end
+    if (watch_nac_asked[side] >= 0 && watch_stopped[side] >= watch_nac_asked[side]) watch_nac_asked[side] = -1;
+    if (watch_nac_asked[side] >= 0 && steady_from(side, watch_nac_asked[side], cycle) > NAC_READY_CYCLES) begin
+      watch_fail(WATCH_NAC, $sformatf(
+        "%s transmitter: NAC asked for by the frame ending at cycle %0d not at tx_symbol after %0d cycles with tx_ready high",
+        side_name(side), watch_nac_asked[side], steady_from(side, watch_nac_asked[side], cycle)));
+      watch_nac_asked[side] = -1;
     end
   endfunction
 
@@ -1513,31 +1625,49 @@ module soissons_dla_tb;
     return count;
   endfunction
 
+  // payload symbols at tx_symbol after cycle and ahead of the SOF of the frame in progress
+  function automatic int payload_after(int side, int cycle);
+    int index;
+    index = cycle + 1 - watch_first_cycle;
+    if (index < 0) index = 0;
+    if (index >= watch_payload_total[side].size()) return 0;
+    return parse_sof_payload[2 * side + 1] - watch_payload_total[side][index];
+  endfunction
+
   // new TC0 frame with a TC1 frame ready
   // A frame that starts within the allowance after a stall may have been chosen before the stall, and a
   // held transmitter may fetch nothing. A TC0 frame accepted ahead of the TC1 frame may also have been
-  // taken into the prefetch before the TC1 frame was committed. The transmitter holds at most eight
-  // frames taken and not started (its descriptor FIFO), and they start in the order taken, so such a
-  // TC0 frame is among the first eight to start after the TC1 frame was accepted, counting it.
+  // taken into the prefetch before the TC1 frame was accepted, which is by cycle 7 after its last word.
+  // The transmitter holds at most eight frames taken and not started (its descriptor FIFO), and they
+  // start in the order taken, so such a TC0 frame is among the first eight to start after the TC1 frame
+  // was accepted, counting it. When it takes a frame, what it holds of the frames ahead is at most 8
+  // words in its read stages and word FIFO and 18 symbols in its packer and output, so at most 50
+  // payload symbols leave after the acceptance and before the SOF. A replay cuts the frames taken and
+  // takes them again, so after one only the frame count applies.
   function automatic void watch_class_order(int side, int fsn, int start);
     int index;
     int accepted;
     int from;
     int own;
+    int held;
     index = watch_sent[side][1];
     if (watch_relays[side] != 0 || watch_request[side] || index >= watch_accept_end[1 - side][1].size()) return;
     accepted = watch_accept_end[1 - side][1][index];
     own = watch_sent[side][0];
+    held = payload_after(side, accepted + WATCH_PENDING_CYCLES);
     if (own < watch_accept_end[1 - side][0].size() && watch_accept_end[1 - side][0][own] < accepted &&
-        starts_after(side, accepted) <= WATCH_PREFETCH_FRAMES)
+        starts_after(side, accepted) <= WATCH_PREFETCH_FRAMES &&
+        (watch_replay_seen[side] >= accepted || held <= WATCH_HELD_SYMBOLS)) begin
+      if (watch_replay_seen[side] < accepted && held > watch_held_worst) watch_held_worst = held;
       return;
+    end
     from = ready_back(side, start, WATCH_PIPELINE_WORDS) - WATCH_READY_CYCLES;
     if (accepted > from || watch_held[side] > from || watch_acked_by(side, 1, from) < index - REPLAY_FRAMES) return;
     if (watch_granted_by(side, 1, from) - watch_consumed[side][1] < credits_for_bytes(watch_accept_bytes[1 - side][1][index]))
       return;
     watch_fail(WATCH_CLASS, $sformatf(
-      "%s transmitter: new TC0 frame FSN %0d started at cycle %0d ahead of TC1 frame FSN %0d, accepted at cycle %0d",
-      side_name(side), fsn, start, watch_fsn(side, 1, index), accepted));
+      "%s transmitter: new TC0 frame FSN %0d started at cycle %0d ahead of TC1 frame FSN %0d, accepted at cycle %0d, after %0d payload symbols",
+      side_name(side), fsn, start, watch_fsn(side, 1, index), accepted, held));
   endfunction
 
   // new frame during a replay
@@ -1622,6 +1752,7 @@ module soissons_dla_tb;
       watch_next_fsn[side][tc] = fsn_add(fsn, 1);
       watch_consumed[side][tc] += credits_for_bytes(bytes);
     end else if (distance <= 16 && watch_sent[side][tc] - distance >= 0) begin
+      watch_replay_seen[side] = start;
       watch_replayed_frame(side, tc, watch_sent[side][tc] - distance, start);
     end
   endfunction
@@ -1639,6 +1770,8 @@ module soissons_dla_tb;
       case (kind)
         TYPE_FILLER: if (parse_state[port] != PARSE_IDLE) parse_state[port] = PARSE_DISCARD;
         TYPE_SOF: begin
+          if (!transmit && parse_state[port] != PARSE_IDLE && parse_state[port] != PARSE_DISCARD)
+            watch_nac_request(side, cycle);
           parse_state[port] = PARSE_DATA;
           parse_tc[port] = value[11];
           parse_crc[port] = crc16_step(16'hFFFF, value);
@@ -1646,7 +1779,7 @@ module soissons_dla_tb;
           parse_start[port] = cycle;
           if (transmit) begin
             watch_sof[side][value[11]]++;
-            watch_tx_data_symbol(side, cycle);
+            parse_sof_payload[port] = watch_payload[side];
           end
         end
         TYPE_EOF_EVEN, TYPE_EOF_ODD: begin
@@ -1662,10 +1795,7 @@ module soissons_dla_tb;
         TYPE_COF: begin
           if (parse_state[port] == PARSE_RESUME && value[11] == parse_tc[port][0]) begin
             parse_state[port] = PARSE_DATA;
-            if (transmit) begin
-              watch_tx_group(side, group_first[port], group_afc[port]);
-              watch_tx_data_symbol(side, cycle);
-            end
+            if (transmit) watch_tx_group(side, group_first[port], group_afc[port]);
           end else begin
             parse_state[port] = PARSE_DISCARD;
           end
@@ -1687,6 +1817,8 @@ module soissons_dla_tb;
           parse_control_tc[port] = value[11];
           parse_control_crc[port] = crc16_step(16'hFFFF, value);
           parse_state[port] = (kind == TYPE_AFC) ? PARSE_CONTROL_DATA : PARSE_CONTROL_CRC;
+          if (transmit && kind == TYPE_AFC) watch_tx_afc_symbol(side, value[11], cycle);
+          if (transmit && kind == TYPE_NAC) watch_tx_nac_symbol(side, cycle);
         end
         default: parse_state[port] = PARSE_DISCARD;
       endcase
@@ -1698,7 +1830,7 @@ module soissons_dla_tb;
         parse_symbols[port]++;
         parse_crc[port] = crc16_step(parse_crc[port], value);
         if (parse_symbols[port] > MAX_PAYLOAD_SYMBOLS) parse_state[port] = PARSE_DISCARD;
-        else if (transmit) watch_tx_data_symbol(side, cycle);
+        else if (transmit) watch_payload[side]++;
       end
       PARSE_DATA_CRC: begin
         parse_state[port] = PARSE_IDLE;
@@ -1706,6 +1838,7 @@ module soissons_dla_tb;
           if (!transmit) begin
             watch_rx_event(side, 0, cycle);
             watch_rx_event(side, 1, cycle);
+            watch_nac_request(side, cycle);
           end
         end else begin
           if (transmit)
@@ -1761,6 +1894,7 @@ module soissons_dla_tb;
       if (watch_request[side] && !request[side] && watch_relays[side] > 0) watch_relays[side]--;
       watch_request[side] = request[side];
       if (request[side] || watch_hibernated[side]) watch_held[side] = watch_cycle;
+      if (watch_hibernated[side]) watch_stopped[side] = watch_cycle;
     end
   endfunction
 
@@ -1773,10 +1907,25 @@ module soissons_dla_tb;
     logic [3:0]  controls[4];
     bit          taken[4];
     int          port;
+    int          state_before;
+    bit          ready[2];
+    bit          valid[2];
+    bit          stalled;
     watch_cycle++;
     if (watch_on) begin
-      watch_ready_total[0].push_back((watch_ready_total[0].size() ? watch_ready_total[0][$] : 0) + int'(host_tx_ready === 1'b1));
-      watch_ready_total[1].push_back((watch_ready_total[1].size() ? watch_ready_total[1][$] : 0) + int'(emu_tx_ready === 1'b1));
+      ready = '{host_tx_ready === 1'b1, emu_tx_ready === 1'b1};
+      valid = '{host_tx_valid === 1'b1, emu_tx_valid === 1'b1};
+      for (int side = 0; side < 2; side++) begin
+        port = 2 * side + 1;
+        stalled = !valid[side] && (parse_state[port] == PARSE_DATA || parse_state[port] == PARSE_RESUME ||
+                                   (parse_inside[port] && (parse_state[port] == PARSE_CONTROL_DATA ||
+                                                           parse_state[port] == PARSE_CONTROL_CRC)));
+        watch_ready_total[side].push_back((watch_ready_total[side].size() ? watch_ready_total[side][$] : 0) +
+                                          int'(ready[side]));
+        watch_steady_total[side].push_back((watch_steady_total[side].size() ? watch_steady_total[side][$] : 0) +
+                                           int'(ready[side] && !stalled));
+        watch_payload_total[side].push_back(watch_payload[side]);
+      end
       watch_power_modes();
       words = '{host_rx_symbol, host_tx_symbol, emu_rx_symbol, emu_tx_symbol};
       controls = '{host_rx_control, host_tx_control, emu_rx_control, emu_tx_control};
@@ -1784,8 +1933,15 @@ module soissons_dla_tb;
                 emu_tx_valid === 1'b1 && emu_tx_ready === 1'b1};
       for (int slot = 0; slot < watch_symbols; slot++) begin
         port = slot / 8 + 2 * (slot / 4 % 2);
-        if (taken[port]) parse_symbol(port, controls[port][slot % 4], words[port][16 * (slot % 4) +: 16], watch_cycle);
+        if (!taken[port]) continue;
+        state_before = parse_state[port];
+        parse_symbol(port, controls[port][slot % 4], words[port][16 * (slot % 4) +: 16], watch_cycle);
+        // a framing error on receive asks for a NAC
+        if (port % 2 == 0 && state_before != PARSE_DISCARD && parse_state[port] == PARSE_DISCARD)
+          watch_nac_request(port / 2, watch_cycle);
       end
+      watch_bounds(0, watch_cycle);
+      watch_bounds(1, watch_cycle);
     end
   end
 
@@ -1807,16 +1963,17 @@ module soissons_dla_tb;
 
   // Maximum TC0 frames leave the side slowly while its peer keeps the TC1 AFC urgent and makes the TC0
   // AFC urgent now and then, or keeps asking for NACs with bad CRCs.
-  task automatic check_control_groups(int side, int timeout, bit with_nacs);
+  task automatic check_control_groups(int side, int timeout, bit with_nacs, int ready = 10);
     string label;
     label = $sformatf("%s urgent AFCs at one insertion point", side_name(side));
     if (with_nacs) label = {label, " with NACs"};
+    if (ready != 10) label = {label, $sformatf(", tx_ready %0d%%", ready)};
     note(label);
     settle(40, 3000, label);
     set_afc_timeout(timeout);
     watch_start();
-    if (side == 0) host_peer.ready_percent = 10;
-    else emu_peer.ready_percent = 10;
+    if (side == 0) host_peer.ready_percent = ready;
+    else emu_peer.ready_percent = ready;
     feed_min[1 - side] = MAX_PAYLOAD_BYTES;
     feed_max[1 - side] = MAX_PAYLOAD_BYTES;
     feed_tc_mode[1 - side] = 0;
@@ -1971,6 +2128,7 @@ module soissons_dla_tb;
   task automatic test_replay_rules();
     drain(3000, "before the replay order cases");
     check_control_groups(1, 50, 1);
+    check_control_groups(0, 50, 1, 75);
     check_replay_restart();
     check_replay_after_frame();
     check_short_replay_timeouts();
@@ -1980,6 +2138,8 @@ module soissons_dla_tb;
   task automatic test_class_order();
     drain(3000, "before the class order cases");
     check_control_groups(0, 0, 0);
+    check_control_groups(1, 0, 1, 75);
+    check_control_groups(0, 0, 1);
     check_tc1_ahead(1);
     check_tc1_ahead(0);
   endtask
@@ -2148,6 +2308,9 @@ module soissons_dla_tb;
     logic [15:0] value;
     bring_up();
     check_pm_requests();
+    note("hibernate enter during a frame");
+    check_hibernate_stop(0);
+    check_hibernate_stop(1);
     host_peer.afc_timeout = 160;
     emu_peer.afc_timeout = 160;
     feed_min[0] = 1;
@@ -2783,6 +2946,154 @@ module soissons_dla_tb;
         fail($sformatf("%s: mode %h relayed", label, pm_request_mode[side][count]));
       wait_cycles(pm_done_delay + 20);
     end
+  endtask
+
+  // transmit words of one side by edge while recorded, with the edges of its hibernate enter and exit
+  bit          stop_record = 0;
+  int          stop_side;
+  int          stop_edge;
+  int          stop_enter_edge;
+  int          stop_exit_edge;
+  int          stop_word_edge[$];
+  logic [63:0] stop_word_symbol[$];
+  logic [3:0]  stop_word_control[$];
+
+  always @(posedge core_clk) begin
+    logic       indication;
+    logic [7:0] mode;
+    if (stop_record) begin
+      stop_edge++;
+      indication = stop_side ? emu_pm_ind_valid : host_pm_ind_valid;
+      mode = stop_side ? emu_pm_ind_mode : host_pm_ind_mode;
+      if (indication === 1'b1 && mode[7:6] == PM_HIBERNATE_ENTER) stop_enter_edge = stop_edge;
+      if (indication === 1'b1 && mode[7:6] == PM_HIBERNATE_EXIT) stop_exit_edge = stop_edge;
+      if (stop_side ? (emu_tx_valid === 1'b1 && emu_tx_ready === 1'b1) : (host_tx_valid === 1'b1 && host_tx_ready === 1'b1)) begin
+        stop_word_edge.push_back(stop_edge);
+        stop_word_symbol.push_back(stop_side ? emu_tx_symbol : host_tx_symbol);
+        stop_word_control.push_back(stop_side ? emu_tx_control : host_tx_control);
+      end
+    end
+  end
+
+  function automatic int far_nacs_sent(int side);
+    return side ? emu_peer.nac_sent : host_peer.nac_sent;
+  endfunction
+
+  // A hibernate enter is indicated on a side while its transmitter sends a maximum frame to a peer that
+  // takes every word. With a bad frame from that peer some cycles ahead, the NAC and the urgent AFCs it
+  // brings are inserted near the stop. After the exit the frame must go on where it stopped and be
+  // accepted at once, with no NAC from the peer and no replay. in_control tells whether the stop fell in
+  // an AFC or NAC frame.
+  task automatic hibernate_stop(int side, int delay, bit with_nac, output bit in_control, output int words);
+    string label;
+    int accepted;
+    int replayed;
+    int nacs;
+    int count;
+    int waited;
+    int end_edge;
+    int left;
+    bit in_data;
+    logic [3:0] kind;
+    if (with_nac) label = $sformatf("%s hibernate enter %0d cycles after a bad frame", side_name(side), delay);
+    else label = $sformatf("%s hibernate enter during a maximum frame", side_name(side));
+    in_control = 0;
+    words = 0;
+    settle(40, 3000, label);
+    accepted = accepted_total(side, 0);
+    replayed = side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames;
+    nacs = far_nacs_sent(side);
+    count = pm_request_mode[1 - side].size();
+    queue_on(1 - side, new_frame(0, MAX_PAYLOAD_BYTES));
+    waited = 0;
+    while ((side ? emu_peer.payload_in() : host_peer.payload_in()) < 24 && waited < 400) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+    end
+    if (waited >= 400) fail($sformatf("%s: the maximum frame did not start", label));
+    if (with_nac) begin
+      end_edge = peer_end_edge(side);
+      corrupt_next_frame(side);
+      queue_on(side, new_frame(1, 2));
+      waited = 0;
+      while (peer_end_edge(side) == end_edge && waited < 50) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(delay);
+    end
+
+    stop_side = side;
+    stop_edge = 0;
+    stop_enter_edge = -1;
+    stop_exit_edge = -1;
+    stop_word_edge.delete();
+    stop_word_symbol.delete();
+    stop_word_control.delete();
+    stop_record = 1;
+    pm_indicate(side, 8'(8'h48 + side));
+    set_tx_pause(side, 1);
+    wait_cycles(60);
+    pm_indicate(side, 8'(8'h88 + side));
+    set_tx_pause(side, 0);
+    wait_cycles(4);
+    stop_record = 0;
+
+    // words after the enter's cycle, and the frame the stop fell in
+    // Recording began inside the maximum frame.
+    left = 0;
+    in_data = 1;
+    foreach (stop_word_edge[index]) begin
+      if (stop_word_edge[index] > stop_exit_edge) break;
+      if (stop_word_edge[index] > stop_enter_edge) words++;
+      for (int lane = 0; lane < 4; lane++) begin
+        kind = stop_word_symbol[index][16 * lane + 12 +: 4];
+        if (!stop_word_control[index][lane]) begin
+          if (left > 0) left--;
+        end else begin
+          left = (kind == TYPE_AFC) ? 2 : (kind == TYPE_NAC) ? 1 : 0;
+          if (kind == TYPE_SOF) in_data = 1;
+          if (kind == TYPE_EOF_EVEN || kind == TYPE_EOF_ODD) in_data = 0;
+        end
+      end
+    end
+    in_control = left > 0;
+    if (stop_enter_edge < 0 || stop_exit_edge < 0) fail($sformatf("%s: enter or exit not seen", label));
+    if (words > 2) fail($sformatf("%s: %0d words left tx_symbol after the enter, at most 2 may", label, words));
+    if (!in_data) fail($sformatf("%s: the stop fell outside the maximum frame", label));
+
+    waited = 0;
+    while (accepted_total(side, 0) == accepted && waited < 600) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (accepted_total(side, 0) == accepted) fail($sformatf("%s: the frame was not accepted after the exit", label));
+    if ((side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames) != replayed)
+      fail($sformatf("%s: the frame was replayed", label));
+    if (far_nacs_sent(side) != nacs) fail($sformatf("%s: the peer asked for a NAC", label));
+    wait_pm_request(1 - side, count + 2, 1000, label);
+    drain(3000, label);
+  endtask
+
+  // Bad frames at every delay up to the NAC bound put the stop before, in and after the control frames.
+  task automatic check_hibernate_stop(int side);
+    bit in_control;
+    int reached;
+    int words;
+    int worst;
+    hibernate_stop(side, 0, 0, in_control, worst);
+    set_afc_timeout(0);
+    reached = 0;
+    for (int delay = 0; delay <= NAC_READY_CYCLES; delay++) begin
+      hibernate_stop(side, delay, 1, in_control, words);
+      reached += in_control;
+      if (words > worst) worst = words;
+    end
+    set_afc_timeout(AFC_TIMEOUT_RESET);
+    if (reached == 0) fail($sformatf("%s hibernate enter: no stop fell in an AFC or NAC frame", side_name(side)));
+    note($sformatf("%s hibernate enter: at most %0d words after the enter, %0d of %0d stops in an AFC or NAC frame",
+                   side_name(side), worst, reached, NAC_READY_CYCLES + 1));
   endtask
 
   task automatic check_pm_requests();
