@@ -694,7 +694,11 @@ and one requested again after it has gone waits for the next point.
 frame in progress keeps up, an urgent AFC is at ``*_tx_symbol`` with ``*_tx_valid`` high
 after at most 9 such cycles, counted from the first cycle in which it is urgent. A NAC is
 there after at most 11 such cycles, counted from the cycle in which the last word of the
-frame that asks for it is at ``*_rx_symbol``.
+frame that asks for it is at ``*_rx_symbol``. An AFC made pending by a received frame is
+urgent at the latest ``AFC_TIMEOUT`` + 7 cycles after the last word of that frame is at
+the same side's ``*_rx_symbol``, or ``AFC_TIMEOUT`` cycles after the previous AFC of its
+TC is at ``*_tx_symbol`` if that is later. A cycle in which a data frame in progress has
+no word at ``*_tx_symbol`` is not counted.
 
 At a frame boundary the transmitter picks the first of: NAC, urgent AFC (TC1 before
 TC0), due AFC (TC1 before TC0), a data frame (a replay, then a new TC1 frame, then a new
@@ -704,7 +708,11 @@ can go ahead of a frame that is still being fetched. The transmitter takes new f
 the frame buffers up to eight frames ahead of the output, choosing among them by this
 order when it takes them, and a frame it has taken keeps its place until a replay
 returns it to be taken again. While the output is stalled, a TC0 frame taken before a TC1
-frame was accepted can therefore go first.
+frame was accepted can therefore go first. The transmitter holds at most 50 payload
+symbols ahead of the output, so such a TC0 frame starts before more than 50 payload
+symbols of other data frames have left ``*_tx_symbol``, counted from cycle 7 after the
+last word of the TC1 frame is at the other side's ``*_rx_symbol``, unless a replay starts
+in between.
 
 Acknowledgment latency
 ----------------------
@@ -750,7 +758,7 @@ timers are held. After done, O resumes.
 
 A hibernate enter indicated on S stops S's transmitter and holds S's timers until a
 hibernate exit is indicated on S. At most two words leave ``S_tx_symbol`` after the cycle
-in which the enter is indicated. What the transmitter has built by then, the rest of a
+in which the enter is indicated, and no further word leaves until the exit is indicated. What the transmitter has built by then, the rest of a
 frame or an AFC or NAC frame, is sent after the exit unchanged. Frames waiting for S's
 transmitter stay in their frame buffers. The hibernate enter is relayed to O like any other indication.
 
