@@ -929,6 +929,7 @@ module soissons_dla_tb;
           fail($sformatf("framing error %0d not counted on the %s side", kind, side_name(side)));
       end
     end
+    check_preempted_long_frame();
     check_counters(0);
     check_counters(1);
     clear_counters();
@@ -4152,6 +4153,46 @@ module soissons_dla_tb;
                         afc_edge - release_edge, backlog_left));
     drain(4000, label);
     ring.write(REG_AFC_TIMEOUT, AFC_TIMEOUT_RESET);
+  endtask
+
+  // framing kind of the peer: an over-long frame with an AFC and its COF inside
+  localparam int FRAMING_LONG_PREEMPTED = 13;
+
+  // The payload count runs on across an inserted AFC, so the frame breaks at its 145th payload symbol
+  // on both sides. That is one framing error, no CRC error, a NAC, and nothing delivered. Two
+  // insertion points put the AFC and the COF in every lane.
+  task automatic check_preempted_long_frame();
+    logic [15:0] crc_count[2];
+    logic [15:0] framing_count[2];
+    logic [15:0] value;
+    int previous;
+    string label;
+    for (int point = 72; point <= 74; point += 2) begin
+      label = $sformatf("long frame with an AFC after %0d payload symbols", point);
+      drain(3000, $sformatf("before a %s", label));
+      for (int side = 0; side < 2; side++) begin
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), crc_count[side]);
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_FRAMING_ERRORS), framing_count[side]);
+      end
+      previous = host_peer.nac_received + emu_peer.nac_received;
+      host_peer.long_preempt_at = point;
+      emu_peer.long_preempt_at = point;
+      host_peer.framing_inject.push_back(FRAMING_LONG_PREEMPTED);
+      emu_peer.framing_inject.push_back(FRAMING_LONG_PREEMPTED);
+      queue_frames(0, 2, 2, 1, 100);
+      queue_frames(1, 2, 2, 1, 100);
+      drain(3000, label);
+      if (host_peer.nac_received + emu_peer.nac_received < previous + 2)
+        fail($sformatf("%s: no NAC from both sides", label));
+      for (int side = 0; side < 2; side++) begin
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), value);
+        if (value != crc_count[side])
+          fail($sformatf("%s: %0d CRC errors on the %s side", label, value - crc_count[side], side_name(side)));
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_FRAMING_ERRORS), value);
+        if (value != framing_count[side] + 1)
+          fail($sformatf("%s: %0d framing errors on the %s side", label, value - framing_count[side], side_name(side)));
+      end
+    end
   endtask
 
   // test selection

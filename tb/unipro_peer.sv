@@ -31,6 +31,7 @@ module unipro_peer #(
   localparam int FRAMING_BAD_NAC_CRC    = 10;
   localparam int FRAMING_UNKNOWN_INSIDE = 11;
   localparam int FRAMING_LONG_BAD_CRC   = 12;
+  localparam int FRAMING_LONG_PREEMPTED = 13;
 
   // a NAC reaches the far transmitter's decision within this many cycles
   localparam int REPLAY_GRACE = 12;
@@ -75,6 +76,7 @@ module unipro_peer #(
   int drop_next[2]       = '{0, 0};
   int framing_inject[$];
   int long_frame_symbols = MAX_PAYLOAD_SYMBOLS + 1;
+  int long_preempt_at    = MAX_PAYLOAD_SYMBOLS / 2;
   placed_afc_t afc_inject[$];
   bit force_nac          = 0;
   int afc_lose_count     = 0;
@@ -972,7 +974,7 @@ module unipro_peer #(
       default: begin
         // a data frame with the next FSN, broken so that it is never accepted
         symbols.push_back(sof_symbol(tc));
-        if (kind == FRAMING_TOO_LONG) length = MAX_PAYLOAD_SYMBOLS + 1;
+        if (kind == FRAMING_TOO_LONG || kind == FRAMING_LONG_PREEMPTED) length = MAX_PAYLOAD_SYMBOLS + 1;
         else if (kind == FRAMING_LONG_BAD_CRC) length = long_frame_symbols;
         else length = 6;
         repeat (length) symbols.push_back(data_symbol(16'(random.next())));
@@ -999,6 +1001,12 @@ module unipro_peer #(
             for (int index = 2; index >= 0; index--) symbols.insert(2, afc[index]);
           end
           FRAMING_UNKNOWN_INSIDE: symbols.insert(3, control_symbol(4'hC, 12'h000));
+          // AFC and COF after long_preempt_at payload symbols, so that only the count across the
+          // insertion reaches 145
+          FRAMING_LONG_PREEMPTED: begin
+            symbols.insert(long_preempt_at + 1, cof_symbol(tc));
+            for (int index = 2; index >= 0; index--) symbols.insert(long_preempt_at + 1, afc[index]);
+          end
           default: begin
           end
         endcase
