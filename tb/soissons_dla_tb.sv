@@ -930,6 +930,8 @@ module soissons_dla_tb;
       end
     end
     check_preempted_long_frame();
+    check_replay_counted_once(0);
+    check_replay_counted_once(1);
     check_counters(0);
     check_counters(1);
     clear_counters();
@@ -4193,6 +4195,44 @@ module soissons_dla_tb;
           fail($sformatf("%s: %0d framing errors on the %s side", label, value - framing_count[side], side_name(side)));
       end
     end
+  endtask
+
+  // A NAC into three unacknowledged frames starts one replay that resends all three, and REPLAYS
+  // goes up by exactly one.
+  task automatic check_replay_counted_once(int side);
+    logic [15:0] timeout;
+    logic [15:0] value;
+    int accepted;
+    int replayed;
+    int waited;
+    string label;
+    label = $sformatf("%s replay of three frames", side_name(side));
+    drain(3000, $sformatf("before the %s", label));
+    read_register(REG_REPLAY_TIMEOUT, timeout);
+    ring.write(REG_REPLAY_TIMEOUT, 16'h0400);
+    ring.write(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_REPLAYS), 16'h0000);
+    set_withhold(side, 1);
+    accepted = accepted_total(side, 0);
+    replayed = side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames;
+    for (int index = 0; index < 3; index++) queue_on(1 - side, new_frame(0, 40));
+    waited = 0;
+    while (accepted_total(side, 0) < accepted + 3 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (side == 0) host_peer.force_nac = 1;
+    else emu_peer.force_nac = 1;
+    waited = 0;
+    while ((side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames) < replayed + 3 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 400) fail($sformatf("%s: frames not resent", label));
+    set_withhold(side, 0);
+    drain(3000, label);
+    read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_REPLAYS), value);
+    if (value != 1) fail($sformatf("%s: %s_REPLAYS reads %0d, expected 1", label, side_name(side), value));
+    ring.write(REG_REPLAY_TIMEOUT, timeout);
   endtask
 
   // test selection
