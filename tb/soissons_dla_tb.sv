@@ -687,6 +687,7 @@ module soissons_dla_tb;
     note("frames packed back to back");
     check_packed_frames(0);
     check_packed_frames(1);
+    check_stalled_short_frames();
 
     test_gate_closing();
   endtask
@@ -4195,6 +4196,33 @@ module soissons_dla_tb;
           fail($sformatf("%s: %0d framing errors on the %s side", label, value - framing_count[side], side_name(side)));
       end
     end
+  endtask
+
+  // With emu_tx_ready low, the first REPLAY_FRAMES frames fill the window of the emulator transmitter.
+  // Frames of one receive word each then commit one a cycle behind them, and the queue of scanned
+  // frame sizes fills from empty. Every frame comes out once, in order, with its own content and FSN.
+  task automatic check_stalled_short_frames();
+    int delivered;
+    int waited;
+    string label;
+    label = "short frames to a stalled output";
+    drain(3000, $sformatf("before %s", label));
+    delivered = scoreboard(0).delivered[0];
+    set_ready_hold(1, 1);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int index = 0; index < (phase ? 12 : REPLAY_FRAMES); index++) queue_on(0, new_frame(0, 1 + index % 2));
+      waited = 0;
+      while ((host_peer.queued(0) != 0 || host_peer.unacknowledged() != 0) && waited < 600) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 600) fail($sformatf("%s: frames not acknowledged", label));
+      wait_cycles(40);
+    end
+    set_ready_hold(1, 0);
+    drain(3000, label);
+    if (scoreboard(0).delivered[0] != delivered + REPLAY_FRAMES + 12)
+      fail($sformatf("%s: %0d of %0d delivered", label, scoreboard(0).delivered[0] - delivered, REPLAY_FRAMES + 12));
   endtask
 
   // A NAC into three unacknowledged frames starts one replay that resends all three, and REPLAYS
