@@ -687,6 +687,7 @@ module soissons_dla_tb;
     note("frames packed back to back");
     check_packed_frames(0);
     check_packed_frames(1);
+    check_stalled_short_frames();
 
     test_gate_closing();
   endtask
@@ -929,6 +930,9 @@ module soissons_dla_tb;
           fail($sformatf("framing error %0d not counted on the %s side", kind, side_name(side)));
       end
     end
+    check_preempted_long_frame();
+    check_replay_counted_once(0);
+    check_replay_counted_once(1);
     check_counters(0);
     check_counters(1);
     clear_counters();
@@ -4463,6 +4467,111 @@ module soissons_dla_tb;
                         afc_edge - release_edge, backlog_left));
     drain(4000, label);
     ring.write(REG_AFC_TIMEOUT, AFC_TIMEOUT_RESET);
+  endtask
+
+  // framing kind of the peer: an over-long frame with an AFC and its COF inside
+  localparam int FRAMING_LONG_PREEMPTED = 13;
+
+  // The payload count runs on across an inserted AFC, so the frame breaks at its 145th payload symbol
+  // on both sides. That is one framing error, no CRC error, a NAC, and nothing delivered. Two
+  // insertion points put the AFC and the COF in every lane.
+  task automatic check_preempted_long_frame();
+    logic [15:0] crc_count[2];
+    logic [15:0] framing_count[2];
+    logic [15:0] value;
+    int previous;
+    string label;
+    for (int point = 72; point <= 74; point += 2) begin
+      label = $sformatf("long frame with an AFC after %0d payload symbols", point);
+      drain(3000, $sformatf("before a %s", label));
+      for (int side = 0; side < 2; side++) begin
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), crc_count[side]);
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_FRAMING_ERRORS), framing_count[side]);
+      end
+      previous = host_peer.nac_received + emu_peer.nac_received;
+      host_peer.long_preempt_at = point;
+      emu_peer.long_preempt_at = point;
+      host_peer.framing_inject.push_back(FRAMING_LONG_PREEMPTED);
+      emu_peer.framing_inject.push_back(FRAMING_LONG_PREEMPTED);
+      queue_frames(0, 2, 2, 1, 100);
+      queue_frames(1, 2, 2, 1, 100);
+      drain(3000, label);
+      if (host_peer.nac_received + emu_peer.nac_received < previous + 2)
+        fail($sformatf("%s: no NAC from both sides", label));
+      for (int side = 0; side < 2; side++) begin
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_CRC_ERRORS), value);
+        if (value != crc_count[side])
+          fail($sformatf("%s: %0d CRC errors on the %s side", label, value - crc_count[side], side_name(side)));
+        read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_RX_FRAMING_ERRORS), value);
+        if (value != framing_count[side] + 1)
+          fail($sformatf("%s: %0d framing errors on the %s side", label, value - framing_count[side], side_name(side)));
+      end
+    end
+  endtask
+
+  // With emu_tx_ready low, the first REPLAY_FRAMES frames fill the window of the emulator transmitter.
+  // Frames of one receive word each then commit one a cycle behind them, and the queue of scanned
+  // frame sizes fills from empty. Every frame comes out once, in order, with its own content and FSN.
+  task automatic check_stalled_short_frames();
+    int delivered;
+    int waited;
+    string label;
+    label = "short frames to a stalled output";
+    drain(3000, $sformatf("before %s", label));
+    delivered = scoreboard(0).delivered[0];
+    set_ready_hold(1, 1);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int index = 0; index < (phase ? 12 : REPLAY_FRAMES); index++) queue_on(0, new_frame(0, 1 + index % 2));
+      waited = 0;
+      while ((host_peer.queued(0) != 0 || host_peer.unacknowledged() != 0) && waited < 600) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 600) fail($sformatf("%s: frames not acknowledged", label));
+      wait_cycles(40);
+    end
+    set_ready_hold(1, 0);
+    drain(3000, label);
+    if (scoreboard(0).delivered[0] != delivered + REPLAY_FRAMES + 12)
+      fail($sformatf("%s: %0d of %0d delivered", label, scoreboard(0).delivered[0] - delivered, REPLAY_FRAMES + 12));
+  endtask
+
+  // A NAC into three unacknowledged frames starts one replay that resends all three, and REPLAYS
+  // goes up by exactly one.
+  task automatic check_replay_counted_once(int side);
+    logic [15:0] timeout;
+    logic [15:0] value;
+    int accepted;
+    int replayed;
+    int waited;
+    string label;
+    label = $sformatf("%s replay of three frames", side_name(side));
+    drain(3000, $sformatf("before the %s", label));
+    read_register(REG_REPLAY_TIMEOUT, timeout);
+    ring.write(REG_REPLAY_TIMEOUT, 16'h0400);
+    ring.write(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_REPLAYS), 16'h0000);
+    set_withhold(side, 1);
+    accepted = accepted_total(side, 0);
+    replayed = side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames;
+    for (int index = 0; index < 3; index++) queue_on(1 - side, new_frame(0, 40));
+    waited = 0;
+    while (accepted_total(side, 0) < accepted + 3 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (side == 0) host_peer.force_nac = 1;
+    else emu_peer.force_nac = 1;
+    waited = 0;
+    while ((side ? emu_peer.far_replayed_frames : host_peer.far_replayed_frames) < replayed + 3 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 400) fail($sformatf("%s: frames not resent", label));
+    set_withhold(side, 0);
+    drain(3000, label);
+    read_register(8'((side ? REG_EMU_COUNTERS : REG_HOST_COUNTERS) + CNT_REPLAYS), value);
+    if (value != 1) fail($sformatf("%s: %s_REPLAYS reads %0d, expected 1", label, side_name(side), value));
+    ring.write(REG_REPLAY_TIMEOUT, timeout);
   endtask
 
   // test selection
