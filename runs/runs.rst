@@ -1212,6 +1212,39 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - rel-16a
+     - ea76455, sign-off at cbc776a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads: the mended RTL to GDS in 2 h 27 min, stopped at the start of sign-off and continued in its folder at cbc776a (bench, models, documents and pending only; no stage redone); SIGNOFF OPEN with 27 checks passed, open: mutants 25 of 30; ``runs/signoff.csv`` recorded; core_clk 2.469 to 2.925 ns at slow, skew 0.456 ns, 49, 17 and 15 clock pins over 150 ps (worst 340 ps); BIST, scan and reset checks pass (``runs/route-16.rst``)
+     - +0.186
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 63,799
+     - 1.439
+     - 54.0%
+   * - fn16
+     - b875081
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at 4 jobs beside rel-16a: bench 17 of 17 with the tightened monitor and the new cases, coverage passes, mutants 25 of 30 (bar 26) and control 16 of 20 (``runs/verify-16.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-23
+     - cbc776a
+     - clean clone, empty HOME, ``.ci/run`` at a lower priority beside rel-16a's sign-off: 18 min 54 s, rc 0; bench and coverage pass, mutants open at 25 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1246,3 +1279,5 @@ Records
 - ``route-13.rst``: the repeatable tree routed in the clean run rel-13a, whose skew and insertion pass, and a narrower padding window that bought no margin.
 - ``route-14.rst``: the sign-off run that passes on rel-13a's layout, the resistance of the long clock nets (vias about half of it), and the clock nets routed first.
 - ``rtl-15.rst``: the mended link, ring and power-mode RTL, its bench figures and its timing at global route.
+- ``verify-16.rst``: the bench's bounds tightened to the specification, cases for the mutant survivors, and the pipeline model with the fetch stage.
+- ``route-16.rst``: the mended RTL laid out in the clean run rel-16a and its sign-off.

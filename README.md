@@ -9,72 +9,61 @@ Frames cross the die in 4 KB frame buffers, one per class and direction. The blo
 flat level, `soissons_dla`, in IHP SG13G2 at 115 MHz, with 12 SRAM macros, a register ring
 node and memory BIST behind an IEEE 1149.1 TAP.
 
-![routed layout of run rel-13a](runs/layout.png)
+![routed layout of run rel-16a](runs/layout.png)
 
 ## Status
 
-**The RTL of this commit has not been laid out.** It mends eight defects against the
-interface specification, and seven of them have a bench case that fails on the RTL before
-the mend (the class-order case passes there, because its check allows frames already held
-in the prefetch):
-ring responses now carry their own request's tag, address and data; several control
-frames can go at one insertion point, so no AFC class and no AFC behind NACs starves; a
-new TC0 frame no longer goes ahead of committed TC1 frames; a replay resends only frames
-already started, and frames taken but not started follow it as new frames; a replay
-restarts only after a frame has started, so any replay timeout makes progress; a frame
-longer than 144 payload symbols is a framing error whatever its CRC; a power-mode done
+**The RTL of this commit is laid out, and its sign-off ends SIGNOFF OPEN: 27 checks pass and
+mutants is open at 25 of 30 caught against a bar of 26. Clock-pin slew is open as well, so
+the block is not signed off by the requirements' definition.** Run rel-16a is `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit ea76455 with an empty build folder and an
+empty HOME, at 8 threads. Its flow ran to GDS in 2 h 27 min. The run was then stopped at the
+start of sign-off and continued in its folder at commit cbc776a, which changes only the
+bench, the models, the documents and `signoff/pending`, so no stage of the flow was redone
+(`runs/route-16.rst`). `runs/signoff.csv` is its record.
+
+The RTL mends eight defects against the interface specification, each with a bench case:
+ring responses carry their own request's tag, address and data; several control frames can
+go at one insertion point, so no AFC class and no AFC behind NACs starves; a new TC0 frame
+no longer goes ahead of committed TC1 frames; a replay resends only frames already started;
+a replay restarts only after a frame has started, so any replay timeout makes progress; a
+frame longer than 144 payload symbols is a framing error whatever its CRC; a power-mode done
 sampled before the request rose is ignored; and no relay is raised towards a hibernated
-side. The bench figures (throughput and acknowledgment latency below) are this commit's.
-A clean run of this RTL to global route (probe-15b, commit c553f6c, `runs/rtl-15.rst`)
-reads setup +0.016 ns after repair with no overflow, as earlier clean runs did at that
-point. It was not routed in detail, so every layout and sign-off figure below belongs to
-run rel-13a, whose RTL is the one before the mends, and the block must be laid out and
-signed off again from this commit.
+side. The bench's port monitor checks the specification's bounds of 9 cycles for an urgent
+AFC and 11 for a NAC, the 50-symbol prefetch bound of the class order and the two-word
+hibernate stop (`runs/verify-16.rst`).
 
-**On rel-13a, sign-off passes on a layout built from a clean checkout, and clock insertion
-and skew meet their targets. Clock-pin slew is open, so that layout is not signed off by the
-requirements' definition.** Run rel-13a is `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of commit 0c11a4b, with an empty build folder and an empty HOME, at 8 threads. The run
-was stopped once inside the routing stage and started again in its folder at the same
-commit; a second clean run of that commit without a stop (rel-13c) wrote the same final
-database byte for byte. This commit's constraint and flow-stage files are those of 0c11a4b.
-
-Sign-off of rel-13a ends **SIGNOFF PASS** with 28 checks passed (DRC, LVS, antennas,
-electrical rules, slack in every mode and corner, equivalence, IR, power, the bench, coverage
-and mutants among them), and `runs/signoff.csv` is its record. It ran again in rel-13a's folder
-on the finished layout, since the first sign-off run there was stopped by the kernel's
-out-of-memory killer beside a second one (`runs/route-13.rst`, `runs/route-14.rst`). `make
-signoff` then ends `failed: clock-check`: every other project check passes, the BIST
-simulations on the final netlist among them, and every failing case fails on its bad input.
-
-- 56 clock-tree pins are over 150 ps of slew at slow, 25 at typical and 14 at fast (worst
-  299 ps). The best build so far, rel-12, had 41, 5 and 1 but missed skew. Most are far
-  loads of long upper-tree nets, 400 to 900 um. On those nets the extraction gives a wire the
-  same resistance per um at any width and every via 20 ohm, and vias are 54% of the path
-  resistance to the farthest load: the router steps between Metal5 and Metal4 tens of times a
-  net (`runs/route-14.rst`, `make clock-wires`). Routing the clock nets alone first halved the
-  worst nets' path resistance in one experiment, not yet a flow stage. The tries so far are
-  listed in `signoff/pending`; the requirements let a target that three well-founded tries
-  have missed stand with its best figure and cause.
-- Skew is 0.584 ns and the latest sink 2.999 ns at slow, so both pass with little to spare.
+- Mutants: the draw moved with the mended RTL. New cases raised it from 24 to 25 of 30, and
+  the five survivors change no port on legal input. The miss is listed in `signoff/pending`.
+- 49 clock-tree pins are over 150 ps of slew at slow, 17 at typical and 15 at fast (worst
+  340 ps at `clock_pad_1415/A`). The cause and the tries so far are in `signoff/pending` and
+  `runs/route-14.rst`.
+- Skew is 0.456 ns and the latest sink 2.925 ns at slow, both within their targets.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.319 ns at slow; hold +0.238 ns at slow, +0.137 ns at typical, +0.041 ns at fast | rel-13a sign-off, `make timing-report` |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode (28 of 28 items) | rel-13a sign-off |
-| DRC and routing | no violation | DRC, routing, LVS and antennas pass | rel-13a sign-off |
-| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 56 pins over at slow (worst 299 ps), 25 at typical, 14 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-13a |
-| clock insertion | 3.0 ns | 2.415 to 2.999 ns at slow, 1.529 to 1.988 ns at typical, 1.040 to 1.414 ns at fast, with the 5% late derate | `make clock-check`, rel-13a |
-| clock skew | 0.6 ns | 0.584 ns at slow, 0.458 ns at typical, 0.374 ns at fast | `make clock-check`, rel-13a |
-| throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained` |
-| acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency` |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control logic | this commit's RTL and bench: coverage passes, 24 of 30 mutants caught (miss, listed in `signoff/pending` with its six survivors), control 15 of 20; on rel-13a's RTL 26 of 30 and 16 of 20 | `make ci` on a clean clone (run ci-21), rel-13a sign-off |
-| utilization | 53% | 53.78%: 1.427 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | `make design-report`, rel-13a |
-| gated flops | 90% | 98.2% (11,340 of 11,549) | `make design-report`, rel-13a |
-| macro read paths | met | worst +0.916 ns setup at slow, +2.189 ns hold at fast | `make macro-paths`, rel-13a |
-| idle and partial-load power | 15% and 60% of full load | idle 8.55 mW = 9.2% and partial 54.21 mW = 58.2% of 93.22 mW standard-cell power at full load, typical corner, 20 to 24 us of each run; idle macro power 0.0%; the whole full-load run reads 66.67 mW; sign-off's power check passes | `make power`, rel-13a |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run: 0.479% VDD, 0.384% VSS; scaled linearly to 1.25 times the steady full load of 105.60 mW against the whole run's 66.67 mW: 0.95% VDD, 0.76% VSS (an estimate, not a separate IR run); sign-off's IR check passes; maps in `runs/ir_VDD.png` and `runs/ir_VSS.png` | rel-13a sign-off, `make ir-map` |
-| BIST on the final netlist | all 12 macros pass | all 12 pass at typical, slow and fast with SDF delays from the extraction (4,428 to 4,564 s each, limit 5,400 s); `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-13a |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.186 ns at slow; hold +0.201 ns at slow, +0.128 ns at typical, +0.080 ns at fast | rel-16a sign-off |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode (28 of 28 items) | rel-16a sign-off |
+| DRC and routing | no violation | DRC, routing, LVS and antennas pass | rel-16a sign-off |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 49 pins over at slow (worst 340 ps), 17 at typical, 15 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-16a |
+| clock insertion | 3.0 ns | 2.469 to 2.925 ns at slow, 1.574 to 1.952 ns at typical, 1.074 to 1.395 ns at fast, with the 5% late derate | `make clock-check`, rel-16a |
+| clock skew | 0.6 ns | 0.456 ns at slow, 0.378 ns at typical, 0.320 ns at fast | `make clock-check`, rel-16a |
+| throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained`, rel-16a sign-off |
+| acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency`, rel-16a sign-off |
+| coverage | 90% lines and branches | 99.1% lines, 96.9% branches | rel-16a sign-off |
+| mutants | 26 of 30; 14 of 20 in control logic | 25 of 30 (miss, listed in `signoff/pending`); 16 of 20 in control logic | rel-16a sign-off |
+| utilization | 53% | 53.99%: 1.439 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | rel-16a sign-off |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW at typical): 0.467% VDD, 0.367% VSS; sign-off's IR check passes | rel-16a sign-off |
+| BIST on the final netlist | all 12 macros pass | all 12 pass at typical, slow and fast with SDF delays from the extraction (4,841 to 4,965 s each, limit 5,400 s); `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-16a |
+| scan and reset | every chain shifts, no unknown after reset | 16 chains of 757, 758 and 168 flops shift; the reset X check passes; each failing case fails | `make scan-sim`, `make reset-x`, rel-16a |
+| idle and partial-load power | 15% and 60% of full load | idle 8.5% and partial load 58.1% of full-load standard-cell power, typical corner, 20 to 24 us of each run; idle macro power 0.0%; steady full load 105.58 mW; the whole full-load run 66.55 mW against sign-off's 66.73 mW | `make power`, rel-16a |
+| gated flops | 90% | 98.18% (11,408 of 11,619) | `make design-report`, rel-16a |
+| macro read paths | met | worst +0.890 ns setup at slow, +2.169 ns hold at fast | `make macro-paths`, rel-16a |
+
+The IR maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are drawn from rel-16a's sign-off by `make
+ir-map`. The hand-off views and the timing report per mode and corner had not finished in
+rel-16a's folder when this commit was written, so they are not given here, and the
+integration notes still describe release 1.1.
 
 ## Release 1.1
 
@@ -118,7 +107,7 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (12 min 3 s on a clean clone of 436b447, run ci-22) |
+| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (18 min 54 s on a clean clone of cbc776a beside a sign-off run, run ci-23) |
 | `make scan-sim`, `make reset-x` | the scan shift simulation through all 16 chains, and the four-state reset check |
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
 | `make clock-wires` | the wire and via resistance of the core clock tree's nets over 300 um, from the driver to the farthest load (a report; `clock-wires-bad` is its failing case) |
