@@ -80,7 +80,7 @@ RTL, and none changes a port on legal input:
 
    * - survivor
      - what it changes
-   * - ``dl_tx_scan.sv:55``, queue room without the issue in flight
+   * - ``dl_tx_scan.sv:55``, queue room without the slot read in flight
      - a fifth frame size enters the four-entry queue, and the queue's separate head register holds it without loss
    * - ``dl_rx.sv:582``, the old frame's flush left out of ``write_new``
      - only the stop of an overflowed frame's writes, whose partial last word then lands in free space that no reader takes
