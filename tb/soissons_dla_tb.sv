@@ -2952,6 +2952,75 @@ module soissons_dla_tb;
     end
   endtask
 
+  // A hibernate round trip begun on one side. Its enter is relayed to the other side, which enters as
+  // asked; that enter is relayed back while the first side is still hibernated. The first side's exit is
+  // then relayed to the other side, still hibernated, which leaves hibernate only on that request. Its
+  // exit goes back, and frames reach both sides again.
+  task automatic check_hibernate_round_trip(int side);
+    int other;
+    int count;
+    int back;
+    int accepted;
+    int waited;
+    logic [7:0] enter_mode;
+    logic [7:0] exit_mode;
+    string label;
+    other = 1 - side;
+    enter_mode = 8'(8'h43 + side);
+    exit_mode = 8'(8'hBD - side);
+    label = $sformatf("hibernate round trip begun on the %s side", side_name(side));
+
+    set_tx_pause(side, 1);
+    count = pm_request_mode[other].size();
+    pm_indicate(side, enter_mode);
+    wait_pm_request(other, count + 1, 400, $sformatf("%s, enter towards the %s side", label, side_name(other)));
+    if (pm_request_mode[other].size() > count && pm_request_mode[other][count] != enter_mode)
+      fail($sformatf("%s: enter relayed as %h", label, pm_request_mode[other][count]));
+    wait_cycles(pm_done_delay + 10);
+
+    set_tx_pause(other, 1);
+    back = pm_request_mode[side].size();
+    pm_indicate(other, enter_mode);
+    wait_pm_request(side, back + 1, 200, $sformatf("%s, enter towards the hibernated %s side", label,
+                                                    side_name(side)));
+    if (pm_request_mode[side].size() > back && pm_request_mode[side][back] != enter_mode)
+      fail($sformatf("%s: enter relayed back as %h", label, pm_request_mode[side][back]));
+    wait_cycles(pm_done_delay + 100);
+    ring.expect_value(REG_PM_STATUS, 16'h0003, $sformatf("PM_STATUS, %s, both sides hibernated", label));
+
+    count = pm_request_mode[other].size();
+    back = pm_request_mode[side].size();
+    pm_indicate(side, exit_mode);
+    set_tx_pause(side, 0);
+    wait_pm_request(other, count + 1, 20, $sformatf("%s, exit towards the hibernated %s side", label,
+                                                    side_name(other)));
+    if (pm_request_mode[other].size() > count && pm_request_mode[other][count] != exit_mode)
+      fail($sformatf("%s: exit relayed as %h", label, pm_request_mode[other][count]));
+    if (pm_request_mode[side].size() != back)
+      fail($sformatf("%s: the %s side was asked for mode %h right after its exit", label, side_name(side),
+                     pm_request_mode[side][back]));
+    wait_cycles(pm_done_delay + 10);
+
+    back = pm_request_mode[side].size();
+    pm_indicate(other, exit_mode);
+    set_tx_pause(other, 0);
+    wait_pm_request(side, back + 1, 400, $sformatf("%s, exit towards the %s side", label, side_name(side)));
+    wait_cycles(pm_done_delay + 10);
+    ring.expect_value(REG_PM_STATUS, 16'h0000, $sformatf("PM_STATUS after the %s", label));
+
+    for (int to = 0; to < 2; to++) begin
+      accepted = accepted_total(to, 0);
+      queue_on(1 - to, new_frame(0, 40));
+      waited = 0;
+      while (accepted_total(to, 0) == accepted && waited < 600) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (accepted_total(to, 0) == accepted)
+        fail($sformatf("%s: no frame reached the %s side after the exits", label, side_name(to)));
+    end
+  endtask
+
   // transmit words of one side by edge while recorded, with the edges of its hibernate enter and exit
   bit          stop_record = 0;
   int          stop_side;
@@ -3108,6 +3177,10 @@ module soissons_dla_tb;
     check_relay_to_hibernated(0);
     check_relay_to_hibernated(1);
     drain(2000, "relays towards a hibernated side");
+    note("hibernate round trips");
+    check_hibernate_round_trip(0);
+    check_hibernate_round_trip(1);
+    drain(2000, "hibernate round trips");
   endtask
 
   // a read right after a reset: the right value, an error response, or no answer while the ring side is in reset
