@@ -1157,7 +1157,7 @@ either order is correct and the bench accepts both.
    * - overflow and sequence error on one frame
      - the sequence verdict applies first, so a frame with FSN other than *e* is never an overflow
    * - hibernate enter indicated on S while a relay towards S is pending, or a relay towards S that begins while S is hibernated
-     - the relay waits until S has exited hibernate and the marked frames are acknowledged. An enter sampled by the edge that raises ``S_pm_req_valid`` does not withdraw that request, which ends with its done.
+     - a gear change relayed towards S waits until S has exited hibernate and the marked frames are acknowledged. A hibernate enter or exit relayed towards a hibernated S does not wait for S's exit: it is raised once the marked frames are acknowledged. An enter sampled by the edge that raises ``S_pm_req_valid`` does not withdraw that request, which ends with its done.
    * - NAC or replay timer expiry while a power-mode request is raised
      - the replay waits until done, because the timers are held and no data frame starts
    * - MBIST run level set while the core is in reset

@@ -28,8 +28,9 @@ go at one insertion point, so no AFC class and no AFC behind NACs starves; a new
 no longer goes ahead of committed TC1 frames; a replay resends only frames already started;
 a replay restarts only after a frame has started, so any replay timeout makes progress; a
 frame longer than 144 payload symbols is a framing error whatever its CRC; a power-mode done
-sampled before the request rose is ignored; and no relay is raised towards a hibernated
-side. The bench's port monitor checks the specification's bounds of 9 cycles for an urgent
+sampled before the request rose is ignored; and a gear change is not relayed towards a
+hibernated side until it has exited, while a hibernate enter or exit is relayed to it once
+its marked frames are acknowledged, so a relayed exit wakes it. The bench's port monitor checks the specification's bounds of 9 cycles for an urgent
 AFC and 11 for a NAC, the 50-symbol prefetch bound of the class order and the two-word
 hibernate stop (`runs/verify-16.rst`).
 
