@@ -1245,6 +1245,39 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - bench-17a
+     - a6aeb77
+     - ``signoff run --only bench`` with the hibernate round-trip case of a5949fb on the RTL before the relay change: 16 of 17, power_mode fails on the relay towards the hibernated side and the lost exit (``runs/rtl-17.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench-17b
+     - a5949fb
+     - ``signoff run --only bench``: 17 of 17, frame_cycles 36.97, ack_latency_cycles 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-24
+     - 1b56605
+     - clean clone, empty HOME, ``.ci/run`` beside rel-17's synthesis: 11 min 16 s, rc 0; bench and coverage pass, mutants open at 24 of 30 (control 16 of 20) in the draw of the changed relay
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1281,3 +1314,4 @@ Records
 - ``rtl-15.rst``: the mended link, ring and power-mode RTL, its bench figures and its timing at global route.
 - ``verify-16.rst``: the bench's bounds tightened to the specification, cases for the mutant survivors, and the pipeline model with the fetch stage.
 - ``route-16.rst``: the mended RTL laid out in the clean run rel-16a and its sign-off.
+- ``rtl-17.rst``: a hibernate enter or exit relayed towards a hibernated side, its bench case and the mutant draw it moved.
