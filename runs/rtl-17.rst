@@ -56,8 +56,9 @@ Left open
 
 A hibernate enter or exit towards a hibernated side still waits for that side's marked
 frames to be acknowledged. Frames committed towards a side after it entered hibernate
-cannot be sent until it exits, so an exit relayed towards it behind such frames would
-wait for ever. In a round trip begun on one side, the other side's receiver can commit
+cannot be sent until it exits (the transmitter fetches no frame while its side is
+hibernated), so an exit relayed towards it behind such frames would wait for ever where
+that side leaves hibernate only on the block's request. In a round trip begun on one side, the other side's receiver can commit
 frames towards the first side between the relayed enter and its own enter; the enter
 relayed back then waits for the first side's exit, as before this change. Neither order is
 in the bench, and the specification's rule is unchanged by this commit.
