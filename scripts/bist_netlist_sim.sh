@@ -80,6 +80,10 @@ fi
 # error, so they get one.
 # INTERCONNECT entries of 0.000 in every field are counted and left out, because annotating
 # them changes nothing and each one costs Icarus a name search through the flat scope.
+# INTERCONNECT entries from a tie cell's output are counted and left out as well: the net is
+# constant, so its delay changes no waveform, and Icarus cannot insert the delay on a net that
+# enters two input ports of one instance when the later-declared port comes first in the SDF
+# (a tie cell that drives the same bit of a macro's A_BIST_BM and A_BM).
 # The macro models declare one full path from each read clock to the whole DOUT bus, and
 # Icarus rejects a bit-select in an IOPATH (the rest of the file is then lost), so the
 # per-bit arcs become one arc with the largest rise and fall of the bus. The bits differ by
@@ -113,13 +117,18 @@ if "\\" in text:
     sys.exit(1)
 open(f"{work}/netlist.v", "w").write(text)
 instances = set(re.findall(r"^\s*(?:sg13g2_\w+|RM_IHPSG13_\w+)\s+(\S+)\s*\(", text, re.M))
-print(f"netlist: {len(instances)} cells, {dropped_cells} fill and antenna cells left out, "
-      f"{len(renamed)} escaped names made plain", file=log)
+ties = set(re.findall(r"^\s*sg13g2_tie(?:hi|lo)\s+(\S+)\s*\(", text, re.M))
+print(f"netlist: {len(instances)} cells, {len(ties)} of them tie cells, {dropped_cells} fill and antenna cells "
+      f"left out, {len(renamed)} escaped names made plain", file=log)
+if not ties:
+    print("netlist: no tie cell found", file=log)
+    sys.exit(1)
 
 # SDF
 for corner in corners:
     counts = dict.fromkeys(["cells", "iopath", "read_iopath", "interconnect", "zero_interconnect",
-                            "port_interconnect", "antenna_interconnect", "cond", "timingcheck"], 0)
+                            "port_interconnect", "antenna_interconnect", "tie_interconnect", "cond",
+                            "timingcheck"], 0)
     out = []
     read_paths = {}
     source = open(f"{work}/routed_{corner}.sdf").read()
@@ -157,6 +166,8 @@ for corner in corners:
                 counts["port_interconnect"] += 1
             elif any(end.split(".")[0].startswith("ANTENNA_") and end.split(".")[0] not in instances for end in ends):
                 counts["antenna_interconnect"] += 1
+            elif ends[0].split(".")[0] in ties:
+                counts["tie_interconnect"] += 1
             elif all(float(value) == 0 for value in re.findall(r"[-0-9.]+", stripped[match.end():])):
                 counts["zero_interconnect"] += 1
             else:
