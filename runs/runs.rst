@@ -1278,6 +1278,17 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - rel-17
+     - 1b56605, sign-off at 93a68f2
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads: the changed relay to GDS in 1 h 51 min; the clone moved to 93a68f2 during routing (pending and records only; no stage redone); SIGNOFF OPEN with 27 checks passed, open: mutants 24 of 30; ``runs/signoff.csv`` recorded; core_clk 2.361 to 2.834 ns at slow, skew 0.473 ns, 31, 6 and 1 clock pins over 150 ps (worst 248 ps); scan, reset, power, views and timing reports pass; BIST run again at 0fd30d0 (``runs/route-17.rst``)
+     - +0.119
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 63,713
+     - 1.437
+     - 54.0%
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1315,3 +1326,4 @@ Records
 - ``verify-16.rst``: the bench's bounds tightened to the specification, cases for the mutant survivors, and the pipeline model with the fetch stage.
 - ``route-16.rst``: the mended RTL laid out in the clean run rel-16a and its sign-off.
 - ``rtl-17.rst``: a hibernate enter or exit relayed towards a hibernated side, its bench case and the mutant draw it moved.
+- ``route-17.rst``: the relay change laid out in the clean run rel-17, its sign-off, and the tie-cell delays that the BIST simulation now leaves out.

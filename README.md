@@ -9,62 +9,70 @@ Frames cross the die in 4 KB frame buffers, one per class and direction. The blo
 flat level, `soissons_dla`, in IHP SG13G2 at 115 MHz, with 12 SRAM macros, a register ring
 node and memory BIST behind an IEEE 1149.1 TAP.
 
-![routed layout of run rel-16a](runs/layout.png)
+![routed layout of run rel-17](runs/layout.png)
 
 ## Status
 
 **The RTL of this commit is laid out, and its sign-off ends SIGNOFF OPEN: 27 checks pass and
-mutants is open at 25 of 30 caught against a bar of 26. Clock-pin slew is open as well, so
-the block is not signed off by the requirements' definition.** Run rel-16a is `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit ea76455 with an empty build folder and an
-empty HOME, at 8 threads. Its flow ran to GDS in 2 h 27 min. The run was then stopped at the
-start of sign-off and continued in its folder at commit cbc776a, which changes only the
-bench, the models, the documents and `signoff/pending`, so no stage of the flow was redone
-(`runs/route-16.rst`). `runs/signoff.csv` is its record.
+mutants is open at 24 of 30 caught against a bar of 26. Clock-pin slew is open as well, so
+the block is not signed off by the requirements' definition.** Run rel-17 is `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 1b56605 with an empty build folder and an
+empty HOME, at 8 threads. Its flow ran to GDS in 1 h 51 min. While the router ran, the clone
+was moved to commit 93a68f2, which changes only `signoff/pending` and the run records, so
+sign-off read the renewed mutants row and no stage of the flow was redone
+(`runs/route-17.rst`). `runs/signoff.csv` is its record. The BIST simulation was run again
+in the same folder at commit 0fd30d0, which leaves out the interconnect delays of tie cells
+(see the table).
 
 The RTL mends eight defects against the interface specification, each with a bench case:
 ring responses carry their own request's tag, address and data; several control frames can
 go at one insertion point, so no AFC class and no AFC behind NACs starves; a new TC0 frame
 no longer goes ahead of committed TC1 frames; a replay resends only frames already started;
 a replay restarts only after a frame has started, so any replay timeout makes progress; a
-frame longer than 144 payload symbols is a framing error whatever its CRC; a power-mode done
-sampled before the request rose is ignored; and a gear change is not relayed towards a
+frame longer than 144 payload symbols is a framing error whatever its CRC; and a power-mode
+done sampled before the request rose is ignored. A gear change is not relayed towards a
 hibernated side until it has exited, while a hibernate enter or exit is relayed to it once
-its marked frames are acknowledged, so a relayed exit wakes it. The bench's port monitor checks the specification's bounds of 9 cycles for an urgent
-AFC and 11 for a NAC, the 50-symbol prefetch bound of the class order and the two-word
-hibernate stop (`runs/verify-16.rst`).
+its marked frames are acknowledged, so a relayed exit wakes it (`runs/rtl-17.rst`). The
+bench's port monitor checks the specification's bounds of 9 cycles for an urgent AFC and 11
+for a NAC, the 50-symbol prefetch bound of the class order and the two-word hibernate stop
+(`runs/verify-16.rst`).
 
-- Mutants: the draw moved with the mended RTL. New cases raised it from 24 to 25 of 30, and
-  the five survivors change no port on legal input. The miss is listed in `signoff/pending`.
-- 49 clock-tree pins are over 150 ps of slew at slow, 17 at typical and 15 at fast (worst
-  340 ps at `clock_pad_1415/A`). The cause and the tries so far are in `signoff/pending` and
+- Mutants: the draw moved with the relay change, to 24 of 30. None of the six survivors
+  changes a port on legal input, and the bench may not look inside the block. The miss is
+  listed in `signoff/pending`.
+- 31 clock-tree pins are over 150 ps of slew at slow, 6 at typical and 1 at fast (worst
+  248 ps at `clock_pad_1009/A`). The cause and the tries so far are in `signoff/pending` and
   `runs/route-14.rst`.
-- Skew is 0.456 ns and the latest sink 2.925 ns at slow, both within their targets.
+- Skew is 0.473 ns and the latest sink 2.834 ns at slow, both within their targets.
+- A hibernate enter or exit relayed towards a hibernated side still waits for that side's
+  marked frames to be acknowledged, and such frames cannot be sent before the side exits.
+  Where a side leaves hibernate only on the block's request, frames committed towards it
+  while it sleeps would hold its exit back for ever (`runs/rtl-17.rst`). No bench case
+  covers that order.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.186 ns at slow; hold +0.201 ns at slow, +0.128 ns at typical, +0.080 ns at fast | rel-16a sign-off |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode (28 of 28 items) | rel-16a sign-off |
-| DRC and routing | no violation | DRC, routing, LVS and antennas pass | rel-16a sign-off |
-| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 49 pins over at slow (worst 340 ps), 17 at typical, 15 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-16a |
-| clock insertion | 3.0 ns | 2.469 to 2.925 ns at slow, 1.574 to 1.952 ns at typical, 1.074 to 1.395 ns at fast, with the 5% late derate | `make clock-check`, rel-16a |
-| clock skew | 0.6 ns | 0.456 ns at slow, 0.378 ns at typical, 0.320 ns at fast | `make clock-check`, rel-16a |
-| throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained`, rel-16a sign-off |
-| acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency`, rel-16a sign-off |
-| coverage | 90% lines and branches | 99.1% lines, 96.9% branches | rel-16a sign-off |
-| mutants | 26 of 30; 14 of 20 in control logic | 25 of 30 (miss, listed in `signoff/pending`); 16 of 20 in control logic | rel-16a sign-off |
-| utilization | 53% | 53.99%: 1.439 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | rel-16a sign-off |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.73 mW at typical): 0.467% VDD, 0.367% VSS; sign-off's IR check passes | rel-16a sign-off |
-| BIST on the final netlist | all 12 macros pass | all 12 pass at typical, slow and fast with SDF delays from the extraction (4,841 to 4,965 s each, limit 5,400 s); `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-16a |
-| scan and reset | every chain shifts, no unknown after reset | 16 chains of 757, 758 and 168 flops shift; the reset X check passes; each failing case fails | `make scan-sim`, `make reset-x`, rel-16a |
-| idle and partial-load power | 15% and 60% of full load | idle 8.5% and partial load 58.1% of full-load standard-cell power, typical corner, 20 to 24 us of each run; idle macro power 0.0%; steady full load 105.58 mW; the whole full-load run 66.55 mW against sign-off's 66.73 mW | `make power`, rel-16a |
-| gated flops | 90% | 98.18% (11,408 of 11,619) | `make design-report`, rel-16a |
-| macro read paths | met | worst +0.890 ns setup at slow, +2.169 ns hold at fast | `make macro-paths`, rel-16a |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.119 ns at slow; hold +0.184 ns at slow, +0.128 ns at typical, +0.085 ns at fast | rel-17 sign-off |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode (28 of 28 items) | rel-17 sign-off |
+| DRC and routing | no violation | DRC, routing, LVS and antennas pass | rel-17 sign-off |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 31 pins over at slow (worst 248 ps), 6 at typical, 1 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-17 |
+| clock insertion | 3.0 ns | 2.361 to 2.834 ns at slow, 1.510 to 1.841 ns at typical, 1.032 to 1.280 ns at fast, with the 5% late derate | `make clock-check`, rel-17 |
+| clock skew | 0.6 ns | 0.473 ns at slow, 0.330 ns at typical, 0.249 ns at fast | `make clock-check`, rel-17 |
+| throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained`, rel-17 sign-off |
+| acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency`, rel-17 sign-off |
+| coverage | 90% lines and branches | 99.1% lines, 96.9% branches | rel-17 sign-off |
+| mutants | 26 of 30; 14 of 20 in control logic | 24 of 30 (miss, listed in `signoff/pending`); 16 of 20 in control logic | rel-17 sign-off |
+| utilization | 53% | 53.95%: 1.437 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | rel-17 sign-off, `make design-report` |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.49 mW at typical): 0.498% VDD, 0.384% VSS; sign-off's IR check passes | rel-17 sign-off |
+| BIST on the final netlist | all 12 macros pass | all 12 pass at typical, slow and fast with SDF delays from the extraction (2,582 to 2,711 s each, limit 5,400 s), tie-cell interconnects left out; `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim` at 0fd30d0, rel-17 |
+| scan and reset | every chain shifts, no unknown after reset | 16 chains of 757, 758 and 168 flops shift; the reset X check passes; each failing case fails | `make scan-sim`, `make reset-x`, rel-17 |
+| idle and partial-load power | 15% and 60% of full load | idle 8.5% and partial load 58.8% of full-load standard-cell power, typical corner, 20 to 24 us of each run; idle macro power 0.0%; steady full load 105.02 mW; the whole full-load run 66.31 mW against sign-off's 66.49 mW | `make power`, rel-17 |
+| gated flops | 90% | 98.18% (11,408 of 11,619) | `make design-report`, rel-17 |
+| macro read paths | met | worst +0.914 ns setup at slow, +2.179 ns hold at fast | `make macro-paths`, rel-17 |
+| hand-off views and timing per mode | every view matches the layout | `make views-check` passes (13 views; 12 port arcs within 5% of the routed timing); `make timing-report` gives setup +0.119 ns and hold +0.085 ns at worst over the three modes and corners; each failing case fails | rel-17 |
 
-The IR maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are drawn from rel-16a's sign-off by `make
-ir-map`. The hand-off views and the timing report per mode and corner had not finished in
-rel-16a's folder when this commit was written, so they are not given here, and the
-integration notes still describe release 1.1.
+The IR maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are drawn from rel-17's sign-off by `make
+ir-map`. The integration notes still describe release 1.1; they were not renewed for rel-17.
 
 ## Release 1.1
 
@@ -108,7 +116,7 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (18 min 54 s on a clean clone of cbc776a beside a sign-off run, run ci-23) |
+| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (11 min 16 s on a clean clone of 1b56605 beside a synthesis run, run ci-24) |
 | `make scan-sim`, `make reset-x` | the scan shift simulation through all 16 chains, and the four-state reset check |
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
 | `make clock-wires` | the wire and via resistance of the core clock tree's nets over 300 um, from the driver to the farthest load (a report; `clock-wires-bad` is its failing case) |
