@@ -89,7 +89,7 @@ The BIST simulations of the final netlist ran beside sign-off at commit 93a68f2.
 macro passed at typical, slow and fast, but each corner failed on one annotation message
 of Icarus (``Could not insert intermodpath``) for the interconnect from ``tiehi_1046`` to
 bit 31 of ``A_BM`` of ``u_fb_e2h_tc1.u_hi``; that tie also drives bit 31 of ``A_BIST_BM``.
-A small case showed the cause: where one net enters two input ports of one instance and
+A scratch case, not committed, showed the cause: where one net enters two input ports of one instance and
 the SDF names the later-declared port first, Icarus cannot insert the second delay. The
 failing case then failed on those messages as well. A tie cell's net is constant, so its
 delay changes no waveform: commit 0fd30d0 leaves out the 7,378 interconnect entries that
