@@ -90,8 +90,8 @@ project check to pass, and `make clock-check` fails on clock-pin slew, so the bl
 handed over with that row stated in `signoff/pending` and the integration notes, and is not
 signed off by the requirements' definition.
 
-Run rel-12 rebuilt the sources of version 1.1 in one clean run and missed skew. Run rel-13a
-(the status figures above) differs from version 1.1 only in the tree stage, which now builds
+Run rel-12 rebuilt the sources of version 1.1 in one clean run and missed skew. Run rel-13a,
+of the RTL before the mends, differs from version 1.1 only in the tree stage, which now builds
 its leaf trees in name order and repeats from run to run. It meets skew and insertion and has
 more slow clock pins than rel-10. A release run on its layout (release-13a, `signoff run
 --release` against rel-13a's record) ends SIGNOFF PASS with 29 checks. It is not tagged as a
