@@ -1289,6 +1289,17 @@ add 1.805 mm2).
      - 63,713
      - 1.437
      - 54.0%
+   * - ci-25
+     - c1eaee2
+     - clean clone, empty HOME, ``.ci/run`` beside rel-17's BIST runs: 12 min 52 s, rc 0; bench and coverage pass, mutants open at 24 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
