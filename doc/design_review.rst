@@ -99,7 +99,7 @@ and clock tree rules were worked out in detail.
    * - S3
      - A hibernate indicated on one side was relayed to the other side at once. Frames already accepted, or sent but not yet acknowledged, are then stranded in the frame or replay buffer while the far link hibernates.
      - serious
-     - The relay waits until the far transmitter has sent all frames committed before the indication and had each acknowledged. It starts no new data frame while the request is raised.
+     - The relay waits until the far transmitter has sent all frames committed before the indication and had each acknowledged. It starts no new data frame or replay while the request is raised. Towards a far side that is already hibernated, whose transmitter is stopped, a hibernate enter or exit is raised at once and the marked frames go after that side's exit.
      - ``power_mode``
    * - S4
      - A core reset during a ring read clears the core end of the handshake, and the ring side waits for a response that never comes. The ring master hangs.

@@ -752,7 +752,10 @@ An indication on side S is relayed to the other side O with the same mode byte. 
 the indication, O's transmitter, which sends the frames that came from S, marks the
 frames committed to its frame buffers so far. When all marked frames have been sent
 and acknowledged by O's peer, the block raises ``O_pm_req_valid`` with the mode and
-holds it until ``O_pm_req_done``. While the request is raised, O's transmitter starts
+holds it until ``O_pm_req_done``. A hibernate enter or exit towards a hibernated O is
+raised without waiting for the marked frames, because O's transmitter sends nothing
+before O's exit. The marked frames stay in the frame buffers and go after that exit.
+While the request is raised, O's transmitter starts
 no new data frame and no replay, AFC and NAC frames still go, and O's replay and AFC
 timers are held. After done, O resumes.
 
@@ -764,8 +767,9 @@ transmitter stay in their frame buffers. The hibernate enter is relayed to O lik
 
 Only one relay per direction is outstanding. An indication that arrives while a relay
 is pending in the same direction is kept in a one-entry holding register and relayed
-after the pending one is done. A later indication overwrites the held one. The two
-directions are independent.
+after the pending one is done. A later indication overwrites the held one. A held
+indication marks O's frames when its relay starts, so the frames committed while it
+waited are marked as well. The two directions are independent.
 
 The last mode indicated on each side, the hibernate state of each side and the two
 relay pending flags can be read over the ring.
@@ -1157,7 +1161,7 @@ either order is correct and the bench accepts both.
    * - overflow and sequence error on one frame
      - the sequence verdict applies first, so a frame with FSN other than *e* is never an overflow
    * - hibernate enter indicated on S while a relay towards S is pending, or a relay towards S that begins while S is hibernated
-     - a gear change relayed towards S waits until S has exited hibernate and the marked frames are acknowledged. A hibernate enter or exit relayed towards a hibernated S does not wait for S's exit: it is raised once the marked frames are acknowledged. An enter sampled by the edge that raises ``S_pm_req_valid`` does not withdraw that request, which ends with its done.
+     - a gear change relayed towards S waits until S has exited hibernate and the marked frames are acknowledged. A hibernate enter or exit relayed towards a hibernated S waits neither for S's exit nor for the marked frames. It is raised while S sleeps, and the marked frames go after S's exit. An enter sampled by the edge that raises ``S_pm_req_valid`` does not withdraw that request, which ends with its done.
    * - NAC or replay timer expiry while a power-mode request is raised
      - the replay waits until done, because the timers are held and no data frame starts
    * - MBIST run level set while the core is in reset

@@ -2,9 +2,10 @@
 //
 // Each direction has its own relay state machine. An indication on the source side raises pm_drain
 // towards the target transmitter, which marks the frames committed so far. Once it reports them sent
-// and acknowledged (pm_drained), and for a gear change once the target is out of hibernate, we raise
-// the target's pm_req with the same mode byte and hold it until pm_req_done. A further indication for a busy direction waits in
-// a one-entry holding register.
+// and acknowledged (pm_drained), we raise the target's pm_req with the same mode byte and hold it
+// until pm_req_done. Towards a hibernated target a gear change waits for its exit, and a hibernate
+// enter or exit is raised without the drain. A further indication for a busy direction waits in a
+// one-entry holding register and marks its frames when its relay starts.
 module dl_pms
   import dla_pkg::*;
 (
@@ -183,9 +184,10 @@ module dl_pms
 
         // A gear change needs the target out of hibernate. We use hibernated_next so that an enter
         // sampled at the last edge already holds it back. A hibernate enter or exit goes to a
-        // hibernated target as well, since the target may leave hibernate only on this request.
+        // hibernated target at once, without its marked frames, because its transmitter is stopped
+        // and the target may leave hibernate only on this request. The frames go after its exit.
         RELAY_DRAIN: begin
-          if (drained_q[TARGET] && (!hibernated_next[TARGET] || relay_mode_q[d][7:6] != PM_GEAR)) begin
+          if (hibernated_next[TARGET] ? (relay_mode_q[d][7:6] != PM_GEAR) : drained_q[TARGET]) begin
             request_next[d] = 1'b1;
             state_next      = RELAY_REQUEST;
           end

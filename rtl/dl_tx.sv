@@ -72,6 +72,7 @@ module dl_tx #(
   // power mode
   input  logic         pm_drain,
   output logic         pm_drained,
+  input  logic         pm_request,
   input  logic         link_hibernated,
 
   // events
@@ -313,7 +314,10 @@ module dl_tx #(
   assign last_issue  = issue && (fetch_words_left == 6'd1);
 
   // next frame choice
-  assign start_ok   = (!fetch_active || last_issue) && (desc_count < 4'(DESC_FIFO_DEPTH)) && !link_hibernated && !restart;
+  // No data frame or replay starts under a raised power-mode request. Towards a hibernated side the
+  // request can rise before its marked frames have gone, and the side may exit before done.
+  assign start_ok   = (!fetch_active || last_issue) && (desc_count < 4'(DESC_FIFO_DEPTH)) && !link_hibernated &&
+                      !pm_request && !restart;
   assign replay_any = (table_walk_replay != 2'b00);
   assign replay_go  = start_ok && replay_any;
   assign replay_tc  = table_walk_replay[1];
