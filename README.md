@@ -13,9 +13,11 @@ node and memory BIST behind an IEEE 1149.1 TAP.
 
 ## Status
 
-**The RTL of this commit is laid out, and its sign-off ends SIGNOFF OPEN: 27 checks pass and
-mutants is open at 24 of 30 caught against a bar of 26. Clock-pin slew is open as well, so
-the block is not signed off by the requirements' definition.** Run rel-17 is `make signoff
+**The RTL of this commit, with the relay towards a hibernated side changed in commit
+30c70fe, is not yet laid out. The figures below come from run rel-17, of the RTL before
+that change, whose sign-off ends SIGNOFF OPEN: 27 checks pass and mutants is open at 24 of
+30 caught against a bar of 26. Clock-pin slew is open as well, so the block is not signed
+off by the requirements' definition.** Run rel-17 is `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of commit 1b56605 with an empty build folder and an
 empty HOME, at 8 threads. Its flow ran to GDS in 1 h 51 min. While the router ran, the clone
 was moved to commit 93a68f2, which changes only `signoff/pending` and the run records, so
@@ -31,8 +33,9 @@ no longer goes ahead of committed TC1 frames; a replay resends only frames alrea
 a replay restarts only after a frame has started, so any replay timeout makes progress; a
 frame longer than 144 payload symbols is a framing error whatever its CRC; and a power-mode
 done sampled before the request rose is ignored. A gear change is not relayed towards a
-hibernated side until it has exited, while a hibernate enter or exit is relayed to it once
-its marked frames are acknowledged, so a relayed exit wakes it (`runs/rtl-17.rst`). The
+hibernated side until it has exited, while a hibernate enter or exit is raised towards it
+at once, and the frames marked for it go after its exit, so a relayed exit wakes it. No
+frame or replay starts on a side while its request is raised (`runs/rtl-18.rst`). The
 bench's port monitor checks the specification's bounds of 9 cycles for an urgent AFC and 11
 for a NAC, the 50-symbol prefetch bound of the class order and the two-word hibernate stop
 (`runs/verify-16.rst`).
@@ -44,11 +47,6 @@ for a NAC, the 50-symbol prefetch bound of the class order and the two-word hibe
   248 ps at `clock_pad_1009/A`). The cause and the tries so far are in `signoff/pending` and
   `runs/route-14.rst`.
 - Skew is 0.473 ns and the latest sink 2.834 ns at slow, both within their targets.
-- A hibernate enter or exit relayed towards a hibernated side still waits for that side's
-  marked frames to be acknowledged, and such frames cannot be sent before the side exits.
-  Where a side leaves hibernate only on the block's request, frames committed towards it
-  while it sleeps would hold its exit back for ever (`runs/rtl-17.rst`). No bench case
-  covers that order.
 
 | target | specification | measured | source |
 |---|---|---|---|
