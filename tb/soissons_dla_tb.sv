@@ -3169,6 +3169,255 @@ module soissons_dla_tb;
                    side_name(side), worst, reached, NAC_READY_CYCLES + 1));
   endtask
 
+  // Relays behind frames that a hibernated side has not sent. One side begins each case. The other
+  // side's adapter changes its mode only when asked and indicates the asked mode a few cycles after its
+  // done; the first side's adapter gives done and indicates only the changes the case makes there. Both
+  // give done pm_done_delay cycles after a request rises, through the done driver above.
+
+  // an indication by a side's adapter; the side's far end sends nothing while the side is hibernated
+  task automatic indicate_change(int side, logic [7:0] mode);
+    if (mode[7:6] == PM_HIBERNATE_ENTER) set_tx_pause(side, 1);
+    pm_indicate(side, mode);
+    if (mode[7:6] == PM_HIBERNATE_EXIT) set_tx_pause(side, 0);
+  endtask
+
+  // request number index on the side, for mode, within limit cycles
+  task automatic expect_request(int side, int index, logic [7:0] mode, int limit, string label);
+    int waited;
+    waited = 0;
+    while (pm_request_mode[side].size() <= index && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (pm_request_mode[side].size() <= index)
+      fail($sformatf("%s: mode %h not asked of the %s side within %0d cycles", label, mode, side_name(side), limit));
+    else if (pm_request_mode[side][index] != mode)
+      fail($sformatf("%s: the %s side asked for mode %h, expected %h", label, side_name(side),
+                     pm_request_mode[side][index], mode));
+  endtask
+
+  // The adapter that changes only when asked indicates the mode three cycles after the request falls,
+  // or delay cycles later. When the request does not come it makes the change unasked, so that the case
+  // can end.
+  task automatic follow_request(int side, int index, logic [7:0] mode, int limit, int delay, string label);
+    expect_request(side, index, mode, limit, label);
+    if (pm_request_mode[side].size() > index) begin
+      while (pm_valid(side) === 1'b1) begin
+        @(posedge core_clk);
+        #2;
+      end
+      wait_cycles(delay);
+    end
+    indicate_change(side, mode);
+  endtask
+
+  function automatic int accepted_frames(int side);
+    return accepted_total(side, 0) + accepted_total(side, 1);
+  endfunction
+
+  task automatic wait_arrivals(int side, int target, int limit, string label);
+    int waited;
+    waited = 0;
+    while (accepted_frames(side) < target && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (accepted_frames(side) < target)
+      fail($sformatf("%s: %0d frames missing at the %s side after %0d cycles", label, target - accepted_frames(side),
+                     side_name(side), limit));
+  endtask
+
+  task automatic check_no_enter_after(int side, int first, int exit_edge, string label);
+    logic [7:0] mode;
+    for (int index = first; index < pm_request_mode[side].size(); index++) begin
+      mode = 8'(pm_request_mode[side][index]);
+      if (pm_request_edge[side][index] > exit_edge && mode[7:6] == PM_HIBERNATE_ENTER)
+        fail($sformatf("%s: hibernate enter %h asked of the %s side %0d cycles after its exit", label, mode,
+                       side_name(side), pm_request_edge[side][index] - exit_edge));
+    end
+  endtask
+
+  // Both sides are awake again here. No frame needs a replay in these cases, so a replay at all is a
+  // failure; the peers check that no new frame starts while a request is raised.
+  task automatic end_relay_case(int replayed, string label);
+    set_tx_pause(0, 0);
+    set_tx_pause(1, 0);
+    drain(3000, label);
+    if (far_replays(0) + far_replays(1) != replayed)
+      fail($sformatf("%s: %0d frames replayed", label, far_replays(0) + far_replays(1) - replayed));
+    pm_done_delay = 20;
+    ring.expect_value(REG_PM_STATUS, 16'h0000, $sformatf("PM_STATUS after the %s", label));
+  endtask
+
+  // A frame from the side's far end ends two cycles before the side's hibernate enter, too late to be
+  // marked, and the other side enters hibernate with the frame unsent. The side's exit is asked of the
+  // other side, still hibernated, without waiting for the frame, which goes after the other side's exit.
+  task automatic check_frame_before_enter(int side);
+    int other;
+    int count;
+    int back;
+    int accepted;
+    int replayed;
+    int end_edge;
+    int exit_edge;
+    logic [7:0] enter_mode;
+    logic [7:0] exit_mode;
+    string label;
+    other = 1 - side;
+    enter_mode = 8'(8'h51 + side);
+    exit_mode = 8'(8'hBC + side);
+    label = $sformatf("frame just before the enter, begun on the %s side", side_name(side));
+    settle(40, 3000, label);
+    pm_done_delay = 17;
+    replayed = far_replays(0) + far_replays(1);
+
+    // frame, then the enter
+    accepted = accepted_total(other, 0);
+    send_alone(side, new_frame(0, 288), end_edge);
+    wait_cycles(1);
+    count = pm_request_mode[other].size();
+    back = pm_request_mode[side].size();
+    indicate_change(side, enter_mode);
+
+    // other side hibernated, frame unsent
+    follow_request(other, count, enter_mode, 400, 0, label);
+    if (accepted_total(other, 0) != accepted)
+      fail($sformatf("%s: the frame reached the %s side before its enter, so the case was not reached", label,
+                     side_name(other)));
+    expect_request(side, back, enter_mode, 40,
+                   $sformatf("%s, enter towards the hibernated %s side", label, side_name(side)));
+    wait_cycles(1500);
+    ring.expect_value(REG_PM_STATUS, 16'h0003, $sformatf("PM_STATUS, %s, both sides hibernated", label));
+
+    // exit asked at once
+    count = pm_request_mode[other].size();
+    back = pm_request_mode[side].size();
+    indicate_change(side, exit_mode);
+    exit_edge = core_edges;
+    follow_request(other, count, exit_mode, 20, 0,
+                   $sformatf("%s, exit towards the hibernated %s side", label, side_name(other)));
+    if (accepted_total(other, 0) != accepted)
+      fail($sformatf("%s: the frame reached the %s side before its exit", label, side_name(other)));
+
+    // frame after the other side's exit
+    wait_arrivals(other, accepted_frames(other) + 1, 600, label);
+    expect_request(side, back, exit_mode, 400,
+                   $sformatf("%s, exit towards the %s side", label, side_name(side)));
+    end_relay_case(replayed, label);
+    check_no_enter_after(side, back, exit_edge, label);
+  endtask
+
+  // The side exits while its enter is still asked of the other side, whose adapter is slow this time.
+  // The exit waits in the holding register, and two frames from the side's far end wait for the other
+  // side's transmitter. When the other side has entered hibernate, the held exit is asked of it without
+  // waiting for the frames, which go after its exit.
+  task automatic check_exit_held_behind_enter(int side);
+    int other;
+    int count;
+    int back;
+    int accepted;
+    int replayed;
+    logic [7:0] enter_mode;
+    logic [7:0] exit_mode;
+    string label;
+    other = 1 - side;
+    enter_mode = 8'(8'h60 + side);
+    exit_mode = 8'(8'hA4 + side);
+    label = $sformatf("exit held behind a slow enter, begun on the %s side", side_name(side));
+    settle(40, 3000, label);
+    replayed = far_replays(0) + far_replays(1);
+    accepted = accepted_frames(other);
+
+    // enter, done 95 cycles after the request
+    pm_done_delay = 95;
+    count = pm_request_mode[other].size();
+    back = pm_request_mode[side].size();
+    indicate_change(side, enter_mode);
+    expect_request(other, count, enter_mode, 400, label);
+    wait_cycles(9);
+
+    // exit and two frames while the enter is asked
+    indicate_change(side, exit_mode);
+    queue_on(side, new_frame(1, 124));
+    queue_on(side, new_frame(0, 271));
+
+    // other side's enter, then the held exit at once
+    follow_request(other, count, enter_mode, 0, 0, label);
+    pm_done_delay = 12;
+    follow_request(other, count + 1, exit_mode, 20, 0,
+                   $sformatf("%s, held exit towards the hibernated %s side", label, side_name(other)));
+    if (accepted_frames(other) != accepted)
+      fail($sformatf("%s: %0d frames reached the %s side before its exit", label, accepted_frames(other) - accepted,
+                     side_name(other)));
+
+    // both frames after the other side's exit
+    wait_arrivals(other, accepted + 2, 600, label);
+    expect_request(side, back, enter_mode, 400,
+                   $sformatf("%s, enter towards the %s side", label, side_name(side)));
+    expect_request(side, back + 1, exit_mode, 400,
+                   $sformatf("%s, exit towards the %s side", label, side_name(side)));
+    end_relay_case(replayed, label);
+  endtask
+
+  // Two frames from the other side's far end reach the block after the side's enter and before the
+  // other side's, and wait for the hibernated side's transmitter. The other side's enter is asked of the
+  // hibernated side without waiting for them. They go after the side's exit, and no enter is asked of
+  // the side after it.
+  task automatic check_frames_towards_hibernated(int side);
+    int other;
+    int count;
+    int back;
+    int accepted;
+    int replayed;
+    int exit_edge;
+    logic [7:0] enter_mode;
+    logic [7:0] exit_mode;
+    string label;
+    other = 1 - side;
+    enter_mode = 8'(8'h60 + side);
+    exit_mode = 8'(8'hBE - side);
+    label = $sformatf("frames towards a hibernated side, begun on the %s side", side_name(side));
+    settle(40, 3000, label);
+    pm_done_delay = 6;
+    replayed = far_replays(0) + far_replays(1);
+    accepted = accepted_frames(side);
+
+    // enter, frames from the other far end
+    count = pm_request_mode[other].size();
+    back = pm_request_mode[side].size();
+    indicate_change(side, enter_mode);
+    expect_request(other, count, enter_mode, 400, label);
+    queue_on(other, new_frame(1, 124));
+    queue_on(other, new_frame(0, 271));
+
+    // The other side's adapter enters only after both frames this time.
+    follow_request(other, count, enter_mode, 0, 64, label);
+    if (queued_on(other) != 0)
+      fail($sformatf("%s: frames still queued at the %s far end at its enter, so the case was not reached", label,
+                     side_name(other)));
+
+    // enter asked of the hibernated side at once
+    expect_request(side, back, enter_mode, 20,
+                   $sformatf("%s, enter towards the hibernated %s side", label, side_name(side)));
+    wait_cycles(800);
+    ring.expect_value(REG_PM_STATUS, 16'h0003, $sformatf("PM_STATUS, %s, both sides hibernated", label));
+    if (accepted_frames(side) != accepted)
+      fail($sformatf("%s: %0d frames reached the hibernated %s side", label, accepted_frames(side) - accepted,
+                     side_name(side)));
+
+    // exit, frames after it
+    count = pm_request_mode[other].size();
+    indicate_change(side, exit_mode);
+    exit_edge = core_edges;
+    follow_request(other, count, exit_mode, 20, 0,
+                   $sformatf("%s, exit towards the hibernated %s side", label, side_name(other)));
+    wait_arrivals(side, accepted + 2, 600, label);
+    expect_request(side, back + 1, exit_mode, 600,
+                   $sformatf("%s, exit towards the %s side", label, side_name(side)));
+    end_relay_case(replayed, label);
+    check_no_enter_after(side, back, exit_edge, label);
+  endtask
+
   task automatic check_pm_requests();
     note("done pulses while a relay is pending");
     check_early_done(0);
@@ -3181,6 +3430,13 @@ module soissons_dla_tb;
     check_hibernate_round_trip(0);
     check_hibernate_round_trip(1);
     drain(2000, "hibernate round trips");
+    note("relays behind frames a hibernated side has not sent");
+    check_frame_before_enter(0);
+    check_frame_before_enter(1);
+    check_exit_held_behind_enter(0);
+    check_exit_held_behind_enter(1);
+    check_frames_towards_hibernated(0);
+    check_frames_towards_hibernated(1);
   endtask
 
   // a read right after a reset: the right value, an error response, or no answer while the ring side is in reset
