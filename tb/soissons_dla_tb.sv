@@ -3418,6 +3418,114 @@ module soissons_dla_tb;
     check_no_enter_after(side, back, exit_edge, label);
   endtask
 
+  // data frame starts at one side's transmitter while recorded, with that side's request level at each
+  bit   sof_record = 0;
+  int   sof_side;
+  int   sof_edge[$];
+  logic sof_requested[$];
+
+  always @(posedge core_clk) begin
+    logic [63:0] symbol;
+    logic [3:0]  control;
+    if (sof_record && (sof_side ? (emu_tx_valid === 1'b1 && emu_tx_ready === 1'b1)
+                                : (host_tx_valid === 1'b1 && host_tx_ready === 1'b1))) begin
+      symbol = sof_side ? emu_tx_symbol : host_tx_symbol;
+      control = sof_side ? emu_tx_control : host_tx_control;
+      for (int lane = 0; lane < 4; lane++)
+        if (control[lane] && symbol[16 * lane + 12 +: 4] == TYPE_SOF) begin
+          sof_edge.push_back(core_edges);
+          sof_requested.push_back(pm_valid(sof_side));
+        end
+    end
+  end
+
+  // Two frames from the other side's far end wait for the hibernated side's transmitter, and the other
+  // side's enter is asked of the side at once. The side's adapter is slow to give done this time, and
+  // the side exits on its own while the request is still raised. Hibernate no longer stops the side's
+  // transmitter then, but the raised request does: no data frame may start at its tx_symbol until the
+  // request falls. Both frames go after done, with no replay.
+  task automatic check_exit_under_request(int side);
+    int other;
+    int count;
+    int back;
+    int accepted;
+    int replayed;
+    int exit_edge;
+    int early;
+    logic [7:0] enter_mode;
+    logic [7:0] exit_mode;
+    string label;
+    other = 1 - side;
+    enter_mode = 8'(8'h5C + side);
+    exit_mode = 8'(8'h9A + side);
+    label = $sformatf("own exit under a raised request, begun on the %s side", side_name(side));
+    settle(40, 3000, label);
+    pm_done_delay = 6;
+    replayed = far_replays(0) + far_replays(1);
+    accepted = accepted_frames(side);
+
+    // enter, frames from the other far end
+    count = pm_request_mode[other].size();
+    back = pm_request_mode[side].size();
+    indicate_change(side, enter_mode);
+    expect_request(other, count, enter_mode, 400, label);
+    queue_on(other, new_frame(0, 196));
+    queue_on(other, new_frame(1, 83));
+    while (pm_valid(other) === 1'b1) begin
+      @(posedge core_clk);
+      #2;
+    end
+    wait_cycles(64);
+    if (queued_on(other) != 0)
+      fail($sformatf("%s: frames still queued at the %s far end at its enter, case not reached", label,
+                     side_name(other)));
+
+    // other side's enter, slow done on the side
+    pm_done_delay = 180;
+    sof_side = side;
+    sof_edge.delete();
+    sof_requested.delete();
+    sof_record = 1;
+    indicate_change(other, enter_mode);
+    expect_request(side, back, enter_mode, 20,
+                   $sformatf("%s, enter towards the hibernated %s side", label, side_name(side)));
+    wait_cycles(40);
+
+    // own exit with the request raised and the frames waiting
+    if (pm_valid(side) !== 1'b1)
+      fail($sformatf("%s: %s pm_req_valid low at the exit, case not reached", label, side_name(side)));
+    if (accepted_frames(side) != accepted)
+      fail($sformatf("%s: %0d frames reached the %s side before its exit, case not reached", label,
+                     accepted_frames(side) - accepted, side_name(side)));
+    count = pm_request_mode[other].size();
+    indicate_change(side, exit_mode);
+    exit_edge = core_edges;
+    follow_request(other, count, exit_mode, 20, 0,
+                   $sformatf("%s, exit towards the hibernated %s side", label, side_name(other)));
+
+    // frames after done
+    wait_arrivals(side, accepted + 2, 800, label);
+    expect_request(side, back + 1, exit_mode, 800,
+                   $sformatf("%s, exit towards the %s side", label, side_name(side)));
+    end_relay_case(replayed, label);
+    sof_record = 0;
+    check_no_enter_after(side, back, exit_edge, label);
+
+    // no start under the request
+    early = 0;
+    foreach (sof_edge[index])
+      if (sof_requested[index] !== 1'b0) begin
+        early++;
+        fail($sformatf("%s: data frame started at the %s transmitter %0d cycles after its exit, with %s pm_req_valid high",
+                       label, side_name(side), sof_edge[index] - exit_edge, side_name(side)));
+      end
+    if (sof_edge.size() < 2)
+      fail($sformatf("%s: %0d data frames started at the %s transmitter, expected 2", label, sof_edge.size(),
+                     side_name(side)));
+    else if (early == 0)
+      note($sformatf("%s: first data frame %0d cycles after the exit", label, sof_edge[0] - exit_edge));
+  endtask
+
   task automatic check_pm_requests();
     note("done pulses while a relay is pending");
     check_early_done(0);
@@ -3437,6 +3545,8 @@ module soissons_dla_tb;
     check_exit_held_behind_enter(1);
     check_frames_towards_hibernated(0);
     check_frames_towards_hibernated(1);
+    check_exit_under_request(0);
+    check_exit_under_request(1);
   endtask
 
   // a read right after a reset: the right value, an error response, or no answer while the ring side is in reset
