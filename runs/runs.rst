@@ -1300,6 +1300,28 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - bench-18a
+     - c633245 (RTL), 91a7e49 (bench)
+     - ``signoff run --only bench`` with the three relay cases on the RTL before the change: 16 of 17, power_mode fails with ten errors on exits and enters not raised towards the hibernated side and an enter asked 67 cycles after an exit (``runs/rtl-18.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench-18b
+     - d69ea02
+     - ``signoff run --only bench`` with all four relay cases: 17 of 17, frame_cycles 36.97, ack_latency_cycles 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1338,3 +1360,4 @@ Records
 - ``route-16.rst``: the mended RTL laid out in the clean run rel-16a and its sign-off.
 - ``rtl-17.rst``: a hibernate enter or exit relayed towards a hibernated side, its bench case and the mutant draw it moved.
 - ``route-17.rst``: the relay change laid out in the clean run rel-17, its sign-off, and the tie-cell delays that the BIST simulation now leaves out.
+- ``rtl-18.rst``: a hibernate enter or exit raised towards a hibernated side without its marked frames, no frame start under a raised request, and the four bench cases.
