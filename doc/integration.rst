@@ -11,7 +11,7 @@ defined in the Soissons-DLA interface specification, and the floorplan, clock tr
 grid are derived in the Soissons-DLA implementation plan. Every layout figure below is taken
 from the routed database of run rel-10, built by ``make signoff`` from a clean clone of commit
 5e840c2 and continued from the post-route ECO at commit 6836a98, where sign-off passes. One
-project target is still open (see `Open items`_). This layout is release 1.1 (tag ``v1.1``). The layout of the current RTL, run rel-17, is not a release, and its figures are in the README.
+project target is still open (see `Open items`_). This layout is release 1.1 (tag ``v1.1``). The layout of the current RTL, run rel-18, is not a release, and its figures are in the README.
 Release 1.0 is the earlier layout of run rel-06, and its notes are those of the commit
 tagged ``v1.0``.
 

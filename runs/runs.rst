@@ -1322,6 +1322,28 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - rel-18
+     - 30c70fe, sign-off at 91a7e49
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder and an empty HOME, at 8 threads: the relay towards a hibernated side to GDS in 1 h 37 min; the clone moved to 91a7e49 during routing (bench cases and README only; no stage redone); SIGNOFF OPEN with 27 checks passed, open: mutants 24 of 30; ``runs/signoff.csv`` recorded; core_clk 2.409 to 2.826 ns at slow, skew 0.417 ns, 38, 3 and 0 clock pins over 150 ps (worst 191 ps); scan, reset, power, views, timing reports and BIST at three corners pass (``runs/route-18.rst``)
+     - +0.274
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 63,599
+     - 1.437
+     - 54.0%
+   * - ci-26
+     - 04ae8ea
+     - clean clone, empty HOME, ``.ci/run`` beside rel-18's sign-off: 14 min 28 s, rc 0; bench (with all four relay cases) and coverage pass, mutants open at 24 of 30 with the same six survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
@@ -1361,3 +1383,4 @@ Records
 - ``rtl-17.rst``: a hibernate enter or exit relayed towards a hibernated side, its bench case and the mutant draw it moved.
 - ``route-17.rst``: the relay change laid out in the clean run rel-17, its sign-off, and the tie-cell delays that the BIST simulation now leaves out.
 - ``rtl-18.rst``: a hibernate enter or exit raised towards a hibernated side without its marked frames, no frame start under a raised request, and the four bench cases.
+- ``route-18.rst``: the relay towards a hibernated side laid out in the clean run rel-18 and its sign-off.

@@ -9,22 +9,19 @@ Frames cross the die in 4 KB frame buffers, one per class and direction. The blo
 flat level, `soissons_dla`, in IHP SG13G2 at 115 MHz, with 12 SRAM macros, a register ring
 node and memory BIST behind an IEEE 1149.1 TAP.
 
-![routed layout of run rel-17](runs/layout.png)
+![routed layout of run rel-18](runs/layout.png)
 
 ## Status
 
-**The RTL of this commit, with the relay towards a hibernated side changed in commit
-30c70fe, is not yet laid out. The figures below come from run rel-17, of the RTL before
-that change, whose sign-off ends SIGNOFF OPEN: 27 checks pass and mutants is open at 24 of
-30 caught against a bar of 26. Clock-pin slew is open as well, so the block is not signed
-off by the requirements' definition.** Run rel-17 is `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 1b56605 with an empty build folder and an
-empty HOME, at 8 threads. Its flow ran to GDS in 1 h 51 min. While the router ran, the clone
-was moved to commit 93a68f2, which changes only `signoff/pending` and the run records, so
-sign-off read the renewed mutants row and no stage of the flow was redone
-(`runs/route-17.rst`). `runs/signoff.csv` is its record. The BIST simulation was run again
-in the same folder at commit 0fd30d0, which leaves out the interconnect delays of tie cells
-(see the table).
+**The RTL of this commit is laid out, and its sign-off ends SIGNOFF OPEN: 27 checks pass and
+mutants is open at 24 of 30 caught against a bar of 26. Clock-pin slew is open as well, so
+the block is not signed off by the requirements' definition.** Run rel-18 is `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 30c70fe with an empty build folder and an
+empty HOME, at 8 threads. Its flow ran to GDS in 1 h 37 min. While the router ran, the clone
+was moved to commit 91a7e49, which adds the bench's relay cases and changes nothing that a
+stage reads, so sign-off ran the bench with three of the four relay cases and no stage of
+the flow was redone (`runs/route-18.rst`). The fourth case came at commit d69ea02 and passes
+in run bench-18b and in CI. `runs/signoff.csv` is its record.
 
 The RTL mends eight defects against the interface specification, each with a bench case:
 ring responses carry their own request's tag, address and data; several control frames can
@@ -40,37 +37,38 @@ bench's port monitor checks the specification's bounds of 9 cycles for an urgent
 for a NAC, the 50-symbol prefetch bound of the class order and the two-word hibernate stop
 (`runs/verify-16.rst`).
 
-- Mutants: the draw moved with the relay change, to 24 of 30. None of the six survivors
-  changes a port on legal input, and the bench may not look inside the block. The miss is
-  listed in `signoff/pending`.
-- 31 clock-tree pins are over 150 ps of slew at slow, 6 at typical and 1 at fast (worst
-  248 ps at `clock_pad_1009/A`). The cause and the tries so far are in `signoff/pending` and
+- Mutants: 24 of 30, the same six survivors as before the change of the relay towards a
+  hibernated side. None of them changes a port on legal input, and the bench may not look
+  inside the block. The miss is listed in `signoff/pending`.
+- 38 clock-tree pins are over 150 ps of slew at slow, 3 at typical and none at fast (worst
+  191 ps at `clock_pad_1539/A`). The cause and the tries so far are in `signoff/pending` and
   `runs/route-14.rst`.
-- Skew is 0.473 ns and the latest sink 2.834 ns at slow, both within their targets.
+- Skew is 0.417 ns and the latest sink 2.826 ns at slow, both within their targets.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.119 ns at slow; hold +0.184 ns at slow, +0.128 ns at typical, +0.085 ns at fast | rel-17 sign-off |
-| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode (28 of 28 items) | rel-17 sign-off |
-| DRC and routing | no violation | DRC, routing, LVS and antennas pass | rel-17 sign-off |
-| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 31 pins over at slow (worst 248 ps), 6 at typical, 1 at fast (miss); sign-off's clock check passes | `make clock-check`, rel-17 |
-| clock insertion | 3.0 ns | 2.361 to 2.834 ns at slow, 1.510 to 1.841 ns at typical, 1.032 to 1.280 ns at fast, with the 5% late derate | `make clock-check`, rel-17 |
-| clock skew | 0.6 ns | 0.473 ns at slow, 0.330 ns at typical, 0.249 ns at fast | `make clock-check`, rel-17 |
-| throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained`, rel-17 sign-off |
-| acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency`, rel-17 sign-off |
-| coverage | 90% lines and branches | 99.1% lines, 96.9% branches | rel-17 sign-off |
-| mutants | 26 of 30; 14 of 20 in control logic | 24 of 30 (miss, listed in `signoff/pending`); 16 of 20 in control logic | rel-17 sign-off |
-| utilization | 53% | 53.95%: 1.437 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | rel-17 sign-off, `make design-report` |
-| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.49 mW at typical): 0.498% VDD, 0.384% VSS; sign-off's IR check passes | rel-17 sign-off |
-| BIST on the final netlist | all 12 macros pass | all 12 pass at typical, slow and fast with SDF delays from the extraction (2,582 to 2,711 s each, limit 5,400 s), tie-cell interconnects left out; `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim` at 0fd30d0, rel-17 |
-| scan and reset | every chain shifts, no unknown after reset | 16 chains of 757, 758 and 168 flops shift; the reset X check passes; each failing case fails | `make scan-sim`, `make reset-x`, rel-17 |
-| idle and partial-load power | 15% and 60% of full load | idle 8.5% and partial load 58.8% of full-load standard-cell power, typical corner, 20 to 24 us of each run; idle macro power 0.0%; steady full load 105.02 mW; the whole full-load run 66.31 mW against sign-off's 66.49 mW | `make power`, rel-17 |
-| gated flops | 90% | 98.18% (11,408 of 11,619) | `make design-report`, rel-17 |
-| macro read paths | met | worst +0.914 ns setup at slow, +2.179 ns hold at fast | `make macro-paths`, rel-17 |
-| hand-off views and timing per mode | every view matches the layout | `make views-check` passes (13 views; 12 port arcs within 5% of the routed timing); `make timing-report` gives setup +0.119 ns and hold +0.085 ns at worst over the three modes and corners; each failing case fails | rel-17 |
+| core clock | 115 MHz (8.695 ns) at 1.08 V, 125 C | setup +0.274 ns at slow; hold +0.203 ns at slow, +0.133 ns at typical, +0.081 ns at fast | rel-18 sign-off |
+| electrical rules | Liberty's and the SDC's limits, 300 fF | every pin within at every corner and mode (28 of 28 items) | rel-18 sign-off |
+| DRC and routing | no violation | DRC, routing, LVS and antennas pass | rel-18 sign-off |
+| clock-pin slew | 150 ps at every corner (SDC `set_max_transition -clock_path`) | 38 pins over at slow (worst 191 ps), 3 at typical, none at fast (miss); sign-off's clock check passes | `make clock-check`, rel-18 |
+| clock insertion | 3.0 ns | 2.409 to 2.826 ns at slow, 1.532 to 1.831 ns at typical, 1.052 to 1.288 ns at fast, with the 5% late derate | `make clock-check`, rel-18 |
+| clock skew | 0.6 ns | 0.417 ns at slow, 0.300 ns at typical, 0.236 ns at fast | `make clock-check`, rel-18 |
+| throughput | a 288-byte frame every 37 cycles | 36.97 cycles | bench `sustained`, rel-18 sign-off |
+| acknowledgment latency | 8 cycles or less | 6 cycles | bench `ack_latency`, rel-18 sign-off |
+| coverage | 90% lines and branches | 99.1% lines, 96.9% branches | rel-18 sign-off |
+| mutants | 26 of 30; 14 of 20 in control logic | 24 of 30 (miss, listed in `signoff/pending`); 16 of 20 in control logic | rel-18 sign-off, CI run ci-26 |
+| utilization | 53% | 53.95%: 1.437 mm2 of standard cells and 1.806 mm2 of macros on the 6.01 mm2 core | rel-18 sign-off, `make design-report` |
+| static IR drop | 2% per rail at 1.25 times full load | sign-off's whole full-load run (66.71 mW at typical): 0.512% VDD, 0.361% VSS; sign-off's IR check passes | rel-18 sign-off |
+| BIST on the final netlist | all 12 macros pass | all 12 pass at typical, slow and fast with SDF delays from the extraction (2,142 to 2,213 s each, limit 5,400 s), tie-cell interconnects left out; `bist-sim-bad` fails on macro 11 alone, as it must | `make bist-sim`, rel-18 |
+| scan and reset | every chain shifts, no unknown after reset | 16 chains of 757, 758 and 168 flops shift; the reset X check passes; each failing case fails | `make scan-sim`, `make reset-x`, rel-18 |
+| idle and partial-load power | 15% and 60% of full load | idle 8.7% and partial load 58.5% of full-load standard-cell power, typical corner, 20 to 24 us of each run; idle macro power 0.0%; steady full load 105.46 mW; the whole full-load run 66.53 mW against sign-off's 66.71 mW | `make power`, rel-18 |
+| gated flops | 90% | 98.18% (11,408 of 11,619) | `make design-report`, rel-18 |
+| macro read paths | met | worst +0.879 ns setup at slow, +2.196 ns hold at fast | `make macro-paths`, rel-18 |
+| hand-off views and timing per mode | every view matches the layout | `make views-check` passes (13 views; 12 port arcs within 5% of the routed timing); `make timing-report` gives setup +0.274 ns and hold +0.081 ns at worst over the three modes and corners; each failing case fails | rel-18 |
 
-The IR maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are drawn from rel-17's sign-off by `make
-ir-map`. The integration notes still describe release 1.1; they were not renewed for rel-17.
+The IR maps `runs/ir_VDD.png` and `runs/ir_VSS.png` are drawn from rel-18's sign-off by `make
+ir-map`. The integration notes still describe release 1.1; they were not renewed for rel-17
+or rel-18.
 
 ## Release 1.1
 
@@ -114,7 +112,7 @@ Tools needed: the `signoff` command (the project's sign-off), Verilator, Yosys w
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (11 min 16 s on a clean clone of 1b56605 beside a synthesis run, run ci-24) |
+| `make ci` | the landing checks and the test command: sign-off's lock, design, bench, coverage and mutants; synthesis, scan, floorplan and placement with their stage checks; the early sign-off run on the placed database; the floorplan and chain checks and the reset X check, each with its failing case; the function checks run beside the flow (14 min 28 s on a clean clone of 04ae8ea beside a sign-off run, run ci-26) |
 | `make scan-sim`, `make reset-x` | the scan shift simulation through all 16 chains, and the four-state reset check |
 | `make power`, `make design-report`, `make ir-map` | power at the three workloads on the final netlist, utilization and gated flops, and the IR maps from sign-off's results |
 | `make clock-wires` | the wire and via resistance of the core clock tree's nets over 300 um, from the driver to the farthest load (a report; `clock-wires-bad` is its failing case) |
