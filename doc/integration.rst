@@ -10,8 +10,9 @@ bridge to the device emulator on the east side of the die. Ports, protocol and r
 defined in the Soissons-DLA interface specification, and the floorplan, clock tree and power
 grid are derived in the Soissons-DLA implementation plan. Every layout figure below is taken
 from the routed database of run rel-10, built by ``make signoff`` from a clean clone of commit
-5e840c2 and continued from the post-route ECO at commit 6836a98, where sign-off passes. One
-project target is still open (see `Open items`_). This layout is release 1.1 (tag ``v1.1``). The layout of the current RTL, run rel-18, is not a release, and its figures are in the README.
+5e840c2 and continued from the post-route ECO at commit 6836a98, where sign-off passes. Two
+items are still open (see `Open items`_). This layout is release 1.1 (tag ``v1.1``). The
+layout of the current RTL is not a release; the README names its run and gives its figures.
 Release 1.0 is the earlier layout of run rel-06, and its notes are those of the commit
 tagged ``v1.0``.
 
@@ -620,8 +621,10 @@ Open items
 
 Sign-off of the rel-10 layout ends SIGNOFF PASS with 28 checks passed: timing, the
 electrical rules, DRC, LVS, antennas, IR drop, power, the bench, coverage and the mutants
-(26 of 30). The requirements also ask every project check to pass, and one target of the
-plan is missed, so the block is not signed off. These items are open:
+(26 of 30). The requirements also ask every project check to pass, but one target of the
+plan is missed and the TopMetal2 pairs are closer than the PDK's recommended spacing, so the
+block is not signed off. The table lists these two items, and the clock skew, which this
+layout meets with little to spare:
 
 .. list-table::
    :header-rows: 1
@@ -646,6 +649,9 @@ plan is missed, so the block is not signed off. These items are open:
        read 0.642 ns at slow against 0.6 ns. The stage now builds them in name order, and its
        tree (rel-13a, commit 0c11a4b) reads 0.584 ns at slow with the latest sink at 2.999 ns,
        so both targets hold there with little to spare.
+   * - TopMetal2 pair spacing
+     - 4 um between the rails of each pair, under TM2.bR's 5.0 um beside a line wider than
+       5 um, on all four pairs (the current layout's pairs are 5.0 um apart).
 
 The slow clock pins cost no timing beyond what the extracted timing above includes, since
 every figure there is read on the routed tree.
