@@ -1399,6 +1399,17 @@ add 1.805 mm2).
      - 
      - 
      - 
+   * - ci-30
+     - 34f6f8d
+     - clean clone, empty HOME, ``.ci/run``: 15 min 29 s, rc 0; bench and coverage pass, mutants open at 24 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold is repaired after the clock tree, so the hold figures before it are the raw
 macro-input paths. Overflow and DRC are filled in from global and detailed routing.
